@@ -99,8 +99,9 @@ split as follows:
 
 The slice's SDC therefore sets input and output delays of 60% of the period
 on every port but ``core_clk``, and its sign-off configuration states the same
-budget as ``input_pct`` and ``output_pct``. ``core_rst_n`` comes from a leaf
-register of the top's reset tree and is timed like any other input.
+budget as ``input_pct`` and ``output_pct``. ``core_rst_n`` comes from a branch
+register of the top's reset tree, goes only to the slice's own reset
+register, and is timed like any other input.
 ``slice_id`` is tied at the top; it keeps the common budget, which the tie
 meets, rather than an exception. In shift mode the same share is taken of
 the 10 ns period, which also covers ``scan_in`` and ``scan_out``.

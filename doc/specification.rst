@@ -170,7 +170,10 @@ error at the syndrome's position (position 0 is the parity bit itself). An
 even overall XOR with a non-zero syndrome is a double-bit error.
 
 Valid bits are flip-flops (256 x 4 per slice), not SRAM bits, so that a walk
-only reads the SRAMs.
+only reads the SRAMs. The lookup reads them in stage 5 with the set that
+enters stage 6 and registers the four bits, merged with the install or clear
+of the same clock edge, so that stage 6 gets what the lines hold in stage 6
+without a 256-to-1 select in its compare path.
 
 Lookup
 ------
@@ -419,7 +422,10 @@ asynchronously. ``test_mode`` bypasses both synchronizers with the pins. The
 logic takes synchronous resets, because ASAP7 scan flip-flops have none. The
 core reset reaches every core register, top and slices alike, from the leaves
 of one pipelined tree of equal depth, so every part leaves reset in the same
-cycle.
+cycle. The tree has three registers after the synchronizer: a trunk, a
+branch for each half of the spine, and a leaf; each slice's leaf is its own
+reset register, so its ``core_rst_n`` pin is one register earlier than the
+top's leaves.
 
 ``core_rst_n`` alone:
 
@@ -464,7 +470,7 @@ entry freed. The counter at the other end starts full at reset.
 port               dir   meaning
 ================== ===== ======================================================
 core_clk           in    core clock
-core_rst_n         in    synchronous reset from the reset tree, active low
+core_rst_n         in    synchronous reset from a branch of the reset tree, active low, registered at entry
 slice_id[2:0]      in    the slice's number, tied at the top
 in_valid[1:0]      in    a message for stream 0 or 1 this cycle
 in_msg0, in_msg1   in    [63:0] the messages

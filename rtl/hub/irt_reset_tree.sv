@@ -13,9 +13,11 @@ module irt_reset_tree (
   output logic       east_reset_n
 );
 
-  // Leaves 0 to 7 reset the slices, 8 to 10 the top's west, centre and east units.
-  localparam int LEAVES = 11;
-  localparam logic [LEAVES-1:0] EAST_HALF = 11'b110_1100_1100;
+  // Leaves 0 to 2 reset the top's west, centre and east units. Each slice's leaf register
+  // is its own reset register, inside the slice.
+  localparam int LEAVES = 3;
+  localparam logic [LEAVES-1:0] UNIT_EAST = 3'b110;
+  localparam logic [7:0] SLICE_EAST = 8'b1100_1100;
 
   logic              core_synced;
   logic              trunk_q;
@@ -39,9 +41,9 @@ module irt_reset_tree (
 
   // CORE TREE
   // Trunk at the east end, one branch for each half of the spine, then one
-  // leaf for each slice and for each group of the top's units. Every leaf is
-  // three registers from the synchronizer, so all core logic leaves reset in
-  // the same cycle. The port gate takes the synchronizer output itself, which
+  // leaf for each group of the top's units and one inside each slice. Every
+  // leaf is three registers from the synchronizer, so all core logic leaves
+  // reset in the same cycle. The port gate takes the synchronizer output itself, which
   // falls with the pin. The tree's registers are kept, because merging the
   // equal leaves would bring back one flip-flop driving the whole die.
   (* keep *)
@@ -59,14 +61,17 @@ module irt_reset_tree (
   for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
     (* keep *)
     always_ff @(posedge core_clk) begin
-      leaf_q[l] <= branch_q[EAST_HALF[l]];
+      leaf_q[l] <= branch_q[UNIT_EAST[l]];
     end
   end
 
   assign core_open = core_synced;
-  assign slice_reset_n = leaf_q[7:0];
-  assign west_reset_n = leaf_q[8];
-  assign centre_reset_n = leaf_q[9];
-  assign east_reset_n = leaf_q[10];
+  for (genvar s = 0; s < 8; s++) begin : gen_slice
+    assign slice_reset_n[s] = branch_q[SLICE_EAST[s]];
+  end
+
+  assign west_reset_n = leaf_q[0];
+  assign centre_reset_n = leaf_q[1];
+  assign east_reset_n = leaf_q[2];
 
 endmodule

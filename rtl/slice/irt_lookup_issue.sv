@@ -59,6 +59,7 @@ module irt_lookup_issue
   output logic [3:0]                        way_write,
   output logic [3:0][7:0]                   way_address,
   output logic [3:0][63:0]                  way_write_data,
+  output logic [7:0]                        head_set,            // set of the message that a lookup takes
 
   // stage 6 register
   output logic                              stage6_lookup,
@@ -81,7 +82,6 @@ module irt_lookup_issue
   logic [9:0]  head_hash;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  head_device;
-  logic [7:0]  head_set;
 
   assign head_requester = head_msg[63:48];
   assign head_event = head_msg[47:16];

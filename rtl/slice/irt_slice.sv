@@ -46,6 +46,16 @@ module irt_slice
   // ties scan_out low.
   assign scan_out = '0;
 
+  // RESET
+  // The slice's reset register is the last of the core reset tree's three registers, so
+  // that the 1,024 valid bits and the other synchronous resets get a whole cycle from it
+  // instead of the part of the cycle that the spine leaves to an input.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   // INPUT QUEUE
   logic             head_valid;
   logic             head_stream;
@@ -54,7 +64,7 @@ module irt_slice
 
   irt_input_queue input_queue (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_msg0     (in_msg0),
@@ -117,6 +127,7 @@ module irt_slice
   logic                              stage6_stream;
   logic [6:0]                        stage6_device;
   logic [7:0]                        stage6_set;
+  logic [7:0]                        head_set;
   logic [15:0]                       stage6_requester;
   logic [15:0]                       stage6_tag;
   logic [9:0]                        stage6_event;
@@ -145,7 +156,7 @@ module irt_slice
 
   irt_lookup_issue lookup_issue (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (reset_n),
     .scan_en               (scan_en),
     .test_mode             (test_mode),
     .head_valid            (head_valid),
@@ -191,6 +202,7 @@ module irt_slice
     .way_write             (way_write),
     .way_address           (way_address),
     .way_write_data        (way_write_data),
+    .head_set              (head_set),
     .stage6_lookup         (stage6_lookup),
     .stage6_command        (stage6_command),
     .stage6_remove         (stage6_remove),
@@ -235,8 +247,8 @@ module irt_slice
 
   irt_valid_bits valid_bits (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
-    .lookup_set        (stage6_set),
+    .rst_n             (reset_n),
+    .lookup_set        (head_set),
     .lookup_valid      (line_valid),
     .view_base         (view_base),
     .view_lines        (view_lines),
@@ -262,7 +274,7 @@ module irt_slice
 
   irt_lookup_compare lookup_compare (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .stage6_lookup       (stage6_lookup),
     .stage6_command      (stage6_command),
@@ -326,7 +338,7 @@ module irt_slice
 
   irt_result_stage result_stage (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .stage7_lookup       (stage7_lookup),
     .stage7_command      (stage7_command),
@@ -391,7 +403,7 @@ module irt_slice
 
   irt_pending_queue pending_queue (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .compare_device  (stage7_device),
     .hold            (hold),
@@ -436,7 +448,7 @@ module irt_slice
 
   irt_miss_handler miss_handler (
     .clk                      (core_clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (reset_n),
     .scan_en                  (scan_en),
     .need_read                (need_read),
     .entry_device             (entry_device),
@@ -468,7 +480,7 @@ module irt_slice
 
   irt_fill_install fill_install (
     .clk                      (core_clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (reset_n),
     .scan_en                  (scan_en),
     .slice_id                 (slice_id),
     .fill_valid               (fill_valid),
@@ -513,7 +525,7 @@ module irt_slice
 
   irt_scrub_engine scrub_engine (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .join_valid    (command_effect),
     .join_device   (stage7_device),
@@ -534,7 +546,7 @@ module irt_slice
   // CONFIGURATION STOP
   irt_config_stop config_stop (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (reset_n),
     .scan_en               (scan_en),
     .slice_id              (slice_id),
     .cfg_valid             (cfg_valid),
@@ -573,7 +585,7 @@ module irt_slice
   // The pending queue's entry is the older of the two writes.
   irt_output_queue #(.WIDTH(DLV_W), .DEPTH(DLV_OQ_DEPTH), .CREDITS(RET_DEPTH)) dlv_queue0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .first_valid  (leave_dlv_valid[0]),
     .first_data   (leave_dlv_data),
@@ -587,7 +599,7 @@ module irt_slice
 
   irt_output_queue #(.WIDTH(DLV_W), .DEPTH(DLV_OQ_DEPTH), .CREDITS(RET_DEPTH)) dlv_queue1 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .first_valid  (leave_dlv_valid[1]),
     .first_data   (leave_dlv_data),
@@ -601,7 +613,7 @@ module irt_slice
 
   irt_output_queue #(.WIDTH(CPL_W), .DEPTH(CPL_OQ_DEPTH), .CREDITS(RET_DEPTH)) cpl_queue0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .first_valid  (leave_cpl_valid[0]),
     .first_data   (leave_cpl_data),
@@ -615,7 +627,7 @@ module irt_slice
 
   irt_output_queue #(.WIDTH(CPL_W), .DEPTH(CPL_OQ_DEPTH), .CREDITS(RET_DEPTH)) cpl_queue1 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .first_valid  (leave_cpl_valid[1]),
     .first_data   (leave_cpl_data),

@@ -2,8 +2,8 @@
 module irt_valid_bits (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [7:0]  lookup_set,
-  output logic [3:0]  lookup_valid,
+  input  logic [7:0]  lookup_set,          // set read in stage 5
+  output logic [3:0]  lookup_valid,        // registered: its lines in stage 6
   input  logic [5:0]  view_base,
   output logic [15:0] view_lines,          // bit 4k+w: set {view_base, k}, way w
   input  logic [5:0]  install_base,
@@ -14,7 +14,9 @@ module irt_valid_bits (
   input  logic [3:0]  walk_clear_ways
 );
 
-  logic [3:0] lines [256];
+  // A packed array, so that synthesis keeps the 1,024 bits as plain registers of one name
+  // rather than inferring a memory and widening it into words.
+  logic [255:0][3:0] lines;
 
   // CLEAR PORT
   // Lookup and walk clears never fall in the same cycle, because no lookup is issued while a
@@ -65,17 +67,33 @@ module irt_valid_bits (
   assign view_high = 8'd1 << view_base[5:3];
   assign view_low = 8'd1 << view_base[2:0];
 
+  logic [3:0] lookup_read;
+
   always_comb begin
-    lookup_valid = '0;
+    lookup_read = '0;
     view_lines = '0;
     for (int set = 0; set < 256; set++) begin
       if (lookup_high[set / 16] && lookup_low[set % 16]) begin
-        lookup_valid = lookup_valid | lines[set];
+        lookup_read = lookup_read | lines[set];
       end
       if (view_high[set / 32] && view_low[(set / 4) % 8]) begin
         view_lines[4 * (set % 4) +: 4] = view_lines[4 * (set % 4) +: 4] | lines[set];
       end
     end
+  end
+
+  // LOOKUP REGISTER
+  // The lookup port is read in stage 5 with the set that enters stage 6, and registered, so
+  // that the row select is off the stage 6 compare. The register takes the update of the same
+  // edge as the lines do, so that stage 6 sees what the lines hold in stage 6.
+  logic [3:0] lookup_install;
+  logic [3:0] lookup_clear;
+
+  assign lookup_install = (install_high[lookup_set[7:5]] && install_low[lookup_set[4:2]]) ? install_lines[4 * lookup_set[1:0] +: 4] : 4'b0000;
+  assign lookup_clear = (clear_high[lookup_set[7:4]] && clear_low[lookup_set[3:0]]) ? reset_clear_ways : 4'b0000;
+
+  always_ff @(posedge clk) begin
+    lookup_valid <= lookup_install | (lookup_read & ~lookup_clear);
   end
 
 endmodule
