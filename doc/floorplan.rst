@@ -1,9 +1,9 @@
 Merced-IRT floorplan and clocking
 =================================
 
-The hub is a die of about 496 x 274 um. Eight copies of the hardened slice
-sit in two rows of four, and the top's logic fills a 44 um spine between the
-rows. Messages enter at the west end, deliveries and the AXI port meet at the
+The hub is a die of 528.5 x 302.3 um (1.75:1). Eight copies of the hardened
+slice sit in two rows of four, and the top's logic fills a 56 um spine
+between the rows. Messages enter at the west end, deliveries and the AXI port meet at the
 centre, and the ring, scan, clock and reset pins sit at the east end. The
 slices face the spine with all their pins, so each slice-to-top path is a
 short hop across the spine edge followed by a run along the spine.
@@ -169,14 +169,21 @@ Spine routing
 ~~~~~~~~~~~~~
 
 The spine runs east-west on the horizontal layers M4 (0.048 um pitch) and M6
-(0.064 um). M2 is left to the cells. A full 44 um spine gives 916 + 687 =
-1,603 tracks, and we plan signals on at most 70% of them (1,120), leaving
+(0.064 um). M2 is left to the cells. A full 56 um spine gives 1,166 + 875 =
+2,041 tracks, and we plan signals on at most 70% of them (1,429), leaving
 the rest to vias, supply and detours. The top routes over the slices on M6
 and M7 wherever the spine is short of tracks.
 
-The narrowest cut is at the keep-out, which leaves 24 um of spine: 500 M4
-and 375 M6 tracks, 610 at 70%. The signals that cross it, with the whole of
-the second column counted:
+The spine was first planned at 44 um (1,603 tracks, 1,120 at 70%). On that
+floorplan the global route of the top with its clock tree ended with 2,855
+of horizontal overflow after five iterations, beside the keep-out and at the
+centre, where 2,052 nets cross (see the record of the top's routing in
+runs/). The spine was then widened to 56 um, and the outline went from 1.82:1
+to 1.75:1.
+
+The narrowest cut is at the keep-out, which leaves 36 um of spine: 750 M4
+and 562 M6 tracks, 918 at 70% (at 44 um: 24 um, 610 at 70%). The signals
+that cross it, with the whole of the second column counted:
 
 =========================================================== ======
 bundle                                                      signals
@@ -190,8 +197,8 @@ columns 1 to 3 to the west (completions, credits)           6 x 75
 total                                                       1,774
 =========================================================== ======
 
-About 1,160 signals then go over the slices of the second column on M6. At
-70% of the 0.064 um pitch they take 106 um, about 53 um over each row from
+About 860 signals then go over the slices of the second column on M6. At
+70% of the 0.064 um pitch they take 78 um, about 39 um over each row from
 the spine edge. The slices leave M6 free, so this fits, and the keep-out is
 short enough (20 um) that these wires return to the spine past it.
 
@@ -254,7 +261,10 @@ domain at the east end, and ``test_mode`` bypasses both synchronizers with
 the pins. The core reset then runs west along the spine beside the clock
 trunk as a pipelined tree of equal depth, and all core registers, in the
 top and in the slices, take it from a leaf of that tree. Each slice's
-``core_rst_n`` pin is driven by a leaf register at its column. The ring
+``core_rst_n`` pin is driven by the branch register of its half of the
+spine, and the leaf is the slice's own reset register, so that the slice's
+logic gets a whole cycle from its reset rather than the part of the cycle
+left to an input. The ring
 reset stays in the ring bridge.
 
 Scan

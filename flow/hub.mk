@@ -1,8 +1,10 @@
 # HUB FLOW
 HUB_BUILD ?= $(BUILD)/irt_hub
-# The slice's database after its clock tree: the placed one has an unbuffered clock pin of over 1 pF
-# and no insertion delay, which the top's tree cannot balance against.
-SLICE_DB ?= $(BUILD)/irt_slice/4_cts.odb
+# The slice's views are by default those that the slice flow writes from its routed database, one
+# corner a session (make slice-views). Views of the slice with its tree but unrouted put its insertion
+# delay 15 ps above the routed slice's at SS, and a top balanced to them would clock the slices late.
+# SLICE_DB names a slice database to take views from instead (CI: the placed slice).
+SLICE_VIEWS_SRC ?= $(BUILD)/irt_slice/views
 SLICE_VIEWS ?= $(HUB_BUILD)/slice
 HUB_VERILOG ?= rtl/irt_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/hub/*.sv))
 HUB_SDC ?= flow/constraints/irt_hub.sdc
@@ -30,8 +32,9 @@ hub-floorplan: $(HUB_BUILD)/2_floorplan.odb
 hub-place: $(HUB_BUILD)/3_place.odb
 
 # SLICE ABSTRACT
-# The slice's database is named by its absolute path, which matches no rule of the slice flow, so
-# that the hub never reruns the slice flow to bring the database up to date.
+# The slice's files are named by their absolute paths, which match no rule of the slice flow, so
+# that the hub never reruns the slice flow to bring them up to date.
+ifdef SLICE_DB
 # One session for each corner: with several loaded, every view would get the slow clock-to-output.
 $(SLICE_VIEWS)/irt_slice.lef $(SLICE_VIEWS)/irt_slice_ss.lib $(SLICE_VIEWS)/irt_slice_ff.lib &: \
     $(abspath $(SLICE_DB)) $(SLICE_SDC) flow/hub/abstract.tcl
@@ -40,6 +43,12 @@ $(SLICE_VIEWS)/irt_slice.lef $(SLICE_VIEWS)/irt_slice_ss.lib $(SLICE_VIEWS)/irt_
 	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner \
 	    $(HUB_OPENROAD) flow/hub/abstract.tcl > $(HUB_BUILD)/logs/0_abstract_$$corner.log 2>&1 || exit 1; \
 	done
+else
+$(SLICE_VIEWS)/irt_slice.lef $(SLICE_VIEWS)/irt_slice_ss.lib $(SLICE_VIEWS)/irt_slice_ff.lib &: \
+    $(foreach view,irt_slice.lef irt_slice_ss.lib irt_slice_ff.lib irt_slice_tt.lib,$(abspath $(SLICE_VIEWS_SRC)/$(view)))
+	mkdir -p $(SLICE_VIEWS)
+	cp $^ $(SLICE_VIEWS)/
+endif
 
 # SYNTHESIS
 # ORFS keeps no record of its settings, so its synthesis results are cleared first.
@@ -107,6 +116,15 @@ hub-congestion:
 	  CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) CONGESTION_PDN=$(CONGESTION_PDN) CONGESTION_ADJUST="$(CONGESTION_ADJUST)" \
 	  CONGESTION_TIMING=$(CONGESTION_TIMING) \
 	  $(HUB_OPENROAD) flow/hub/congestion.tcl 2>&1 | tee $(HUB_BUILD)/logs/congestion_$(CONGESTION_TAG).log
+
+# SUPPLY FEED POINTS
+# The bump plan's feed points on the M9 straps, which sign-off's drop analysis reads. They follow
+# from the grid alone, which the floorplan builds. The file is generated and committed.
+HUB_BUMPS ?= signoff/irt_hub.bumps.toml
+
+.PHONY: hub-bumps
+hub-bumps: $(HUB_BUILD)/2_floorplan.odb scripts/power_sources.tcl
+	POWER_DB=$< POWER_OUT=$(HUB_BUMPS) $(HUB_OPENROAD) scripts/power_sources.tcl
 
 # GDS
 # The slice's GDS is merged in where the slice flow has written one; until then its cell stays empty.

@@ -4,43 +4,52 @@ file mkdir $build/reports
 
 read_db $build/5_route.odb
 source flow/hub/liberty.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HUB_SDC)
 
 # FILL
-set fill_cells {}
-foreach vt {L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
+# Fill only: decap cells placed after routing can break spacing to the wires. Each threshold
+# voltage has its own fillers, because a gap takes the implant of its row.
+set fillers {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 
-# EXTRACTION
+# PARASITICS
+# The kit has one set of extraction rules, which serves both corners. The constraints go in
+# first, because a load set after the SPEF is timed wrongly until it is read again.
+set ::clock_tree_built 1
+read_sdc $::env(HUB_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 
 # REPORTS
+# Functional mode, as sign-off times it. The slices are their timing views here; flat timing
+# reads their netlists and parasitics instead.
 source scripts/clock_report.tcl
 clock_report [slice_insertion $::env(SLICE_VIEWS)]
-set report $build/reports/6_final.rpt
-file delete $report
-report_design_area >> $report
-report_clock_skew >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} >> $report
-report_checks -path_delay min -group_path_count 5 -sort_by_slack >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec cat $report]
+foreach corner {slow fast} {
+  puts [format "Final at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+set reports $build/reports
+report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} -digits 1 \
+  > $reports/6_final_setup_ss.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/6_final_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area
+
+# PICTURE
+save_image -width 960 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/6_final.png
+file mkdir runs
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  runs/irt_hub_route.png

@@ -40,8 +40,12 @@ set row_height [$site getHeight]
 set site_width [$site getWidth]
 set m5_pitch [[$tech findLayer M5] getPitch]
 
+# The spine is 56 um, not the 44 um first planned. At 44 um the global route of the clocked top kept
+# 2,855 of overflow after five iterations, horizontal, beside the monitor keep-out (where 24 um of the
+# spine stay open) and at the centre, which 2,052 nets cross against about 1,770 tracks (see the record
+# of the top's routing). 12 um more opens a half more room beside the keep-out; the outline is then 1.75:1.
 set channel_max [dbu 12.0]
-set spine_target [dbu 44.0]
+set spine_target [dbu 56.0]
 
 set slice_pitch [snap_down [expr {$slice_width + $channel_max}] $m5_pitch]
 set channel [expr {$slice_pitch - $slice_width}]

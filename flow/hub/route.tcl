@@ -4,15 +4,11 @@ file mkdir $build/reports
 
 read_db $build/5_2_grt_repaired.odb
 source flow/hub/liberty.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HUB_SDC)
 
 # DETAILED ROUTE
+# M2 to M7, as the global route; the slices block M1 to M5, so the top crosses them on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/5_route_drc.rpt -save_guide_updates -verbose 1
+  -output_drc $build/reports/5_route_drc.rpt -output_maze $build/logs/5_route_maze.log -verbose 1
+check_antennas -report_file $build/reports/5_route_antennas.rpt
 write_db $build/5_route.odb
-
-# LAYOUT PICTURE
-file mkdir runs
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  runs/irt_hub_route.png
