@@ -27,10 +27,16 @@ signoff-function:
 # Every level from a clean checkout to GDS, then the command on each level, the slice
 # first because the top's levels check reads its run, then the project's own checks.
 signoff: slice-gds slice-views hub-gds
-	signoff run signoff/irt_slice.toml -j $(THREADS) --out $(BUILD)/signoff/irt_slice
-	signoff run signoff/irt_hub.toml -j $(THREADS) --out $(BUILD)/signoff/irt_hub
+	status=0; \
+	signoff run signoff/irt_slice.toml -j $(THREADS) --out $(BUILD)/signoff/irt_slice || status=1; \
+	signoff run signoff/irt_hub.toml -j $(THREADS) --out $(BUILD)/signoff/irt_hub || status=1; \
 	$(MAKE) -k flat-timing check-floorplan check-vt-share check-reset scan-shift-slice scan-shift-hub \
-	  check-bench-figures BENCH_FIGURES=$(BUILD)/signoff/irt_hub/report.json
+	  check-bench-figures BENCH_FIGURES=$(BUILD)/signoff/irt_hub/report.json \
+	  SCAN_SLICE_DB=$(BUILD)/irt_slice/6_final.odb SCAN_HUB_DB=$(BUILD)/irt_hub/6_final.odb \
+	  SCAN_HUB_SLICE_DB=$(BUILD)/irt_slice/6_final.odb \
+	  CHECK_SLICE_DB=$(BUILD)/irt_slice/6_final.odb CHECK_HUB_DB=$(BUILD)/irt_hub/6_final.odb \
+	  VT_SLICE_DB=$(BUILD)/irt_slice/6_final.odb VT_HUB_DB=$(BUILD)/irt_hub/6_final.odb || status=1; \
+	exit $$status
 
 # FLAT TIMING
 # Both netlists and each slice copy's parasitics, as sign-off wrote them, one corner and

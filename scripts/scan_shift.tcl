@@ -2,7 +2,15 @@ source [file dirname [info script]]/scan_shift_trace.tcl
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
-write_verilog $::env(SCAN_NETLIST)
+# Physical-only cells (fill, decap, taps) have no logic model and are left out of the netlist.
+set physical_only {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] && $master ni $physical_only} {
+    lappend physical_only $master
+  }
+}
+write_verilog -remove_cells $physical_only $::env(SCAN_NETLIST)
 
 # SLICE CHAINS
 # At the top, a chain that enters a slice takes the slice's chain as traced in the

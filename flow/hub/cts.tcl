@@ -264,7 +264,9 @@ set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin 10
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 $test_controls
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

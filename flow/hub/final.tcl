@@ -29,6 +29,12 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+# The port budgets are referred to the registers' mean clock arrival, so the constraints are read
+# again on the extracted parasitics, and the parasitics once more after them.
+read_sdc $::env(HUB_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 
 # REPORTS
 # Functional mode, as sign-off times it. The slices are their timing views here; flat timing

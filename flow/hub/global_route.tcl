@@ -21,17 +21,23 @@ set congested [expr {[file exists $build/reports/5_congestion.rpt] && [file size
 write_db $build/5_1_grt.odb
 
 # REPAIR AT GLOBAL ROUTE
+# The port budgets are referred to the registers' mean clock arrival, which the routed clock
+# wires move, so the SDC is read again on the route's parasitics. Read at the start, before any
+# parasitics, it put the arrival 90 ps early and failed input hold by as much.
 estimate_parasitics -global_routing
+source $::env(HUB_SDC)
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # The same margin and delay cells as after the tree, so that only misses new at this stage
-# are repaired.
+# are repaired. The test controls are free, so that shift paths are repaired too.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 $test_controls
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

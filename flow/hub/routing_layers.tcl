@@ -3,7 +3,7 @@
 # M6 and M7 only. M2 carries the cells' own wiring in the spine and keeps the largest derate.
 # M6 and M7 are derated least, because the buses that the spine cannot hold run on them over the
 # slices, where no pin or cell asks for room.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.1
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M6-M7 0.05

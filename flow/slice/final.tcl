@@ -1,7 +1,7 @@
 source [file dirname [info script]]/liberty.tcl
 
 # DESIGN
-read_db $::env(SLICE_BUILD)/5_2_route.odb
+read_db $::env(SLICE_BUILD)/5_3_eco.odb
 set reports $::env(SLICE_BUILD)/reports
 
 # FILL
@@ -28,6 +28,12 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SLICE_BUILD)/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SLICE_BUILD)/6_final.spef
+}
+# The port budgets are referred to the registers' mean clock arrival, so the constraints are
+# read again on the extracted parasitics, and the parasitics once more after them.
+read_sdc $::env(SLICE_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SLICE_BUILD)/6_final.spef
 }
