@@ -25,7 +25,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk
   SLICE_VERILOG="$(SLICE_VERILOG)" SLICE_SDC=$(SLICE_SDC) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-cts slice-grt slice-route slice-eco \
+.PHONY: slice-synth slice-floorplan slice-place slice-early slice-cts slice-grt slice-route \
   slice-final slice-gds slice-views
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -42,8 +42,6 @@ slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 
 slice-route: $(SLICE_BUILD)/5_2_route.odb
-
-slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 
 slice-final: $(SLICE_BUILD)/6_final.odb
 
@@ -80,22 +78,9 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/grt
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/route.tcl
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/route.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_2_route.log
 
-# TIMING ECO
-# Setup and hold repaired on the routed database's own parasitics, and the changed nets routed
-# again. The hold margin covers the 4 to 6 ps that hold inside a block loses when the hub is
-# timed flat.
-SLICE_ECO_SETUP_MARGIN ?= 5
-SLICE_ECO_HOLD_MARGIN ?= 12
-
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) scripts/eco.tcl flow/slice/liberty.tcl
-	set -o pipefail; ECO_LIBERTY=flow/slice/liberty.tcl ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(SLICE_SDC) \
-	  ECO_LAYERS=M2-M5 ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	  ECO_REPORTS=$(SLICE_BUILD)/reports ECO_TAG=5_3_eco ECO_DONT_USE="$(SLICE_DONT_USE)" \
-	  $(SLICE_OPENROAD) scripts/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_3_eco.log
-
 # FILL AND FINAL REPORTS
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v &: \
-    $(SLICE_BUILD)/5_3_eco.odb $(SLICE_SDC) flow/slice/final.tcl
+    $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/final.tcl
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/6_final.log
 
 # GDS

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/liberty.tcl
 
 # DESIGN
-read_db $::env(SLICE_BUILD)/5_3_eco.odb
+read_db $::env(SLICE_BUILD)/5_2_route.odb
 set reports $::env(SLICE_BUILD)/reports
 
 # FILL

@@ -25,12 +25,25 @@ proc report_corners {stage} {
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets are referred to the registers' mean clock arrival, so the constraints are
+# read again on the route's parasitics.
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
 report_corners "Global route"
 
 # REPAIR
+# Setup is repaired in the functional mode, where the test controls are tied low; timed free at
+# the functional period, scan_en would take a 1.111 ns budget that it never has to meet. Hold is
+# repaired with them free, so that shift paths are repaired too. The margins cover what the
+# detailed route took from this stage's estimate in the last run (setup 1.0 ps, hold 1.6 ps at
+# FF, against a 15 ps hold margin that left 5.1 ps), and the 4 to 6 ps that hold inside a block
+# loses when the hub is timed flat.
+set test_controls [get_ports {scan_en test_mode}]
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
-repair_timing -hold -hold_margin 15
+set_case_analysis 0 $test_controls
+repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

@@ -30,6 +30,7 @@ counts include the five SRAMs.
 | 16 | 35,648 | 7,008 | 8,224 | the same after the pending queue's NOT_PRESENT refresh, 18:10 |
 | 8 | 29,858 | 5,858 | 7,361 | scratch synthesis with `PQ_DEPTH = 8`, build/irt_slice/depth/d8 |
 | 8 | 30,428 | 5,858 | 7,332 | `make slice-synth THREADS=4` on branch `depth8`, build/irt_slice/1_synth_stat.txt |
+| 8 | 30,673 | 5,863 | 7,417 | `make slice-synth THREADS=8` at 9f48309 (valid-bit lookup registered in stage 5, reset registered at entry) |
 
 The branch's count is 570 cells above the scratch synthesis with the same flip-flops.
 The cause was not looked into.
