@@ -1,10 +1,51 @@
 # irt_hub routing
 
-The hub has not been routed in detail. The global route of the depth-8 clock tree database
+## 56 um spine, routed slice views (cb616df to 7273ff0)
+
+The earlier runs below were on a 44 um spine. The spine is now 56 um (flow/hub/floorplan.tcl),
+and the top reads the slice's views written from its routed database.
+
+* **Spine.** The five-iteration diagnosis of run d5, repeated on a 56 um spine with the
+  previous slice outline (`make hub-congestion CONGESTION_DB=build/irt_hub/4_cts.odb
+  CONGESTION_ITERATIONS=5 CONGESTION_TIMING=1`, build/irt_hub_s56a), ended with 11 of
+  overflow against 2,855, all horizontal at x 150 um. Placement read +79.4 ps against +36.6 ps.
+* **Outline.** The slice of 9f48309 is 125.28 um square, so the die is 537.1 x 306.5 um (1.75:1).
+
+| stage | figure | value | log |
+|---|---|---|---|
+| placement | setup WNS SS | +30.3 ps | 3_place.log |
+| tree | register skew SS / FF (placement estimate) | 99.7 / 92.3 ps | 4_cts.log |
+| tree, repaired | setup / hold WNS | +11.7 / +5.0 ps, 1,569 hold buffers | 4_cts.log |
+| global route | overflow | 0 after 6 extra iterations | 5_1_global_route.log |
+| global route | register skew SS / FF | 84.8 / 78.3 ps | 5_1_global_route.log |
+| global route | slices against register mean, SS | -17.1 to -33.6 ps | 5_1_global_route.log |
+| global route, repaired | setup / hold WNS, setup TNS | -11.8 / +5.0 ps, -31.4 ps | reports/5_global_route.rpt |
+| global route, repaired | buffers | 403 for slew, 627 for hold | 5_1_global_route.log |
+
+Hold repair after the tree and at global route now runs with the test controls free, so the
+scan paths of shift mode are repaired as well; that is most of the rise from 897 to 1,569
+hold buffers after the tree.
+
+### Clock wires on M4 to M7
+
+The first global route of this floorplan (clock nets on M2 to M7, SDC read before any
+parasitics) timed the registers at a mean of 683.5 ps with 183.6 ps of skew at SS, against
+608.7 ps and 79.1 ps estimated after the tree with the clock wire taken as M5. Hold failed
+by 88.5 ps at the west-end ingress registers on 3,850 endpoints, and the repair was
+stopped. A diagnosis on the same database with the clock nets limited to M4 to M7
+(flow/hub/routing_layers.tcl) read a mean of 654.5 ps, 100.5 ps of skew and -29.2 ps of
+hold. The run in the table has that setting.
+
+The three worst setup paths start at `axi_arready` (45% input budget) and end at the AR
+queue counters of slice 2's queue (`u_axi_read.gen_queue[2].u_queue.count_q`).
+
+## 44 um spine (superseded)
+
+The hub had not been routed in detail. The global route of the depth-8 clock tree database
 still ends with overflow (2,855 after five extra iterations), so there is no detailed route,
 final database or GDS yet.
 
-## Where the overflow came from
+### Where the overflow came from
 
 At depth 16 the global route of `4_cts.odb` overflowed by 13,262 (layer adjustment 0.1, M2 0.3,
 two extra iterations), mostly horizontal on M6 and M4 in the spine beside the monitor keep-out
@@ -74,7 +115,7 @@ M6             1864644        364504           19.55%             4 /  0 / 1206
 Total          9523804       1702439           17.88%            12 /  7 / 2855
 ```
 
-## Timing
+### Timing
 
 Run d5 timed the clock tree database on its global route's parasitics, before any repair at this
 stage and with the overflow left in.
@@ -90,7 +131,7 @@ register (`u_delivery1.u_output_register.out_data[18]`), at the centre where the
 remains. The repair at global routing in `flow/hub/global_route.tcl` has not run on it. At depth 16 the estimate from the global route, before its repair, read
 setup 85 ps worse than the repaired tree (-123.7 against -39.2 ps).
 
-## What comes next
+### Open at the time of the 44 um runs
 
 * Run `make hub-global-route` with the clock nets' rule taken off, read the overflow left after
   20 iterations, and let the repair at global routing take the setup and hold misses of run d5.

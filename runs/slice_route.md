@@ -1,5 +1,48 @@
 # Slice clock tree, routing and sign-off
 
+## Depth 8, valid-bit lookup registered in stage 5 (9f48309)
+
+The RTL of 9f48309 reads the valid bits in stage 5 and registers them, and registers
+`core_rst_n` at the slice's entry. Synthesis gave 30,673 cells (5,863 flops), 85 um2 more
+than before, which put the square core one grid step up, to 123.12 um (die 125.28 um).
+The flow of 9f48309 (`make slice-grt`, then `make slice-gds slice-views`, 8 threads):
+
+| stage | setup WNS SS (ps) | setup TNS SS (ps) | hold WNS FF (ps) | log |
+|---|---|---|---|---|
+| placed | +53.6 | 0 | | 3_place.log |
+| tree, repaired, functional | +2.6 | 0 | +8.0 | 4_cts.log |
+| global route, repaired, functional | -2.3 | -3.3 | +6.7 | 5_1_grt.log |
+| final, own extraction | -3.3 | -6.3 | +5.1 | 6_final.log |
+
+Against the depth-8 run above, placement gained 53 ps and the final stage 28 ps. The
+router ended clean after eight passes (15,911, 3,100, 2,626, 178, 19, 17, 17, 0).
+
+Sign-off's timing groups on this database (`signoff run signoff/irt_slice.toml --only
+slack,clocks,electrical -j 4 --out build/signoff/slice_r2_timing`) agree with the final
+stage to the picosecond:
+
+```
+OPEN  slack    fail setup/func/SS: -0.003341 ns (at least 0), fill_install.fill_id_captured[0]$_DFF_P_/QN
+               to fill_install.beat_rotation[1]$_DFF_P_/D; 2 of 12175 endpoints miss, by 0.006329 ns in all
+FAIL  electrical   fail slew/func/SS: 1 pins over; worst ar_addr[4] 0.2013 ns (at most 0.2)
+PASS  clocks   10 of 10 items passed
+figures: period_ns=1.111 setup_slack_ns=-0.003341 hold_slack_ns=0.005053
+```
+
+The rtl check passes on this netlist (`--only rtl`, 7 of 7 items): with the valid bits
+declared as a packed array, synthesis no longer turns them into a widened memory.
+
+### Timing ECO on the routed database (stopped)
+
+A scripted ECO (extraction of the routed database, setup repair with a 5 ps margin and
+hold repair with 12 ps, legalization of the 84 new or resized cells only, incremental
+global route, detailed route) sent every net back through the detailed router: it read
+405,143 guides and counted 1,506,379 markers at 80% of its first pass, 12 minutes in, and
+was stopped. The stage was taken out of the flow. The global-route stage now repairs
+with margins instead (setup 10 ps in the functional mode, hold 25 ps), and reads the
+constraints again on the route's parasitics, since the port budgets follow the mean
+clock arrival; that run is recorded below when it ends.
+
 ## Depth 8: routed and signed off once
 
 The depth-8 slice (commit 2578e52's flow, fill fixed in fdaecf3) went from its global
