@@ -471,7 +471,7 @@ port               dir   meaning
 ================== ===== ======================================================
 core_clk           in    core clock
 core_rst_n         in    synchronous reset from a branch of the reset tree, active low, registered at entry
-slice_id[2:0]      in    the slice's number, tied at the top
+slice_id[2:0]      in    the slice's number, tied at the top, registered at entry
 in_valid[1:0]      in    a message for stream 0 or 1 this cycle
 in_msg0, in_msg1   in    [63:0] the messages
 in_credit          out   one input queue entry freed (queue depth 8)

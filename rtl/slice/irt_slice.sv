@@ -46,6 +46,16 @@ module irt_slice
   // ties scan_out low.
   assign scan_out = '0;
 
+  // SLICE NUMBER
+  // slice_id is tied at the top. It is registered at entry, so that the compares with captured
+  // fill IDs and with configuration requests, which enable clock gates, start at a register
+  // instead of at an input with 40% of the cycle left.
+  logic [2:0] slice_number;
+
+  always_ff @(posedge core_clk) begin
+    slice_number <= slice_id;
+  end
+
   // RESET
   // The slice's reset register is the last of the core reset tree's three registers, so
   // that the 1,024 valid bits and the other synchronous resets get a whole cycle from it
@@ -482,7 +492,7 @@ module irt_slice
     .clk                      (core_clk),
     .rst_n                    (reset_n),
     .scan_en                  (scan_en),
-    .slice_id                 (slice_id),
+    .slice_id                 (slice_number),
     .fill_valid               (fill_valid),
     .fill_id                  (fill_id),
     .fill_resp                (fill_resp),
@@ -548,7 +558,7 @@ module irt_slice
     .clk                   (core_clk),
     .rst_n                 (reset_n),
     .scan_en               (scan_en),
-    .slice_id              (slice_id),
+    .slice_id              (slice_number),
     .cfg_valid             (cfg_valid),
     .cfg_slice             (cfg_slice),
     .cfg_write             (cfg_write),
