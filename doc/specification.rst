@@ -237,6 +237,12 @@ ARID ``{slice, entry}``. The entry number is not reused for a read until that
 read's beat returns. The miss handler idles in a cycle with a beat, so that no
 entry joins a read whose beat is passing.
 
+In the top, each slice's reads wait in an AR queue of two, and a round-robin
+arbiter takes one a cycle into the AR output register, which holds it until
+the handshake. A request taken while the output register is held waits in a
+skid register and goes out next, so ``axi_arready`` reaches only those two
+registers and never the queues or the arbiter.
+
 The AXI unit in the top broadcasts each beat along the spine to all slices as
 the full 256-bit beat with its RRESP. In the slice named by ARID[5:3]:
 

@@ -50,6 +50,18 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "Repaired"
+
+# SECOND HOLD PASS
+# Legalizing the first pass's buffers (6% of the area at 11aa861) moves registers, and the clock
+# wires routed again after it took hold at FF from +25.0 ps to +0.9 ps on scan paths between
+# gated and free registers. A second, smaller pass on the new parasitics follows.
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "Second hold pass"
 write_db $::env(SLICE_BUILD)/5_1_grt.odb
 
 # REPORTS

@@ -34,8 +34,15 @@ module irt_axi_read (
   logic [7:0][REQUEST_W-1:0]              queue_data;
   logic [7:0]                             grant;
   logic [7:0]                             pop;
-  logic                                   address_free;
   logic                                   take;
+  logic                                   handshake;
+  logic                                   output_free;
+  logic                                   output_load;
+  logic                                   skid_load;
+  logic                                   skid_valid_q;
+  logic [irt_pkg::ARID_W-1:0]             skid_arid_q;
+  logic [irt_pkg::SECTOR_ADDR_W-1:0]      skid_sector_q;
+  logic                                   skid_clk;
   logic [REQUEST_W-1:0]                   pick_data;
   logic [2:0]                             pick_slice;
   logic                                   arvalid_q;
@@ -79,8 +86,9 @@ module irt_axi_read (
     .grant   (grant)
   );
 
-  assign address_free = ~arvalid_q | (axi_arready & port_open);
-  assign take = address_free & (queue_valid != 8'b0);
+  // A request leaves its queue whenever the skid register is empty, so that axi_arready
+  // reaches only the output and skid registers and not the queues and the arbiter.
+  assign take = ~skid_valid_q & (queue_valid != 8'b0);
   assign pop = take ? grant : 8'b0;
 
   always_comb begin
@@ -92,25 +100,53 @@ module irt_axi_read (
     end
   end
 
-  // AR OUTPUT REGISTER
-  // The request is held until the handshake.
+  // AR OUTPUT AND SKID REGISTERS
+  // The output register holds its request until the handshake. A request taken while the
+  // output register is held waits in the skid register, which hands it on first, so the
+  // order of the queues' pops is the order on the port.
+  assign handshake = arvalid_q & port_open & axi_arready;
+  assign output_free = ~arvalid_q | handshake;
+  assign output_load = output_free & (skid_valid_q | take);
+  assign skid_load = take & ~output_free;
+
+  irt_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_arid_q <= {pick_slice, pick_data[irt_pkg::PQ_INDEX_W-1:0]};
+    skid_sector_q <= pick_data[REQUEST_W-1:irt_pkg::PQ_INDEX_W];
+  end
+
   irt_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    arid_q <= {pick_slice, pick_data[irt_pkg::PQ_INDEX_W-1:0]};
-    sector_q <= pick_data[REQUEST_W-1:irt_pkg::PQ_INDEX_W];
+    if (skid_valid_q) begin
+      arid_q <= skid_arid_q;
+      sector_q <= skid_sector_q;
+    end else begin
+      arid_q <= {pick_slice, pick_data[irt_pkg::PQ_INDEX_W-1:0]};
+      sector_q <= pick_data[REQUEST_W-1:irt_pkg::PQ_INDEX_W];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arvalid_q <= 1'b0;
-    end else if (address_free) begin
-      arvalid_q <= take;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (output_free) begin
+        arvalid_q <= skid_valid_q | take;
+      end
+      skid_valid_q <= skid_valid_q ? ~output_free : skid_load;
     end
   end
 
