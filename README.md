@@ -7,12 +7,13 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-**Status: not signed off.** The RTL is at a pending-queue depth of 8 (commit
-ffe1503). The function checks pass on it. The slice is routed at depth 8, has
-a GDS and a complete sign-off run, which fails slack (-26.9 ps at SS) and the
-netlist-against-RTL check (`signoff/pending`). The top is placed at depth 8 and has
-a balanced clock tree, but its global route still overflows, so it has no
-detailed route, GDS or sign-off run. What is open is listed below.
+**Status: not signed off.** The RTL is at commit 8212071: pending-queue depth 8,
+the valid-bit lookup registered in stage 5, the slice's reset and `slice_id`
+registered at its entry, and an AR skid register in the top. The function
+checks pass on it (bench 12 of 12). The slice of 9f48309 was routed and timed
+by sign-off (-3.3 ps setup at SS, +5.1 ps hold at FF); the slice and the top of
+8212071 are being implemented again. The top on a 56 um spine routes globally
+without overflow. Nothing is signed off yet; what is open is listed below.
 
 ## Commands
 
