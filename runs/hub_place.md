@@ -1,5 +1,28 @@
 # irt_hub placement
 
+## 56 um spine, RTL of 8212071
+
+`make hub-place THREADS=3 HUB_BUILD=build/irt_hub_r4 SLICE_DB=build/irt_slice_r4/4_cts.odb` on
+the slice of 8212071 (123.12 um square core, die 123.12 um) and the top with the AR skid
+register. The spine is 56 um since cb616df (runs/hub_route.md), and the south and north pins
+stand on M7 tracks.
+
+```
+hub die 528.498 x 302.130 um, slice 123.120 x 123.120 um, channel 12.000 um, spine 55.890 um
+revision B registers: 411 at the spine centre
+worst slack max 99.17
+```
+
+| figure | value | run |
+|---|---|---|
+| outline | 528.5 x 302.1 um, 1.749:1 | check_floorplan on 3_place.odb |
+| setup WNS at SS, placed | +99.2 ps (+30.3 ps before the AR skid register, on the 125.28 um slice) | 3_place.log |
+| cells of the top, placed | 31,234, 5.6% SLVT | check_vt_share on 3_place.odb |
+| SLVT, top and eight slices | 9.6% | same |
+| floorplan checks | 23 of 23 pass (keep-out at 176.17, 151.06 um; pins on their edges and layers) | check_floorplan |
+
+## 44 um spine (superseded)
+
 The hub places its own logic in the 44 um spine between two rows of four slices. The figures
 below come from `make hub-abstract hub-synth hub-floorplan hub-place THREADS=6` on the slice at a
 pending-queue depth of 8, whose views are abstracted from its database after the clock tree
