@@ -243,7 +243,15 @@ foreach {edge patterns} $groups {
     set_io_pin_constraint -pin_names $pins -region "[dict get $edge_names $edge]:$low-$high"
     continue
   }
+  # place_pin does not snap to the track grid, and a pin off the M7 tracks has no access for the
+  # detailed router (DRT-0255), so the first pin is put on an M7 track and the rest follow at a
+  # whole number of tracks.
+  set m7 [$tech findLayer M7]
+  set m7_grid [$block findTrackGrid $m7]
+  set m7_origin [lindex [$m7_grid getGridX] 0]
+  set m7_pitch [$m7 getPitch]
   set x [expr {$centre_x - [llength $pins] * $pin_spacing / 2}]
+  set x [expr {$m7_origin + round(double($x - $m7_origin) / $m7_pitch) * $m7_pitch}]
   # place_pin takes the pin's centre, so the pins sit half their length inside the edge.
   set half_length [dbu 0.1]
   set y [expr {$edge == "south" ? $half_length : $die_height - $half_length}]

@@ -31,7 +31,7 @@ platform's wire estimate.
 
 ![hub placement, placement density](irt_hub_place.png)
 
-## Floorplan
+### Floorplan
 
 From the floorplan log:
 
@@ -52,7 +52,7 @@ The south edge has two pins fewer than at depth 16, because the AXI ID is now 6 
 Synthesis gives 73,416 um2 with the eight slices. After placement the top holds 31,829 cells
 (taps and slices not counted), of which 10,539 are flip-flops and 182 clock gates.
 
-## Runs
+### Runs
 
 | run | slice depth | WNS SS (ps) | TNS (ps) | hold, ideal (ps) | cells | SLVT | slew limit misses |
 |---|---|---|---|---|---|---|---|
@@ -68,7 +68,7 @@ The slew misses are on the south and north port nets (`dlv0_data`, `dlv1_data`, 
 whose 133 um of wire over a slice is estimated at the platform's average resistance. They are
 judged again at global routing.
 
-## Scan
+### Scan
 
 The chains were stitched in bands across the spine, which put most shift hops between registers
 of different clock gates. After the tree such a hop shares the clock only down to the root pads,
@@ -87,7 +87,7 @@ The log gives eight `core_clk` chains of 1,268 and 1,269 flip-flops (chains 32 t
 groups) and one `ring_clk` chain of 368 (chain 40). The 16 first stages of the synchronizers stay
 out of the chains.
 
-## Worst path (run 5)
+### Worst path (run 5)
 
 ```
 Startpoint: axi_arready (input port clocked by core_clk)
@@ -101,7 +101,7 @@ Endpoint: u_axi_read.gen_queue[1].u_queue.count_q[0]$_SDFF_PN0_
 As at depth 16, the AXI ready input with its 45% budget crosses the wire from the south pin to
 the AR queue counters.
 
-## Open
+### Open
 
 * The slew misses on the south and north port nets are to be judged at global routing.
 * The placement density heat map colours the first two channels although they hold no rows.
