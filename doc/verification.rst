@@ -47,8 +47,12 @@ invalidate     a read in flight with a late stale beat, held payloads and
                held errors behind a long miss in every slice, leaves
                changed under cached lines, an invalidate while the device
                streams, a held NOT_PRESENT made present, the install and
-               join forms of DR-3, and LIMIT, FOREIGN and READ_ERROR held
-               in every pending entry of slice 1
+               join forms of DR-3, LIMIT, FOREIGN and READ_ERROR held in
+               every pending entry of slice 1, and a sweep in which one
+               device per slice with events 0 to 1023 fills every line of
+               an empty cache and hits on every key, its leaves are made
+               absent, and after an invalidate every key must complete
+               with NOT_PRESENT
 errors         event limits and a lowered limit, disabled and foreign
                requesters, SLVERR, DECERR, EXOKAY and RLAST low, absent and
                reserved leaves, mixed errors on both streams
@@ -196,7 +200,17 @@ Mutants answered by the new cases:
   must not be installed, so a later message reads it after the limit is
   raised (misses);
 * slice 98, entry 0 of the stream 1 completion queue: fourteen completions
-  fill both queues of one slice behind a stalled bus (backpressure).
+  fill both queues of one slice behind a stalled bus (backpressure);
+* hub 4 of the ``fn_r4`` run, the valid bit of set 69, way 3 in slice 3
+  stuck at 1: the sweep fills every line of every slice and then requires a
+  new read for every key after the invalidate (invalidate).
+
+We checked the sweep on scratch copies of the RTL. With that bit
+forced to 1 in slice 3 only, the invalidate run fails (event 809 of slot 987
+delivers its old leaf instead of NOT_PRESENT) and the other eleven runs pass.
+A copy that takes the slice and the bit from the command line fails the
+invalidate run at each of twelve lines spread over all eight slices, and
+passes with no bit forced.
 
 Directed cases
 --------------

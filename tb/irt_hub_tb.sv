@@ -1717,6 +1717,62 @@ module irt_hub_tb;
     if (scrub_samples == 0) mismatch("no SCRUB_LENGTH was read");
   endtask
 
+  // CACHE SWEEP
+  function automatic int cache_set(int h, int event_id);
+    logic [6:0] index;
+    logic [5:0] spread;
+    index = h[9:3];
+    spread = index[5:0] ^ {index[6], 5'b00000};
+    return int'({event_id[7:2] ^ spread, event_id[1:0]});
+  endfunction
+
+  // One device per slice with all 1,024 events fills every line of an empty cache. After the
+  // invalidate the leaves are absent, so each key must complete with NOT_PRESENT from a new read.
+  // The absent leaves also keep the reads from installing a copy that a later key of the sector
+  // would hit in a lower way than its old line.
+  task automatic sweep_cache(int slices [$]);
+    int slots [$];
+    logic [15:0] tags [$];
+    int refetched;
+
+    foreach (slices[i]) slots.push_back(slot(slices[i], 120 + slices[i]));
+    map_devices(slots, 1023);
+    warm(slots, 1024);
+
+    // every line holds its own key
+    forbid_reads = 1'b1;
+    expect_hits = 1'b1;
+    for (int e = 0; e < 1024; e++) foreach (slots[i]) void'(send((i + e / 4) % 2, slots[i], e));
+    drain(20000);
+    forbid_reads = 1'b0;
+    expect_hits = 1'b0;
+
+    // absent leaves, then the invalidate
+    foreach (slots[i]) for (int e = 0; e < 1024; e++) set_leaf(leaf_address(slots[i], e), {1'b0, 15'd0, 48'h0});
+    foreach (slots[i]) send_command(slots[i], COMMAND_INVALIDATE);
+    foreach (slices[i]) wait_walk(slices[i], 100);
+
+    // every key misses
+    for (int e = 0; e < 1024; e++) foreach (slots[i]) tags.push_back(send((i + e / 4) % 2, slots[i], e));
+    drain(40000);
+    foreach (tags[k]) begin
+      int h;
+      int e;
+      h = slots[k % slots.size()];
+      e = k / slots.size();
+      if (!result_cycle.exists(int'(tags[k])) || result_delivered[int'(tags[k])] || result_word[int'(tags[k])][34:32] != STATUS_NOT_PRESENT)
+        mismatch($sformatf("sweep: slice %0d set %0d, event %0d of slot %0d was not read again after the invalidate", h & 7, cache_set(h, e), e, h));
+    end
+    refetched = 0;
+    foreach (slots[i]) begin
+      for (int e = 0; e < 1024; e += 4) begin
+        if (reads_of(sector_of(slots[i], e)) >= 2) refetched++;
+        else mismatch($sformatf("sweep: sector of event %0d of slot %0d not read after the invalidate", e, slots[i]));
+      end
+    end
+    $display("NOTE invalidate: %0d lines of %0d slices filled and cleared, %0d sectors read again", 1024 * slots.size(), slots.size(), refetched);
+  endtask
+
   // TEST: INVALIDATE
   task automatic test_invalidate();
     int x;
@@ -1951,6 +2007,16 @@ module irt_hub_tb;
         foreach (tags[i]) expect_status(tags[i], codes[i], $sformatf("held error %0d of round %0d across an invalidate", i, round));
         wait_walk(1, 100);
       end
+    end
+
+    // every line of every slice cleared
+    // A core reset empties the cache first, because lines left by the cases above would take
+    // ways from the sweep's device.
+    begin
+      int slices [$];
+      fresh_core();
+      for (int s = 0; s < 8; s++) slices.push_back(s);
+      sweep_cache(slices);
     end
   endtask
 
