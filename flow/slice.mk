@@ -80,7 +80,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/route.tcl
 
 # FILL AND FINAL REPORTS
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v &: \
-    $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/final.tcl
+    $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/final.tcl scripts/slew_eco.tcl
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/6_final.log
 
 # GDS

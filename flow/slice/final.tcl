@@ -4,6 +4,21 @@ source [file dirname [info script]]/liberty.tcl
 read_db $::env(SLICE_BUILD)/5_2_route.odb
 set reports $::env(SLICE_BUILD)/reports
 
+# SLEW ECO
+# Timed on the routed parasitics, drivers of pins within 5 ps of the 200 ps slew limit take their
+# SLVT twin (in_credit read 204 ps at SS at 8212071).
+set clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SLICE_BUILD)/5_3_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SLICE_BUILD)/5_3_routed.spef
+}
+source scripts/slew_eco.tcl
+swap_slew_drivers 195 $reports/6_slew_eco.rpt
+
 # FILL
 # Fill only: decap cells placed after routing can break spacing to the wires. Each
 # threshold voltage has its own fillers, because a gap takes the implant of its row.
