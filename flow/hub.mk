@@ -95,7 +95,7 @@ $(HUB_BUILD)/5_2_grt_repaired.odb: $(HUB_BUILD)/4_cts.odb $(HUB_SDC) flow/hub/gl
 $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_route.log
 
-$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl
+$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/final.tcl 2>&1 | tee $(HUB_BUILD)/logs/6_final.log
 
 # CONGESTION DIAGNOSIS

@@ -5,6 +5,20 @@ file mkdir $build/reports
 read_db $build/5_route.odb
 source flow/hub/liberty.tcl
 
+# SLEW ECO
+# Timed on the routed parasitics, drivers of pins within 5 ps of the 200 ps slew limit take their
+# SLVT twin, which has the same footprint and pins.
+set ::clock_tree_built 1
+read_sdc $::env(HUB_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_routed.spef
+}
+source scripts/slew_eco.tcl
+swap_slew_drivers 195 $build/reports/6_slew_eco.rpt
+
 # FILL
 # Fill only: decap cells placed after routing can break spacing to the wires. Each threshold
 # voltage has its own fillers, because a gap takes the implant of its row.
