@@ -96,6 +96,9 @@ $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_route.log
 
 $(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
+	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_route.odb ECO_SDC=$(HUB_SDC) \
+	  ECO_THRESHOLD=195 ECO_LIST=$(HUB_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_3_slew_eco.rpt \
+	  $(HUB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_slew_eco.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/final.tcl 2>&1 | tee $(HUB_BUILD)/logs/6_final.log
 
 # CONGESTION DIAGNOSIS

@@ -5,19 +5,21 @@ read_db $::env(SLICE_BUILD)/5_2_route.odb
 set reports $::env(SLICE_BUILD)/reports
 
 # SLEW ECO
-# Timed on the routed parasitics, drivers of pins within 5 ps of the 200 ps slew limit take their
-# SLVT twin (in_credit read 204 ps at SS at 8212071).
-set clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SLICE_BUILD)/5_3_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SLICE_BUILD)/5_3_routed.spef
+# The list from scripts/slew_eco.tcl, made on this database's extracted parasitics: each driver
+# of a pin within 5 ps of the 200 ps slew limit takes its SLVT twin.
+set swaps [open $::env(SLICE_BUILD)/5_3_slew_eco.txt]
+foreach line [split [string trim [read $swaps]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line instance twin
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+    error "slew ECO: cannot give $instance the master $twin"
+  }
+  puts "slew ECO: $instance -> $twin"
 }
-source scripts/slew_eco.tcl
-swap_slew_drivers 195 $reports/6_slew_eco.rpt
+close $swaps
 
 # FILL
 # Fill only: decap cells placed after routing can break spacing to the wires. Each
