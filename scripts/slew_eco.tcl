@@ -81,7 +81,7 @@ foreach name [lsort -unique $names] {
 
 set out [open $::env(ECO_LIST) w]
 dict for {instance twin} $swaps {
-  puts $out "$instance $twin"
+  puts $out [list $instance $twin]
 }
 close $out
 puts "slew ECO: [llength $names] pins over $threshold ps, [dict size $swaps] drivers to swap, [llength $left] left"

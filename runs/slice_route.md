@@ -1,6 +1,47 @@
 # Slice clock tree, routing and sign-off
 
-## Depth 8, valid-bit lookup registered in stage 5 (9f48309)
+## RTL of 8212071: routed, timing met
+
+The RTL of 11aa861 registers `slice_id` at the slice's entry, which took the compare of the
+captured fill ID with `slice_id` (a 60% input) off the beat clock gate's enable, the worst path
+(-2.2 ps) of the run below at global route. Synthesis gave 30,030 cells, 7,850 um2 with the
+SRAMs, so the square core came back to 120.96 um (die 123.12 um). The slice of 8212071 is the
+same netlist (the change of 8212071 is in the top). Flow of d5ea196, 8 threads
+(`make slice-grt`, then `make slice-gds slice-views`), logs in build/irt_slice/logs:
+
+| stage | setup WNS SS (ps) | hold WNS FF (ps) | log |
+|---|---|---|---|
+| placed | +18.3 | | 3_place.log |
+| tree, repaired, functional | +2.1 | +9.9 | 4_cts.log |
+| global route, before repair | -41.5 | -14.6 | 5_1_grt.log |
+| global route, first hold pass, functional | +3.9 | +0.9 | 5_1_grt.log |
+| global route, second hold pass, functional | +3.9 | +15.0 | 5_1_grt.log |
+| final, own extraction | +3.7 | +15.7 | 6_final.log |
+
+The router ended clean after eight passes (16,960, 3,504, 2,666, 144, 17, 6, 6, 0). The first
+hold pass at global route reached +25 ps on its own estimate; legalizing its 354 buffers (6% of
+the area) and routing the clock wires again left +0.9 ps on scan hops between gated and free
+registers, and the second pass brought that to +15.0 ps.
+
+The slew ECO (scripts/slew_eco.tcl) found one pin within 5 ps of the limit and gave its driver
+the SLVT twin:
+
+```
+slew ECO: in_credit, place7261 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+slew ECO: 1 pins over 195 ps, 1 drivers to swap, 0 left
+```
+
+Before it, sign-off of this database (`build/signoff/irt_slice_r4pre`) failed electrical on
+that pin (in_credit 204.2 ps against 200 ps) and ir, and passed slack and 24 other checks. A
+first version of the ECO extracted the database in the final session before writing it,
+which drops the router's patches, and lvs then found seven M2 patches missing from the GDS;
+the list is now made in a session of its own.
+
+Scan shift on the routed database (`make scan-shift-slice
+SCAN_SLICE_DB=build/irt_slice/6_final.odb`): 4 chains, 5,866 flops, longest 1,467, 3,062
+cycles, 0 failing.
+
+## Depth 8, valid-bit lookup registered in stage 5 (9f48309, superseded)
 
 The RTL of 9f48309 reads the valid bits in stage 5 and registers them, and registers
 `core_rst_n` at the slice's entry. Synthesis gave 30,673 cells (5,863 flops), 85 um2 more
