@@ -141,7 +141,7 @@ $(HUB_BUILD)/6_final.gds: $(HUB_BUILD)/6_final.odb $(wildcard $(SLICE_GDS))
 	  --output $(HUB_BUILD)/klayout.lyt --reference-dir $(HUB_BUILD) \
 	  --lef-files $(HUB_PLATFORM)/lef/asap7_tech_1x_201209.lef $(HUB_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(HUB_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_VIEWS)/irt_slice.lef
-	set -o pipefail; GDS_ALLOW_EMPTY=$(if $(wildcard $(SLICE_GDS)),,irt_slice) \
+	set -o pipefail; GDS_ALLOW_EMPTY="fakeram.*$(if $(wildcard $(SLICE_GDS)),,|irt_slice)" \
 	  klayout -zz -rd design_name=irt_hub -rd in_def=$(HUB_BUILD)/6_final.def \
 	  -rd in_files="$(HUB_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(HUB_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(HUB_BUILD)/logs/6_gds.log
