@@ -1,5 +1,8 @@
 # Merced-IRT build: RTL checks, models, both levels' flows and sign-off.
 SHELL := /bin/bash
+
+# A failed recipe leaves no half-written result that a later run would take as up to date.
+.DELETE_ON_ERROR:
 export TMPDIR := /tmp
 
 BUILD ?= build
