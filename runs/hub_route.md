@@ -1,5 +1,37 @@
 # irt_hub routing
 
+## Routed on the slice of 8212071 (d5ea196)
+
+`make hub-route` then `make hub-gds` (8 and 6 threads) on the placement of runs/hub_place.md,
+with the tree balanced against the routed slice's views. The global route ended without
+overflow after its extra iterations. The detailed router (M2 to M7, 55 minutes, 18.7 GB peak)
+counted 20,394, 4,484, 3,692, 232, 21, 16, 16, 2 and 0 violations. A first attempt stopped at
+once with DRT-0255 on every south and north pin: `place_pin` had put them off the M7 tracks
+(x 247.406 um for a track at 247.376 um), and the floorplan now puts the first pin on a track.
+
+| stage | setup WNS SS (ps) | hold WNS FF (ps) | register skew SS (ps) | log |
+|---|---|---|---|---|
+| tree, repaired (placement estimate) | +5.2 | +5.0 | | 4_cts.log |
+| global route, repaired | +5.4 | +5.0 | 98.0 | 5_1_global_route.log |
+| final, own extraction | +6.5 | -21.3 (TNS -1,048) | 95.2 | 6_final.log |
+
+The hold misses at FF run from the slices of the two east columns into the delivery and
+completion queues of the spine. Against the mean arrival of the top's registers at SS the
+slices' clock pins plus insertion delay stood at -6.5 ps (west column), -20.6, -36.6 and
+-44.4 ps (east column) after routing, while the tree had balanced them within +1 to +13 ps on
+its M5 wire estimate. The trunk along the spine routes on M4 to M7 and comes out faster than
+that estimate, the more so the nearer the column is to the clock pin. Balancing the taps on
+global-route parasitics, or estimating the trunk on M6, is the fix; it was not run.
+
+The slew ECO (scripts/slew_eco.tcl) found 2,753 pins within 5 ps of the 200 ps limit on the
+routed parasitics, 1,792 of them over it and 43 over 250 ps (the worst, `dlv0_data[30]`, at
+354 ps: the delivery outputs run 137 um on M7 over the slices from the registers at the spine
+centre with no cell on the way). It gave 282 drivers their SLVT twin; 679 pins have drivers
+that are SLVT already or have no twin. Repair at global route used the 200 ps limit without
+margin and the route's estimate, and the detailed route's wires came out slower.
+
+![routed top](irt_hub_route.png)
+
 ## 56 um spine, routed slice views (cb616df to 7273ff0)
 
 The earlier runs below were on a 44 um spine. The spine is now 56 um (flow/hub/floorplan.tcl),
