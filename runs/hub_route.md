@@ -7,7 +7,7 @@ with the tree balanced against the routed slice's views. The global route ended 
 overflow after its extra iterations. The detailed router (M2 to M7, 55 minutes, 18.7 GB peak)
 counted 20,394, 4,484, 3,692, 232, 21, 16, 16, 2 and 0 violations. A first attempt stopped at
 once with DRT-0255 on every south and north pin: `place_pin` had put them off the M7 tracks
-(x 247.406 um for a track at 247.376 um), and the floorplan now puts the first pin on a track.
+(the centre of `axi_rdata[22]` at x 247.422 um, between the tracks at 247.376 and 247.440 um), and the floorplan now puts the first pin on a track.
 
 | stage | setup WNS SS (ps) | hold WNS FF (ps) | register skew SS (ps) | log |
 |---|---|---|---|---|
