@@ -51,7 +51,7 @@ read_verilog $slice_netlist
 read_verilog $hub_netlist
 link_design irt_hub
 
-set copies [get_cells -quiet u_slice*]
+set copies [get_cells -quiet -filter "ref_name == irt_slice" *]
 if {[llength $copies] != $slices} {
   puts "FLAT FAIL: found [llength $copies] slice instances, expected $slices"
   exit 1
@@ -63,6 +63,10 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 
 # CONSTRAINTS
 # The hub's SDC holds the SRAM derates when the slices' cells are loaded.
+# The port budgets refer to the registers' mean clock arrival, which the constraints can only
+# find once the clocks are propagated, so they are read a second time.
+read_sdc $hub_sdc
+set_propagated_clock [all_clocks]
 read_sdc $hub_sdc
 set_propagated_clock [all_clocks]
 

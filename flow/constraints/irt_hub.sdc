@@ -41,6 +41,11 @@ if {!$::test_controls_free} {
   set_case_analysis $test_level [get_ports scan_en]
   # test_mode is high throughout a test and tied low in func.
   set_case_analysis $test_level [get_ports test_mode]
+  # The tester holds both reset pins released while it shifts. test_mode bypasses the
+  # synchronizers, so a pin left free would run straight through to the port gates.
+  if {$::mode eq "shift"} {
+    set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
+  }
 }
 
 # OCV
