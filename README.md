@@ -10,12 +10,13 @@ read unit and the register ring bridge.
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: not signed off.** RTL at commit 8212071 (bench at b774a23), flow at
-d5ea196. The slice of that RTL is routed and its sign-off run is SIGNOFF OPEN:
-26 checks pass, timing is met (setup +3.7 ps at SS, hold +15.7 ps at FF), and
-only the supply drop is open (0.56% and 0.66% against 0.5%). The top is routed
-on a 56 um spine and has a GDS; its first complete sign-off run is in progress,
-and its own final timing shows hold misses at FF (-21.3 ps) on paths from the
-east slices and slew misses on long nets. The RTL is not frozen. What is open is
+d5ea196. The slice is routed and its sign-off run is SIGNOFF OPEN: 26 checks
+pass, timing is met (setup +3.7 ps at SS, hold +15.7 ps at FF), and only its
+supply drop is open (0.56% and 0.66% against 0.5%). The top is routed on a 56 um
+spine and has a GDS and a complete sign-off run, which fails hold (-21.3 ps at
+FF, from the east slices), slew (615 pins), one clock pin's slew and the supply
+drop (5.1% against 2.5%); all are listed in `signoff/pending`. Flat timing and
+scan shift ran on both routed databases. The RTL is not frozen. What is open is
 listed below.
 
 ## Commands
@@ -71,23 +72,27 @@ Every figure names the run that made it and the commit of its inputs.
 | top final timing, own extraction | at least 0 | setup +6.5 ps at SS, hold -21.3 ps at FF | `make hub-gds` (runs/hub_route.md) | d5ea196 |
 | top register skew at SS, routed | | 95.2 ps; slices -6.5 to -45.7 ps against the registers | same | d5ea196 |
 | SLVT share | at most 25% a level | slice 10.1%, top 5.6%, 9.6% in all (placed) | `make check-vt-share` | 8212071 |
-| CI | passes, aim at 20 minutes | see the closing commit | `bash .ci/run` on a clean clone, empty HOME | |
+| CI | passes, aim at 20 minutes | 11 of 11 steps in 19 minutes at 4 threads | `bash .ci/run` on a clean clone, empty HOME | 1453abf |
+| top sign-off run | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir (signoff/pending); drc see runs/hub_route.md | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
+| top mutants and coverage | 26 of 30, 14 of 20; 90% | see runs/hub_route.md | same | d5ea196 |
+| flat timing, func | at least 0 | setup +3.7 ps at SS; hold -28.1 ps at SS, -30.6 ps at FF | `make flat-timing` | d5ea196 |
+| scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops, 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | d5ea196 |
 
 ## Open
 
-- The top's first complete sign-off run, flat timing of both netlists and
-  the scan shift check of the top on its routed database are running or
-  not yet run; `make signoff` has not run end to end.
-- Top hold at FF: -21.3 ps after routing, from the slices of the east
-  columns, whose clock pins came out 37 to 46 ps early against the top's
-  registers once the trunk was routed (runs/hub_route.md). The taps need
-  balancing on routed or global-route parasitics.
-- Top slew: 1,792 pins over 200 ps at SS on the routed parasitics before the
-  SLVT swap of 282 drivers, among them the delivery outputs, which run 137 um
-  over the slices from the spine centre. Repair at global route needs a slew
-  margin, and the delivery outputs stronger drivers.
-- Slice supply drop 0.56% and 0.66% against 0.5% (signoff/pending): the M5
-  straps are the slice's supply pins, so widening them changes the abstract
-  and the top's floorplan.
+- Top hold: -21.3 ps at FF in sign-off, -30.6 ps flat, from the slices of the
+  east columns, whose clock pins came out 37 to 46 ps early against the
+  top's registers once the trunk was routed (runs/hub_route.md). The taps
+  need balancing on global-route or routed parasitics.
+- Top slew: 615 pins over 200 ps at SS after the SLVT swap of 282 drivers,
+  among them the delivery outputs, which run 137 um over the slices from the
+  spine centre. Repair at global route needs a slew margin, and the delivery
+  outputs stronger drivers. One clock pin has 93.7 ps of slew at TT.
+- Top supply drop 5.1% and 4.6% against 2.5% at the bump plan's feed points:
+  the via stacks down to the slices keep two cuts a level.
+- Slice supply drop 0.56% and 0.66% against 0.5%: the M5 straps are the
+  slice's supply pins, so widening them changes the abstract and the top's
+  floorplan.
+- `make signoff` has not run end to end from a clean checkout.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
 - RTL freeze is not declared.

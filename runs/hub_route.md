@@ -32,6 +32,47 @@ margin and the route's estimate, and the detailed route's wires came out slower.
 
 ![routed top](irt_hub_route.png)
 
+### Sign-off and flat timing
+
+The first complete run of the top (`signoff run signoff/irt_hub.toml -j 6 --record`, slice
+views and GDS of d5ea196, configuration of 7273ff0 plus the crossing and constant-output
+entries of that run's second start) passed lock, size, structure, crossings, design, equiv,
+placement, bench, coverage, parasitics, corners, grid, macros, power, gatesim, exceptions,
+constrained, sdc, lvs, routing, rtl and mutants, and failed:
+
+```
+FAIL  electrical  fail slew/func/SS: 615 pins over; worst dlv0_data[30] 0.3468 ns (at most 0.2)
+FAIL  slack       fail hold/func/SS: -0.012255 ns, axi_rid[3] to u_axi_read.fill_id[3]$_DFF_P_/D
+                  fail hold/func/FF: -0.021322 ns, u_slice2/dlv_data0[3] to
+                    u_delivery0.gen_queue[2].u_queue.gen_entry[0].entry_q[3]$_DFF_P_/D; 147 of 24919 endpoints miss
+                  fail output_setup/shift/SS: -4.116 ns, ring_rst_n to ring_in_ready
+FAIL  clocks      fail slew/func/TT: 93.675 ps (at most 60), u_delivery0.gen_queue[7].u_queue.credit$_SDFF_PN0_/CLK
+FAIL  ir          fail drop/VDD: 5.0871 % (at most 2.5), 32 mV at u_slice7
+                  fail drop/VSS: 4.6227 % (at most 2.5), 29.1 mV at u_slice0
+```
+
+The shift-mode output setup ran from the reset pins through the `test_mode` bypass of the
+synchronizers to the port gates; the SDC now holds both pins released in shift mode, as the
+tester does. The other failures are in signoff/pending.
+
+Flat timing of both netlists with each slice copy's parasitics (`make flat-timing`, sta, one
+corner and mode a session, on the two sign-off runs' netlists and SPEF):
+
+| mode, corner | setup WNS (ps) | hold WNS (ps) | hold TNS (ps) |
+|---|---|---|---|
+| func SS | +3.7 | -28.1 | -96.5 |
+| func FF | +221.1 | -30.6 | -3,313.6 |
+| shift SS | +624.7 | +8.8 | 0 |
+| shift FF | +801.0 | -12.8 | -29.2 |
+
+The worst flat hold path is the top's worst with the slice's own register in place of its
+view (`u_slice2/dlv_queue0.out_data[3]` into the delivery queue), 9 ps worse than the top
+timed on the slice's views. Setup inside the slices is as signed off (+3.7 ps).
+
+Scan shift on the routed databases (`make scan-shift-hub SCAN_HUB_DB=build/irt_hub/6_final.odb
+SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb`): 41 chains, 57,491 flops, longest 1,467,
+3,062 cycles, 0 failing.
+
 ## 56 um spine, routed slice views (cb616df to 7273ff0)
 
 The earlier runs below were on a 44 um spine. The spine is now 56 um (flow/hub/floorplan.tcl),
