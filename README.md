@@ -16,8 +16,8 @@ supply drop is open (0.56% and 0.66% against 0.5%). The top is routed on a 56 um
 spine and has a GDS and a complete sign-off run, which fails hold (-21.3 ps at
 FF, from the east slices), slew (615 pins), one clock pin's slew and the supply
 drop (5.1% against 2.5%); all are listed in `signoff/pending`. Flat timing and
-scan shift ran on both routed databases. The RTL is not frozen. What is open is
-listed below.
+scan shift ran on both routed databases. RTL freeze is declared at 8212071. What is
+open is listed below.
 
 ## Commands
 
@@ -73,10 +73,23 @@ Every figure names the run that made it and the commit of its inputs.
 | top register skew at SS, routed | | 95.2 ps; slices -6.5 to -45.7 ps against the registers | same | d5ea196 |
 | SLVT share | at most 25% a level | slice 10.1%, top 5.6%, 9.6% in all (placed) | `make check-vt-share` | 8212071 |
 | CI | passes, aim at 20 minutes | 11 of 11 steps in 19 minutes at 4 threads | `bash .ci/run` on a clean clone, empty HOME | 1453abf |
-| top sign-off run | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir (signoff/pending); drc see runs/hub_route.md | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
-| top mutants and coverage | 26 of 30, 14 of 20; 90% | see runs/hub_route.md | same | d5ea196 |
+| top sign-off run | SIGNOFF PASS | FAIL: 24 pass (DRC, LVS, routing, equiv, rtl, gatesim among them); slack, electrical, clocks, ir fail (signoff/pending); levels open | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
+| top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | same | d5ea196 |
+| power at SS, workload, top and slices | | 284.7 mW | same | d5ea196 |
+| cells, all levels | | 239,783 | same | d5ea196 |
 | flat timing, func | at least 0 | setup +3.7 ps at SS; hold -28.1 ps at SS, -30.6 ps at FF | `make flat-timing` | d5ea196 |
 | scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops, 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | d5ea196 |
+
+## RTL freeze
+
+The RTL is frozen at commit 8212071. Its last changes each answered a report:
+the valid-bit lookup registered in stage 5 and the slice's reset registered
+at its entry (slice setup -26.9 ps at SS, runs/slice_route.md), `slice_id`
+registered at entry (-2.2 ps at the slice's global route), and the AR skid
+register (-51.0 ps from `axi_arready` at the top's global route,
+runs/hub_route.md). What the sign-off runs of that RTL still fail is in the
+layout: clock balance, slew repair and the supply grid. From here an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Open
 
@@ -95,4 +108,3 @@ Every figure names the run that made it and the commit of its inputs.
   floorplan.
 - `make signoff` has not run end to end from a clean checkout.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
-- RTL freeze is not declared.

@@ -1,17 +1,20 @@
 # Run records
 
 Each record gives the decisive runs of one stage with their figures, a few report
-lines and a picture. `signoff.csv` holds the slice's main figures as the sign-off
+lines and a picture. `signoff.csv` holds both levels' main figures as the sign-off
 command recorded them.
 
 | record | stage | decisive figures | commit |
 |---|---|---|---|
-| slice_depth.md | pending-queue depth | 30,428 cells at depth 8, 35,648 at 16; chains of at most 1,465 flops | 2578e52 |
-| slice_place.md | slice floorplan, scan, placement | core 120.96 um, 53.5%; setup +0.4 ps at SS | 2578e52 |
-| slice_route.md | slice tree, routing, sign-off | router clean; signed-off setup -26.9 ps at SS, hold +0.07 ps at FF; 25 checks pass | fdaecf3 |
-| hub_place.md | top floorplan and placement | 528.5 x 290.3 um (1.82:1); setup +36.6 ps at SS | e3f199c |
-| hub_cts.md | top clock tree | skew 67.8 ps at SS; after repair +13.9 ps setup, +5.1 ps hold, 897 hold buffers | e3f199c |
-| hub_route.md | top global route | 2,855 overflow in a 5-iteration diagnosis; not routed | e64f33f |
+| slice_depth.md | pending-queue depth | 30,030 cells at depth 8 (11aa861), 35,648 at 16 | 11aa861 |
+| slice_place.md | slice floorplan, scan, placement | core 120.96 um, 54.2%; setup +18.3 ps at SS | 11aa861 |
+| slice_route.md | slice tree, routing, sign-off | SIGNOFF OPEN, 26 checks pass; setup +3.7 ps at SS, hold +15.7 ps at FF; drop 0.56% and 0.66% open | d5ea196 |
+| hub_place.md | top floorplan and placement | 528.5 x 302.1 um (1.75:1), 56 um spine; setup +99.2 ps at SS | 8212071 |
+| hub_cts.md | top clock tree | depth-8 tree of the 44 um spine (superseded figures); the 56 um runs are in hub_route.md | e3f199c |
+| hub_route.md | top global and detailed route, sign-off, flat timing | routed clean; sign-off fails hold -21.3 ps at FF, slew, one clock slew, drop 5.1%; flat hold -30.6 ps at FF | d5ea196 |
+
+RTL freeze: commit 8212071 (bench at b774a23). Every RTL change after it needs a reason from a
+report, a review finding or a failing test.
 
 Pictures: `irt_slice_place.png` (placed slice), `irt_slice_route.png` (routed slice),
-`irt_hub_place.png` (placed top).
+`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top).

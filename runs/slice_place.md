@@ -1,5 +1,24 @@
 # Slice floorplan and placement
 
+## RTL of 11aa861
+
+`make slice-grt THREADS=8 SLICE_BUILD=build/irt_slice_r4` on the RTL of 11aa861 (slice_id
+registered at entry), the netlist that the routed slice of 8212071 uses:
+
+```
+Floorplan: 7849.7 um2 of cells and SRAMs, core 120.96 um square, die 123.12 um
+Placed at SS: WNS 18.3 ps, TNS 0.0 ps
+```
+
+| figure | value | run |
+|---|---|---|
+| utilization at placement | 54.2% (7,928 of 14,631 um2) | `make check-floorplan` on 3_place.odb |
+| SLVT at placement | 10.1% of 30,454 cells | `make check-vt-share` on 3_place.odb |
+| scan chains | 1,467, 1,467, 1,467, 1,465 flops | scan shift on the routed database |
+
+![placed slice](irt_slice_place.png)
+
+
 `irt_slice` is placed by the project's own scripts (`make slice-place THREADS=4`) from the
 synthesized netlist at a pending-queue depth of 8. The placed slice meets setup at SS with
 5% OCV and 33 ps of uncertainty under ideal clocks, so no RTL change was needed at this
