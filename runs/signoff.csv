@@ -13,7 +13,7 @@ irt_hub,hold_slack_ns,-0.021322
 irt_hub,max_delays_ns,1
 irt_hub,period_ns,1.111
 irt_hub,power_mw,284.736
-irt_hub,setup_slack_ns,-4.11596
+irt_hub,setup_slack_ns,0.00652
 irt_hub,synth_cells,25180
 irt_hub,timed_endpoints,50545
 irt_hub,wire_length_um,955339

@@ -53,7 +53,9 @@ FAIL  ir          fail drop/VDD: 5.0871 % (at most 2.5), 32 mV at u_slice7
 
 The shift-mode output setup ran from the reset pins through the `test_mode` bypass of the
 synchronizers to the port gates; the SDC now holds both pins released in shift mode, as the
-tester does. The other failures are in signoff/pending.
+tester does. With that SDC the slack group alone (`signoff run signoff/irt_hub.toml --only slack
+--record`, build/signoff/hub_slack3) reads setup +6.5 ps and hold -21.3 ps and is OPEN: every
+miss left is under the pending row. The other failures are in signoff/pending.
 
 Flat timing of both netlists with each slice copy's parasitics (`make flat-timing`, sta, one
 corner and mode a session, on the two sign-off runs' netlists and SPEF):
