@@ -146,6 +146,9 @@ the east end and is released two clock edges later in its own domain, so the
 pin has no input delay. The bound of 1000 ps limits the path from the pin to
 the synchronizer clears and to the port gates that close the message ports as
 the pin falls. In shift mode ``test_mode`` passes the pins around the
-synchronizers to the reset trees, and the same bound covers that path.
+synchronizers, which would let a pin run straight through to the port gates
+and the ring outputs against a 45% output budget. The tester holds both pins
+released while it shifts, so the top's SDC holds them at 1 by case analysis
+in shift mode.
 
 No full false path, clock group or multicycle path is used at either level.
