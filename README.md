@@ -73,7 +73,7 @@ Every figure names the run that made it and the commit of its inputs.
 | top register skew at SS, routed | | 95.2 ps; slices -6.5 to -45.7 ps against the registers | same | d5ea196 |
 | SLVT share | at most 25% a level | slice 7.3%, top 5.8%, 7.2% in all (routed; 10.1%, 5.6%, 9.6% placed) | `make check-vt-share` on 6_final.odb | d5ea196 |
 | floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 8212071 |
-| CI | passes, aim at 20 minutes | 11 of 11 steps in 19 minutes at 4 threads | `bash .ci/run` on a clean clone, empty HOME | 1453abf |
+| CI | passes, aim at 20 minutes | 11 of 11 steps in 13.5 minutes at 8 threads (19 at 4, 1453abf) | `bash .ci/run` on a clean clone, empty HOME | 566ed6b |
 | top sign-off run | SIGNOFF PASS | FAIL: 24 pass (DRC, LVS, routing, equiv, rtl, gatesim among them); slack, electrical, clocks, ir fail (signoff/pending); levels open | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
 | top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | same | d5ea196 |
 | power at SS, workload, top and slices | | 284.7 mW | same | d5ea196 |
