@@ -85,19 +85,24 @@ hub-gds: $(HUB_BUILD)/6_final.gds
 $(HUB_BUILD)/4_1_cts_tree.odb: $(HUB_BUILD)/3_place.odb $(HUB_SDC) flow/hub/cts_tree.tcl flow/hub/liberty.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/cts_tree.tcl 2>&1 | tee $(HUB_BUILD)/logs/4_1_cts_tree.log
 
-$(HUB_BUILD)/4_cts.odb: $(HUB_BUILD)/4_1_cts_tree.odb $(HUB_SDC) flow/hub/cts.tcl flow/hub/liberty.tcl scripts/clock_report.tcl
+$(HUB_BUILD)/4_cts.odb: $(HUB_BUILD)/4_1_cts_tree.odb $(HUB_SDC) flow/hub/cts.tcl flow/hub/liberty.tcl scripts/clock_report.tcl \
+    flow/hub/clock_pads.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/cts.tcl 2>&1 | tee $(HUB_BUILD)/logs/4_cts.log
 
-$(HUB_BUILD)/5_2_grt_repaired.odb: $(HUB_BUILD)/4_cts.odb $(HUB_SDC) flow/hub/global_route.tcl flow/hub/routing_layers.tcl \
-    flow/hub/liberty.tcl
+$(HUB_BUILD)/5_1_grt.odb: $(HUB_BUILD)/4_cts.odb $(HUB_SDC) flow/hub/global_route.tcl flow/hub/routing_layers.tcl \
+    flow/hub/liberty.tcl flow/hub/clock_pads.tcl scripts/clock_report.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/global_route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_1_global_route.log
+
+$(HUB_BUILD)/5_2_grt_repaired.odb: $(HUB_BUILD)/5_1_grt.odb $(HUB_SDC) flow/hub/grt_repair.tcl flow/hub/routing_layers.tcl \
+    flow/hub/liberty.tcl scripts/clock_report.tcl
+	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/grt_repair.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_grt_repair.log
 
 $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_route.log
 
 $(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
 	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_route.odb ECO_SDC=$(HUB_SDC) \
-	  ECO_THRESHOLD=195 ECO_LIST=$(HUB_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_3_slew_eco.rpt \
+	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(HUB_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(HUB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_slew_eco.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/final.tcl 2>&1 | tee $(HUB_BUILD)/logs/6_final.log
 

@@ -82,7 +82,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/route.tcl
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v &: \
     $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/final.tcl scripts/slew_eco.tcl
 	set -o pipefail; ECO_LIBERTY=flow/slice/liberty.tcl ECO_DB=$(SLICE_BUILD)/5_2_route.odb ECO_SDC=$(SLICE_SDC) \
-	  ECO_THRESHOLD=195 ECO_LIST=$(SLICE_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(SLICE_BUILD)/reports/5_3_slew_eco.rpt \
+	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(SLICE_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(SLICE_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(SLICE_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_3_slew_eco.log
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/6_final.log
 

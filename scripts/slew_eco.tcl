@@ -1,7 +1,8 @@
-# Slew ECO list for a routed database: the driver of every pin whose slew on the extracted
-# parasitics exceeds the threshold at the slow corner is to take its SLVT twin, which has the
-# same footprint and pin shapes, so no wire changes. This session only writes the list, because
-# extraction drops the router's patches from the database in memory. The final stage applies it.
+# Slew and setup ECO list for a routed database. The driver of every pin whose slew on the
+# extracted parasitics exceeds the threshold at the slow corner is to take its SLVT twin, which
+# has the same footprint and pin shapes, so no wire changes; then the cells that setup repair by
+# threshold voltage alone picks are added. This session only writes the list, because extraction
+# drops the router's patches from the database in memory. The final stage applies it.
 #
 #   ECO_LIBERTY    the level's corner script
 #   ECO_DB         routed database
@@ -9,6 +10,7 @@
 #   ECO_THRESHOLD  slew threshold in ps
 #   ECO_LIST       list to write, one "instance master" a line
 #   ECO_REPORT     the checker's report against the threshold
+#   ECO_SETUP_MARGIN  setup margin in ps of the threshold-voltage repair
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $::env(ECO_LIBERTY)
 read_db $::env(ECO_DB)
@@ -79,12 +81,59 @@ foreach name [lsort -unique $names] {
   puts "slew ECO: $name, [$driver getName] $master -> $twin"
 }
 
+# SETUP
+# With the slew swaps in place, the functional mode's setup misses at SS, within the margin, are
+# repaired by threshold voltage alone, which keeps every footprint. The port budgets follow the
+# registers' mean clock arrival, so the constraints and parasitics are read again first.
+dict for {instance twin} $swaps {
+  [$block findInst $instance] swapMaster [$db findMaster $twin]
+}
+read_sdc $::env(ECO_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "setup ECO: before, setup WNS %.1f ps at SS" [worst_slack -corner slow -max]]
+# Every cell on a path within the margin takes its SLVT twin, path by path, until no such path
+# is left or no cell on them has a twin. repair_timing's own threshold-voltage move stops here
+# in the global router's callback, since this session has no global route.
+set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set setup_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        $inst swapMaster [$db findMaster $twin]
+        dict set swaps [$inst getName] $twin
+        incr swapped
+      }
+    }
+  }
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts [format "setup ECO: after, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d cells to SLVT" \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min] $setup_swaps]
+
 set out [open $::env(ECO_LIST) w]
 dict for {instance twin} $swaps {
   puts $out [list $instance $twin]
 }
 close $out
-puts "slew ECO: [llength $names] pins over $threshold ps, [dict size $swaps] drivers to swap, [llength $left] left"
+puts "slew ECO: [llength $names] pins over $threshold ps, [dict size $swaps] cells to swap with the setup ECO, [llength $left] left"
 foreach entry $left {
   puts "slew ECO: left $entry"
 }

@@ -21,6 +21,62 @@ clock_tree_synthesis -clk_nets core_clk_free -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
 
+# FAR SINKS
+# The builder clusters leaves by load alone, and one leaf took a register 100 um east of its other
+# five sinks, whose clock pin then saw 94 ps of slew at TT. Holding the clusters to 50 um across
+# instead spread the registers' arrivals from 72 to 123 ps. So a sink over 40 um from its leaf
+# buffer gets a copy of that buffer beside it, on the same parent net, at the same depth.
+set far_limit [dbu 40.0]
+set copies 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set leaf ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] clock_far_$copies]
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clock_far_${copies}_clock]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "far sinks: [llength $far] of [$net getName] moved to clock_far_$copies"
+  incr copies
+}
+puts "far sinks: $copies leaf copies"
+
 # SLICE INSERTION DELAY
 source scripts/clock_report.tcl
 set slice_delays [slice_insertion $::env(SLICE_VIEWS)]
@@ -126,20 +182,7 @@ clock_report $slice_delays
 # FREE REGISTERS
 # The free registers are brought to the gated registers' mean at SS by a chain of pads ahead
 # of their tree's root.
-proc add_pad {block master driver name} {
-  set input [$driver findITerm A]
-  set feed [$input getNet]
-  set pad [odb::dbInst_create $block $master $name]
-  lassign [$driver getLocation] x y
-  $pad setLocation [expr {$x + [ord::microns_to_dbu 1.08]}] $y
-  $pad setPlacementStatus PLACED
-  set padded [odb::dbNet_create $block ${name}_clock]
-  $padded setSigType CLOCK
-  $input disconnect
-  [$pad findITerm A] connect $feed
-  [$pad findITerm Y] connect $padded
-  $input connect $padded
-}
+source flow/hub/clock_pads.tcl
 
 proc behind_gate {iterm} {
   set net [$iterm getNet]
@@ -185,8 +228,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set driver $free_root
   for {set index 0} {$index < $count} {incr index} {
-    add_pad $block $pad_master $driver clock_pad_$pads
-    set driver [$block findInst clock_pad_$pads]
+    set driver [add_pad $block $pad_master $driver]
     incr pads
   }
   detailed_placement
@@ -197,26 +239,7 @@ for {set round 0} {$round < 3} {incr round} {
 # The slice pins of each column are brought to the registers' mean arrival at SS less the
 # slice's insertion delay, by buffers ahead of the column's tap. Where a column cannot be that
 # early, the whole register tree is delayed at its root instead.
-proc arrivals {block} {
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    lappend values [expr {[dict get $corners slow] * 1e12}]
-  }
-  set means [dict create registers [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-  foreach column {0 1 2 3} {
-    set values {}
-    foreach iterm [[[[$block findInst clock_slices$column] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set vertex [lindex [[get_pins [[$iterm getInst] getName]/core_clk] vertices] 0]
-        lappend values [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e12}]
-      }
-    }
-    dict set means $column [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-
-set means [arrivals $block]
+set means [column_means $block slow]
 set late 0.0
 foreach column {0 1 2 3} {
   set late [expr {max($late, [dict get $means $column] + $insertion - [dict get $means registers])}]
@@ -229,8 +252,7 @@ for {set round 0} {$round < 5} {incr round} {
     puts [format "round %d: %-9s mean %6.1f ps, goal %6.1f ps" $round $name $mean $goal]
     set driver [expr {$name eq "registers" ? $tree_root : [$block findInst clock_slices$name]}]
     for {set index 0} {$index < int(round(($goal - $mean) / $pad_delay))} {incr index} {
-      add_pad $block $pad_master $driver clock_pad_$pads
-      set driver [$block findInst clock_pad_$pads]
+      set driver [add_pad $block $pad_master $driver]
       incr pads
       incr added
     }
@@ -240,7 +262,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
-  set means [arrivals $block]
+  set means [column_means $block slow]
 }
 puts "clock pads: $pads"
 write_db $build/4_2_cts_balanced.odb

@@ -12,56 +12,56 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/hub/routing_layers.tcl
 
 # GLOBAL ROUTE
-# Congestion is allowed so that a route that keeps some overflow is still repaired and reported.
-# Its database is then written as 5_2_grt_congested.odb, which detailed routing never reads.
+# Congestion is allowed here, and judged in the repair session that follows.
 file delete {*}[glob -nocomplain $build/reports/5_congestion*.rpt]
 global_route -congestion_iterations 20 -congestion_report_file $build/reports/5_congestion.rpt \
   -congestion_report_iter_step 5 -allow_congestion -verbose
-set congested [expr {[file exists $build/reports/5_congestion.rpt] && [file size $build/reports/5_congestion.rpt] > 0}]
-write_db $build/5_1_grt.odb
 
-# REPAIR AT GLOBAL ROUTE
 # The port budgets are referred to the registers' mean clock arrival, which the routed clock
 # wires move, so the SDC is read again on the route's parasitics. Read at the start, before any
 # parasitics, it put the arrival 90 ps early and failed input hold by as much.
 estimate_parasitics -global_routing
 source $::env(HUB_SDC)
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-repair_design
-set_case_analysis 0 $test_controls
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# The same margin and delay cells as after the tree, so that only misses new at this stage
-# are repaired. The test controls are free, so that shift paths are repaired too.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-unset_case_analysis $test_controls
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 $test_controls
-set_dont_use $delay_cells
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_congestion_repaired.rpt
-set report_file $build/reports/5_congestion_repaired.rpt
-if {[file exists $report_file] && [file size $report_file] > 0} {
-  set congested 1
-}
-write_db $build/[expr {$congested ? "5_2_grt_congested.odb" : "5_2_grt_repaired.odb"}]
 
-estimate_parasitics -global_routing
+# SLICE COLUMNS ON THE ROUTE
+# The trunk routes on M4 to M7 and comes out faster than the tree's M5 estimate, the more so
+# the nearer a column is to the clock pin: routed, the east columns' slices were clocked 37 to
+# 49 ps ahead of the registers' mean at FF, and their outputs missed hold by 21 ps. Each
+# column is brought to the mean at FF here, by pads ahead of its tap. Setup from the slices
+# into the top had 177 to 404 ps in those columns, so the SS corner is left to follow.
 source scripts/clock_report.tcl
-clock_report [slice_insertion $::env(SLICE_VIEWS)]
-set report $build/reports/5_global_route.rpt
-file delete $report
-report_clock_skew >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} >> $report
-report_checks -path_delay min -group_path_count 3 -sort_by_slack >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec cat $report]
-if {$congested} {
-  error "global route ends with overflow, see $build/reports/5_congestion*.rpt"
+source flow/hub/clock_pads.tcl
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set insertion [dict get [slice_insertion $::env(SLICE_VIEWS)] fast]
+set pad_delay 10.0
+for {set round 0} {$round < 4} {incr round} {
+  set means [column_means $block fast]
+  set plan {}
+  foreach column {0 1 2 3} {
+    set early [expr {[dict get $means registers] - [dict get $means $column] - $insertion}]
+    set count [expr {int(round($early / $pad_delay))}]
+    puts [format "column %d round %d: %+.1f ps against the registers' mean at FF, %d pads" \
+      $column $round [expr {-$early}] [expr {max($count, 0)}]]
+    if {$count > 0} {
+      dict set plan $column $count
+    }
+  }
+  if {[dict size $plan] == 0} {
+    break
+  }
+  dict for {column count} $plan {
+    set driver [$block findInst clock_slices$column]
+    for {set index 0} {$index < $count} {incr index} {
+      set driver [add_pad $block $pad_master $driver]
+    }
+  }
+  detailed_placement
+  file delete {*}[glob -nocomplain $build/reports/5_congestion*.rpt]
+  global_route -congestion_iterations 20 -congestion_report_file $build/reports/5_congestion.rpt \
+    -congestion_report_iter_step 5 -allow_congestion
+  estimate_parasitics -global_routing
+  source $::env(HUB_SDC)
 }
+write_db $build/5_1_grt.odb
+

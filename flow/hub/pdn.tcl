@@ -24,10 +24,12 @@ add_pdn_connect -grid hub -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # Over each slice the mesh has its own M8 straps, joined by via stacks to the slice's M5 supply pins below and to
-# the M9 straps above.
+# the M9 straps above. These stacks keep eight cuts a level: each slice's current enters at its centre line, and
+# with two cuts the stacks there took about 8 mV of the top's drop. Over the slices M6 carries only the buses
+# that cross them, so the tracks can be spared.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells irt_slice -grid_over_boundary
 add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -10,7 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+# The straps stand 2.7 um apart: at 5.4 um, a clock leaf buffer at a row end beside the
+# device table's halo sat 5.2 um of rail from the nearest via stack and dropped 0.66%.
+# They are 0.216 um wide because the top's drop analysis feeds the whole slice's current
+# into each strap at the slice's centre line, and at 0.12 um the straps alone took 10 mV
+# of the top's 32 mV there.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
