@@ -246,6 +246,14 @@ tree balances the west-end, centre and east-end port registers to each
 other, because sign-off holds the registers on port paths near the mean
 clock arrival.
 
+The tree is built on an M5 estimate of the clock wires, but the trunk
+routes on M4 to M7 and comes out faster, the more so the nearer a column is
+to the clock pin. So the columns are balanced a second time on the global
+route's parasitics, at FF, by buffers ahead of each column's tap. A
+register that the tree builder hangs more than 40 um from its leaf buffer
+gets a copy of that buffer beside it, since such a leaf breaks the clock
+slew limit.
+
 ``ring_clk`` serves only the ring bridge at the east end, with a small local
 tree. The two asynchronous FIFOs sit there too, with their core sides on
 ``core_clk``.
@@ -306,17 +314,29 @@ Slice grid:
 * M4 straps over the logic, where the SRAMs leave M4 free, and M5 straps
   across the whole slice. The M5 straps pass over the SRAMs and connect to
   their M4 supply straps.
-* Supply pins on M5.
+* M5 straps 0.216 um wide, a VDD and VSS pair every 2.7 um. At 5.4 um a row
+  ending at the device table's halo left a clock leaf buffer 5.2 um of rail
+  from the nearest via stack, which dropped 0.66%.
+* Supply pins on M5. The top's drop analysis feeds each slice's current into
+  these pins along the slice's centre line, so their width and number also
+  set the top's drop near each slice.
+* The M4 straps end on their last via to an M5 strap. Those end vias are
+  taken out in the final stage, because they have M4 enclosure on one side
+  only.
 
 Hub grid:
 
 * M1 and M2 rails and M5 straps in the spine.
 * An M8 and M9 mesh over the whole die, with via stacks down to the slices'
   M5 and the spine's M5. M6 and M7 carry only the stacks' vias, so they stay
-  free for signals.
-* Feed points on the M9 straps under the supply bumps, at most 50 um apart
-  for each rail. Over 496 x 274 um that is 10 x 6 = 60 feed points a rail,
-  and no point of the die lies more than about 35 um from one.
+  free for signals. The stacks in the spine keep two cuts a level, so that
+  the spine's buses keep their M6 tracks; over the slices they keep eight,
+  where only the crossing buses need M6.
+* Supply bumps at most 50 um apart for each rail. Over 496 x 274 um that is
+  10 x 6 = 60 bumps a rail, and no point of the die lies more than about
+  35 um from one. Each 16 um pad lands on the M9 straps of its rail that it
+  covers along its whole length, which the drop analysis takes as feed
+  points every 2 um on those straps (1,440 for VDD, 1,200 for VSS).
 
 The SRAMs draw 4 mW for each 256x64 and 2 mW for each 128x64 (estimate), so
 18 mW a slice, 28.6 mA a rail, and 144 mW or 229 mA a rail for the eight

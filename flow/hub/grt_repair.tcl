@@ -28,8 +28,8 @@ source scripts/clock_report.tcl
 # Slew is repaired to 160 ps, since detailed routing came out slower than this estimate and
 # left 615 pins over the 200 ps limit with no margin. Hold gets 10 ps. At 15 ps the hold
 # buffers on the completion ready inputs, which also feed the output registers' clock gates,
-# left those gates' enables 8 ps short, so setup is repaired once more after hold, by sizing
-# alone.
+# left those gates' enables 8 ps short. A setup pass by sizing after hold then gave those
+# hold buffers SLVT twins and undid them (-54 ps at SS), so there is none.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin 20 -cap_margin 10
@@ -43,7 +43,6 @@ unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 $test_controls
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -4,9 +4,10 @@ source [file dirname [info script]]/liberty.tcl
 read_db $::env(SLICE_BUILD)/5_2_route.odb
 set reports $::env(SLICE_BUILD)/reports
 
-# SLEW ECO
-# The list from scripts/slew_eco.tcl, made on this database's extracted parasitics: each driver
-# of a pin within 5 ps of the 200 ps slew limit takes its SLVT twin.
+# SETUP AND SLEW ECO
+# The list from scripts/slew_eco.tcl, made on this database's extracted parasitics: cells on
+# paths within 5 ps of setup, and drivers of pins within 5 ps of the 200 ps slew limit, take
+# their SLVT twins.
 set swaps [open $::env(SLICE_BUILD)/5_3_slew_eco.txt]
 foreach line [split [string trim [read $swaps]] "\n"] {
   if {$line eq ""} {
@@ -20,6 +21,41 @@ foreach line [split [string trim [read $swaps]] "\n"] {
   puts "slew ECO: $instance -> $twin"
 }
 close $swaps
+
+# M4 STRAP ENDS
+# pdngen ends an M4 strap flush with its last via to an M5 strap, where the via then has M4
+# enclosure on one side only (V4.M4.EN.1 in the deck, 16 markers). Those end vias are taken out;
+# each strap keeps its vias to every other M5 strap it crosses.
+set tech [ord::get_db_tech]
+set end_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {[$box yMin] < $y2 && [$box yMax] > $y1 && ([$box xMin] <= $x1 || [$box xMax] >= $x2)} {
+          odb::dbSBox_destroy $box
+          incr end_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "M4 strap ends: $end_vias vias taken out"
 
 # FILL
 # Fill only: decap cells placed after routing can break spacing to the wires. Each
