@@ -24,38 +24,55 @@ close $swaps
 
 # M4 STRAP ENDS
 # pdngen ends an M4 strap flush with its last via to an M5 strap, where the via then has M4
-# enclosure on one side only (V4.M4.EN.1 in the deck, 16 markers). Those end vias are taken out;
-# each strap keeps its vias to every other M5 strap it crosses.
-set tech [ord::get_db_tech]
+# enclosure on one side only (V4.M4.EN.1 in the deck, 16 markers). Those end vias are taken out
+# where the strap keeps a via inside its ends. A strap that has vias at its ends only is taken
+# out with them: with its end vias gone, six such straps were cut off from the grid.
 set end_vias 0
+set lone_straps 0
 foreach net_name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set vias {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
+        lappend vias $box
+      }
+    }
     set straps {}
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend straps $box
       }
     }
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getBlockVia]
-      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
-        continue
-      }
-      foreach strap $straps {
-        lassign $strap x1 y1 x2 y2
-        if {[$box yMin] < $y2 && [$box yMax] > $y1 && ([$box xMin] <= $x1 || [$box xMax] >= $x2)} {
-          odb::dbSBox_destroy $box
-          incr end_vias
-          break
+    foreach strap $straps {
+      set ends {}
+      set inner 0
+      foreach via $vias {
+        if {[info exists gone($via)]} {
+          continue
         }
+        if {[$via yMin] >= [$strap yMax] || [$via yMax] <= [$strap yMin] ||
+            [$via xMin] >= [$strap xMax] || [$via xMax] <= [$strap xMin]} {
+          continue
+        }
+        if {[$via xMin] <= [$strap xMin] || [$via xMax] >= [$strap xMax]} {
+          lappend ends $via
+        } else {
+          incr inner
+        }
+      }
+      foreach via $ends {
+        set gone($via) 1
+        odb::dbSBox_destroy $via
+        incr end_vias
+      }
+      if {$inner == 0 && [llength $ends] > 0} {
+        odb::dbSBox_destroy $strap
+        incr lone_straps
       }
     }
   }
 }
-puts "M4 strap ends: $end_vias vias taken out"
+puts "M4 strap ends: $end_vias vias and $lone_straps straps with no inner via taken out"
 
 # FILL
 # Fill only: decap cells placed after routing can break spacing to the wires. Each

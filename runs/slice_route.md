@@ -1,5 +1,69 @@
 # Slice clock tree, routing and sign-off
 
+## Straps every 2.7 um, setup and slew by SLVT swaps (6723beb)
+
+The RTL is that of the freeze (8212071). The M5 straps now stand 2.7 um apart and are 0.216 um
+wide (5.4 um and 0.12 um before). The last sign-off put the worst drop (0.66%) at a clock leaf
+buffer at the end of a row beside the device table's halo, 5.2 um of rail from the next via
+stack, and the top's drop analysis feeds each slice's current into its M5 pins at the slice's
+centre line, where the thin straps took about 10 mV of the top's 32 mV. Flow of 6723beb at
+8 threads (`make slice-route`, then `make slice-gds slice-views`):
+
+| stage | setup WNS SS (ps) | hold WNS FF (ps) | utilization | log |
+|---|---|---|---|---|
+| placed | | | 55% | 3_place.log |
+| tree, repaired, functional | +2.1 | +9.9 | 60% | 4_cts.log |
+| global route, repaired, functional | -8.5 | +15.6 | 63% | 5_1_grt.log |
+| routed, own extraction | -6.2 | +14.0 | | 5_3_slew_eco.log |
+| after the setup and slew swaps | +11.2 | +14.0 | | 6_final.log |
+
+The router ended clean after 14 passes (20,591, 5,095, 4,386, 287, 64, 23, 19, 19, 1, 1, 1,
+1, 1, 0) in 60 minutes. The misses at global route and after routing run from way 0's read
+data through the ECC syndrome into stage 7 (`lookup_compare.stage7_single_syndrome`), with the
+SRAM clocked 100 ps after the capture register. The final stage gives 50 cells on paths within
+5 ps of setup their SLVT twins (cells within 15 ps of hold keep theirs), then the drivers of
+pins over 195 ps at SS or FF:
+
+```
+setup ECO: before, setup WNS -6.2 ps at SS
+setup ECO: after, setup WNS 11.2 ps at SS, hold WNS 14.0 ps at FF, 50 cells to SLVT
+slew ECO round 0: 42 pins over 195 ps at SS or FF, 5 drivers swapped
+slew ECO round 1: 24 pins over 195 ps at SS or FF, 0 drivers swapped
+```
+
+The 24 pins left are loads of two high-fanout buffers (`place6715`, `place6799`) that are
+SLVT already, so a threshold swap cannot mend them.
+
+Sign-off of this database (`signoff run signoff/irt_slice.toml -j 4 --record`, on the final
+stage of 6723beb) is in runs/signoff.csv. The drop now passes: 1.74 mV, 0.28% against 0.5%
+(0.56% on VDD and 0.66% on VSS in the run of d5ea196). Setup
+is +11.2 ps at SS and hold +14.0 ps at FF. It fails:
+
+```
+FAIL  electrical  fail slew/func/SS: 20 pins over; worst _33605_/C 0.2146 ns (at most 0.2)
+FAIL  grid        fail connected/VDD: 4 pins and shapes are cut off: M4 (21.510um, 3.903um) - (48.726um, 3.927um), ...
+                  fail connected/VSS: 2 pins and shapes are cut off
+```
+
+and the first sign-off run of this flow (build/signoff/irt_slice_r6, before the M4 via
+removal) failed drc on 16 markers of V4.M4.EN.1 in the sampled windows: pdngen ends an M4
+strap flush with its last via to an M5 strap, where M4 encloses the via on one side only. The
+final stage took those 128 end vias out, which cut six straps that had no other via off the
+grid. Both are in signoff/pending.
+
+### Post-route ECO with cell insertion (not in the flow)
+
+Buffering the two high-fanout nets on the routed database, legalizing the new cells alone and
+routing the changed nets again was tried three times and dropped:
+
+* Extracted in the ECO's own session, the router met 733,492 markers in its first pass, and
+  the earlier slice ECO of 00757fb met 1.5 million. With the parasitics read from a file
+  written by a session of its own, a 430-cell hold test on the previous slice met 392.
+* With seven new cells, the router stopped 10 minutes in with DRT-1231 on
+  `valid_bits.lines[136]$_DFF_P_/SE`, a neighbour of a new buffer. Taking the wires off every
+  net of the 594 cells within 2 um, and padding the new cells by a site, did not prevent it.
+
+
 ## RTL of 8212071: routed, timing met
 
 The RTL of 11aa861 registers `slice_id` at the slice's entry, which took the compare of the
