@@ -10,14 +10,14 @@ read unit and the register ring bridge.
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: not signed off.** RTL at commit 8212071 (bench at b774a23), flow at
-d5ea196. The slice is routed and its sign-off run is SIGNOFF OPEN: 26 checks
-pass, timing is met (setup +3.7 ps at SS, hold +15.7 ps at FF), and only its
-supply drop is open (0.56% and 0.66% against 0.5%). The top is routed on a 56 um
-spine and has a GDS and a complete sign-off run, which fails hold (-21.3 ps at
-FF, from the east slices), slew (615 pins), one clock pin's slew and the supply
-drop (5.1% against 2.5%); all are listed in `signoff/pending`. Flat timing and
-scan shift ran on both routed databases. RTL freeze is declared at 8212071. What is
-open is listed below.
+6723beb for the top and 76fadbe for the slice. The slice now has M5 straps every 2.7 um,
+and its drop passes (0.28%); its timing is met (setup +11.2 ps at SS, hold +14.0 ps at
+FF, after SLVT swaps on the routed database), and it fails slew on 20 pins. The top
+is routed with its slice columns balanced on the global route's parasitics and
+eight-cut supply stacks over the slices: the clock slew passes, and the drop,
+re-run with the slices' power, is 1.32% against 2.5% (5.09% before). It fails
+hold (-5.0 ps at FF), slew on 104 pins, one router marker and a DRC rule (M4.W.3)
+over the slices, all listed in `signoff/pending`. What is open is listed below.
 
 ## Commands
 
@@ -58,26 +58,26 @@ Every figure names the run that made it and the commit of its inputs.
 | slice cells | about 22,000, at most 44,000 | 30,030 synthesized, 27,023 logic cells placed | `make slice-synth`; slice sign-off | 11aa861 |
 | slice outline and utilization | square, 54% | 123.12 um die, 54.2% at placement | `make check-floorplan` | 11aa861 |
 | slice scan chains | four of at most 1,500 | 1,467, 1,467, 1,467, 1,465; shift on the routed database passes | `make scan-shift-slice` | d5ea196 |
-| slice sign-off run | SIGNOFF PASS | OPEN: 26 pass, ir open | `signoff run signoff/irt_slice.toml -j 4 --record` (runs/slice_route.md, runs/signoff.csv) | d5ea196 |
-| slice setup / hold, signed off | at least 0 | +3.7 ps at SS / +15.7 ps at FF | same | d5ea196 |
-| slice port skew, clock slew | 55.6 ps, 60 ps | 24.6 ps, 45.0 ps | same | d5ea196 |
-| slice IR drop | at most 0.5% | 0.56% VDD, 0.66% VSS | same | d5ea196 |
-| slice power at SS, workload | | 35.0 mW (SRAMs included) | same | d5ea196 |
-| slice DRC, LVS, routing | clean | clean | same | d5ea196 |
-| slice mutants and coverage, in place | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | same | d5ea196 |
+| slice sign-off run | SIGNOFF PASS | OPEN: 26 pass, electrical open (20 pins over 200 ps) | `signoff run signoff/irt_slice.toml -j 4 --record` (runs/slice_route.md, runs/signoff.csv) | 76fadbe |
+| slice setup / hold, signed off | at least 0 | +11.2 ps at SS / +14.0 ps at FF | same | 76fadbe |
+| slice port skew, clock slew | 55.6 ps, 60 ps | 27.3 ps, 45.0 ps | same | 76fadbe |
+| slice IR drop | at most 0.5% | 0.28% (1.74 mV) | same | 76fadbe |
+| slice power at SS, workload | | 35.1 mW (SRAMs included) | same | 76fadbe |
+| slice DRC, LVS, routing, grid | clean | clean | same | 76fadbe |
+| slice mutants and coverage, in place | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | slice sign-off run | 76fadbe |
 | top outline | about 1.8:1 | 528.5 x 302.1 um, 1.75 (spine 56 um) | `make check-floorplan` (runs/hub_place.md) | 8212071 |
 | top setup at SS, placed | within about -55 ps | +99.2 ps | `make hub-place` (runs/hub_place.md) | 8212071 |
-| top global route | no overflow | 0 overflow, setup +5.4 ps, hold +5.0 ps | `make hub-route` (runs/hub_route.md) | d5ea196 |
-| top detailed route | clean | 0 violations after 9 passes, 55 minutes | same | d5ea196 |
-| top final timing, own extraction | at least 0 | setup +6.5 ps at SS, hold -21.3 ps at FF | `make hub-gds` (runs/hub_route.md) | d5ea196 |
-| top register skew at SS, routed | | 95.2 ps; slices -6.5 to -45.7 ps against the registers | same | d5ea196 |
+| top global route | no overflow | 0 overflow, setup -9.4 ps, hold -2.7 ps after repair | flow/hub stages (runs/hub_route.md) | 6723beb |
+| top detailed route | clean | 1 marker left after 49 passes, 43 minutes | same | 6723beb |
+| top final timing, own extraction | at least 0 | setup +7.7 ps at SS, hold -5.0 ps at FF (after 30 setup and 74 slew SLVT swaps) | same, then `scripts/slew_eco.tcl` and `flow/hub/final.tcl` | 6723beb |
+| top register skew at SS, routed | | 90.1 ps; slice columns -1.8 to +22.0 ps against the registers at FF | same | 6723beb |
 | SLVT share | at most 25% a level | slice 7.3%, top 5.8%, 7.2% in all (routed; 10.1%, 5.6%, 9.6% placed) | `make check-vt-share` on 6_final.odb | d5ea196 |
 | floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 8212071 |
-| CI | passes, aim at 20 minutes | 11 of 11 steps in 13.5 minutes at 8 threads (19 at 4, 1453abf) | `bash .ci/run` on a clean clone, empty HOME | 566ed6b |
-| top sign-off run | SIGNOFF PASS | FAIL: 24 pass (DRC, LVS, routing, equiv, rtl, gatesim among them); slack, electrical, clocks, ir fail (signoff/pending); levels open | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
-| top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | same | d5ea196 |
-| power at SS, workload, top and slices | | 284.7 mW | same | d5ea196 |
-| cells, all levels | | 239,783 | same | d5ea196 |
+| CI | passes, aim at 20 minutes | 11 of 11 steps in 25.2 minutes at 3 threads beside two sign-off runs (13.5 at 8 threads alone, 566ed6b) | `bash .ci/run` on a clean clone, empty HOME | 6723beb |
+| top sign-off run | SIGNOFF PASS | FAIL: 22 pass (LVS, equiv, gatesim, grid, crossings among them); drc (M4.W.3 over the slices), routing (1 marker), levels, record fail; hold and slew open (signoff/pending) | `signoff run signoff/irt_hub.toml -j 8 --out build/signoff/irt_hub_r6` (runs/hub_route.md) | 6723beb |
+| top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | top sign-off run | 6723beb |
+| top IR drop | at most 2.5% | 1.32% VDD, 1.10% VSS with each slice at 35.07 mW, by the command's drop script run again; the sign-off run itself had no slice power (0.34%) | runs/hub_route.md | 6723beb |
+| cells, all levels | | 239,783 | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
 | flat timing, func | at least 0 | setup +3.7 ps at SS; hold -28.1 ps at SS, -30.6 ps at FF | `make flat-timing` | d5ea196 |
 | scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops, 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | d5ea196 |
 
@@ -94,18 +94,24 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Open
 
-- Top hold: -21.3 ps at FF in sign-off, -30.6 ps flat, from the slices of the
-  east columns, whose clock pins came out 37 to 46 ps early against the
-  top's registers once the trunk was routed (runs/hub_route.md). The taps
-  need balancing on global-route or routed parasitics.
-- Top slew: 615 pins over 200 ps at SS after the SLVT swap of 282 drivers,
-  among them the delivery outputs, which run 137 um over the slices from the
-  spine centre. Repair at global route needs a slew margin, and the delivery
-  outputs stronger drivers. One clock pin has 93.7 ps of slew at TT.
-- Top supply drop 5.1% and 4.6% against 2.5% at the bump plan's feed points:
-  the via stacks down to the slices keep two cuts a level.
-- Slice supply drop 0.56% and 0.66% against 0.5%: the M5 straps are the
-  slice's supply pins, so widening them changes the abstract and the top's
-  floorplan.
-- `make signoff` has not run end to end from a clean checkout.
+- Top hold: -5.0 ps at FF on 41 endpoints from the slices into the delivery
+  queues (-21.3 ps before the columns were balanced on the route). The route's
+  estimate of the slices' columns and the routed wires still differ by a few
+  picoseconds; repair at global route had 10 ps of margin.
+- Top slew: 104 pins over 200 ps at SS, worst the delivery outputs, which run
+  137 um over the slices from the spine's output registers with no room for a
+  repeater; the pins need stronger drivers at the spine's edge.
+- Top routing: one M4 spacing marker between a spine net and four large
+  repeaters, which the router left after 49 passes.
+- Slice slew: 20 pins over 200 ps (worst 214.6 ps) behind two high-fanout
+  buffers that are SLVT already. A buffering ECO on the routed database
+  stopped in the router (DRT-1231, runs/slice_route.md).
+- Top DRC: M4.W.3 on 5,488 edges over the slices, in pairs 0.216 um apart like
+  the slices' new M5 straps, which the slice's own run does not show; cause not
+  found.
+- Top sign-off must run again after the slice's: the run of 6723beb saw no
+  slice power (its drop, 0.34%, is not valid) and no slice run of the GDS it
+  took in (levels).
+- `make signoff` has not run end to end from a clean checkout, and flat timing
+  and scan shift were not run again on these databases.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

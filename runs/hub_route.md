@@ -42,8 +42,30 @@ OPEN  slack   fail hold/func/FF: -0.005031 ns, u_slice6/dlv_data1[45] to
 OPEN  electrical  fail slew/func/SS: 104 pins over; worst dlv1_data[53] 0.2965 ns (at most 0.2)
 ```
 
-The clock slew of the far register (94 ps at TT) and the drop (5.09% and 4.62% against 2.5%)
-therefore pass, and the rows are removed. The rest of the run is below.
+The clock slew of the far register (94 ps at TT) passes, and its row is removed. The drop
+read 0.34% on VDD and 0.27% on VSS, but that run fed the slices with no power (`u_slice0`
+"0.0" in ir/VDD.tcl, total 4.6 mW): the slice's own sign-off run was being written again
+while the top's ran. The same drop script with each slice at its run's 35.07 mW (total
+285 mW) reads 1.32% on VDD (8.3 mV) and 1.10% on VSS (7.0 mV) against 2.5%; that is our own
+re-run of the command's script, not a sign-off figure, and the top needs a run of its own
+after the slice's. The run ended:
+
+```
+SIGNOFF FAIL irt_hub (not signed off): 22 passed; failed: routing, ir, drc, clocks, levels, record;
+  open: slack, electrical
+FAIL  drc     fail rule/M4.W.3: 5488 of 'M4 vertical width may not be an even integer multiple of
+              its minimum width' at (280.66, 296.37) in irt_hub, (280.88, 296.37) in irt_hub, ...
+FAIL  levels  fail irt_slice: no run of its own has judged this GDS
+FAIL  record  fail power_mw: 4.606, recorded as 284.74 (within 5.69)
+```
+
+The M4.W.3 edges are 0.096 um tall, in pairs 0.216 um apart every 5.4 um over the slices,
+which matches the slices' new M5 straps; the slice's own run of the same layout (76fadbe)
+passes drc with none, so the cause is in how the top takes in the slice's layout and has not
+been found. levels fails because the slice's final stage ran again (its M4 strap-end vias)
+after the top's GDS took in its layout; record because this run was not recorded and lacks the
+slices' power. LVS, equivalence, gatesim, mutants, coverage, crossings and the grid pass.
+Flat timing and scan shift were not run on these databases.
 
 
 ## Routed on the slice of 8212071 (d5ea196)
