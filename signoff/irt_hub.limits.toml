@@ -96,3 +96,11 @@ max = 10
 [[goal]]
 figure = "bench_max_scrub_cycles"
 max = 280
+
+# OUTLINE, from RTL freeze
+# Four slices of 123.1 um and three 12 um channels give 528.5 um across; two slice rows and a
+# 56 um spine give 302.2 um: 159,700 um2 at 1.75:1. The bound leaves the spine 6 um more.
+
+[[goal]]
+figure = "die_area_um2"
+max = 163000

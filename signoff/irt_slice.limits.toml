@@ -29,3 +29,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
+# OUTLINE, from RTL freeze
+# 7,930 um2 of cells and SRAMs at 54% utilization need a core of 14,690 um2, a square of
+# 121.2 um, and the die adds its 1.08 um margin on each side: about 15,210 um2. The bound
+# leaves 1.3% for the scan netlist and the repair buffers.
+
+[[goal]]
+figure = "die_area_um2"
+max = 15400
