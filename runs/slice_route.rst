@@ -1,0 +1,462 @@
+Slice clock tree, routing and sign-off
+======================================
+
+Slew repaired with margin at global route: SIGNOFF PASS (0bb5800)
+-----------------------------------------------------------------
+
+The run of 76fadbe was OPEN on slew alone: 20 pins up to 214.6 ps at SS, the loads of two
+placement buffers (fanout 29 and 24) that global route's repair had passed with no margin. Its
+repair now works to 160 ps (``repair_design -slew_margin 20 -cap_margin 10``, flow/slice/grt.tcl);
+placement and tree are those of 76fadbe. ``make THREADS=6 slice-route``, then
+``make THREADS=6 slice-final slice-gds slice-views``, beside a top run of 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - log
+   * - global route, repair
+     - 14 slew misses at 160 ps, 19 buffers in 13 nets; functional setup -6.5 ps SS, hold +15.3 ps FF
+     - 5_1_grt.log
+   * - detailed route
+     - 0 violations, 94 minutes
+     - 5_2_route.log
+   * - slew and setup ECO
+     - 0 pins over 195 ps at SS or FF, no swap
+     - 5_3_slew_eco.log
+   * - final, own extraction
+     - setup +14.1 ps SS, hold +12.2 ps FF
+     - 6_final.log
+
+Sign-off (``signoff run signoff/irt_slice.toml -j 4 --record --out build/signoff/irt_slice``,
+1,573 s) passed::
+
+   PASS  electrical   19 of 19 items passed, 888 s
+   PASS  slack        36 of 36 items passed, 889 s
+   PASS  ir           2 of 2 items passed, 1217 s
+   PASS  drc          3 of 3 items passed, 1390 s
+   PASS  mutants      2 of 2 items passed, 1573 s
+   SIGNOFF PASS irt_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +14.7 ps at SS (fill_install), hold +12.2 ps at FF, worst slew 191.7 ps
+(``in_credit``), drop 0.25% VDD and 0.28% VSS (1.74 mV), port skew 26.5 ps at SS, clock slew
+45.0 ps at TT, power 35.07 mW, 30,025 synthesized cells, mutants 30 of 30 and 19 of 20,
+coverage 99.7% of lines and 99.3% of branches. The figures are in runs/signoff.csv.
+
+.. image:: irt_slice_route.png
+   :alt: routed slice
+
+Straps every 2.7 um, setup and slew by SLVT swaps (6723beb)
+-----------------------------------------------------------
+
+The RTL is that of the freeze (8212071). The M5 straps now stand 2.7 um apart and are 0.216 um
+wide (5.4 um and 0.12 um before). The last sign-off put the worst drop (0.66%) at a clock leaf
+buffer at the end of a row beside the device table's halo, 5.2 um of rail from the next via
+stack, and the top's drop analysis feeds each slice's current into its M5 pins at the slice's
+centre line, where the thin straps took about 10 mV of the top's 32 mV. Flow of 6723beb at
+8 threads (``make slice-route``, then ``make slice-gds slice-views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS FF (ps)
+     - utilization
+     - log
+   * - placed
+     -
+     -
+     - 55%
+     - 3_place.log
+   * - tree, repaired, functional
+     - +2.1
+     - +9.9
+     - 60%
+     - 4_cts.log
+   * - global route, repaired, functional
+     - -8.5
+     - +15.6
+     - 63%
+     - 5_1_grt.log
+   * - routed, own extraction
+     - -6.2
+     - +14.0
+     -
+     - 5_3_slew_eco.log
+   * - after the setup and slew swaps
+     - +11.2
+     - +14.0
+     -
+     - 6_final.log
+
+The router ended clean after 14 passes (20,591, 5,095, 4,386, 287, 64, 23, 19, 19, 1, 1, 1,
+1, 1, 0) in 60 minutes. The misses at global route and after routing run from way 0's read
+data through the ECC syndrome into stage 7 (``lookup_compare.stage7_single_syndrome``), with the
+SRAM clocked 100 ps after the capture register. The final stage gives 50 cells on paths within
+5 ps of setup their SLVT twins (cells within 15 ps of hold keep theirs), then the drivers of
+pins over 195 ps at SS or FF::
+
+   setup ECO: before, setup WNS -6.2 ps at SS
+   setup ECO: after, setup WNS 11.2 ps at SS, hold WNS 14.0 ps at FF, 50 cells to SLVT
+   slew ECO round 0: 42 pins over 195 ps at SS or FF, 5 drivers swapped
+   slew ECO round 1: 24 pins over 195 ps at SS or FF, 0 drivers swapped
+
+The 24 pins left are loads of two high-fanout buffers (``place6715``, ``place6799``) that are
+SLVT already, so a threshold swap cannot mend them.
+
+Sign-off of this database (``signoff run signoff/irt_slice.toml -j 4 --record``, on the final
+stage of 6723beb) is in runs/signoff.csv. The drop now passes: 1.74 mV, 0.28% against 0.5%
+(0.56% on VDD and 0.66% on VSS in the run of d5ea196). Setup
+is +11.2 ps at SS and hold +14.0 ps at FF. It fails::
+
+   FAIL  electrical  fail slew/func/SS: 20 pins over; worst _33605_/C 0.2146 ns (at most 0.2)
+   FAIL  grid        fail connected/VDD: 4 pins and shapes are cut off: M4 (21.510um, 3.903um) - (48.726um, 3.927um), ...
+                     fail connected/VSS: 2 pins and shapes are cut off
+
+and the first sign-off run of this flow (build/signoff/irt_slice_r6, before the M4 via
+removal) failed drc on 16 markers of V4.M4.EN.1 in the sampled windows: pdngen ends an M4
+strap flush with its last via to an M5 strap, where M4 encloses the via on one side only. The
+final stage took those 128 end vias out, which cut six straps that had no other via off the
+grid. Both are in signoff/pending.
+
+Post-route ECO with cell insertion (not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Buffering the two high-fanout nets on the routed database, legalizing the new cells alone and
+routing the changed nets again was tried three times and dropped:
+
+* Extracted in the ECO's own session, the router met 733,492 markers in its first pass, and
+  the earlier slice ECO of 00757fb met 1.5 million. With the parasitics read from a file
+  written by a session of its own, a 430-cell hold test on the previous slice met 392.
+* With seven new cells, the router stopped 10 minutes in with DRT-1231 on
+  ``valid_bits.lines[136]$_DFF_P_/SE``, a neighbour of a new buffer. Taking the wires off every
+  net of the 594 cells within 2 um, and padding the new cells by a site, did not prevent it.
+
+RTL of 8212071: routed, timing met
+----------------------------------
+
+The RTL of 11aa861 registers ``slice_id`` at the slice's entry, which took the compare of the
+captured fill ID with ``slice_id`` (a 60% input) off the beat clock gate's enable, the worst path
+(-2.2 ps) of the run below at global route. Synthesis gave 30,030 cells, 7,850 um2 with the
+SRAMs, so the square core came back to 120.96 um (die 123.12 um). The slice of 8212071 is the
+same netlist (the change of 8212071 is in the top). Flow of d5ea196, 8 threads
+(``make slice-grt``, then ``make slice-gds slice-views``), logs in build/irt_slice/logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS FF (ps)
+     - log
+   * - placed
+     - +18.3
+     -
+     - 3_place.log
+   * - tree, repaired, functional
+     - +2.1
+     - +9.9
+     - 4_cts.log
+   * - global route, before repair
+     - -41.5
+     - -14.6
+     - 5_1_grt.log
+   * - global route, first hold pass, functional
+     - +3.9
+     - +0.9
+     - 5_1_grt.log
+   * - global route, second hold pass, functional
+     - +3.9
+     - +15.0
+     - 5_1_grt.log
+   * - final, own extraction
+     - +3.7
+     - +15.7
+     - 6_final.log
+
+The router ended clean after eight passes (16,960, 3,504, 2,666, 144, 17, 6, 6, 0). The first
+hold pass at global route reached +25 ps on its own estimate; legalizing its 354 buffers (6% of
+the area) and routing the clock wires again left +0.9 ps on scan hops between gated and free
+registers, and the second pass brought that to +15.0 ps.
+
+The slew ECO (scripts/slew_eco.tcl) found one pin within 5 ps of the limit and gave its driver
+the SLVT twin::
+
+   slew ECO: in_credit, place7261 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   slew ECO: 1 pins over 195 ps, 1 drivers to swap, 0 left
+
+Before it, sign-off of this database (``build/signoff/irt_slice_r4pre``) failed electrical on
+that pin (in_credit 204.2 ps against 200 ps) and ir, and passed slack and 24 other checks. A
+first version of the ECO extracted the database in the final session before writing it,
+which drops the router's patches, and lvs then found seven M2 patches missing from the GDS;
+the list is now made in a session of its own.
+
+Scan shift on the routed database (``make scan-shift-slice
+SCAN_SLICE_DB=build/irt_slice/6_final.odb``): 4 chains, 5,866 flops, longest 1,467, 3,062
+cycles, 0 failing.
+
+Depth 8, valid-bit lookup registered in stage 5 (9f48309, superseded)
+---------------------------------------------------------------------
+
+The RTL of 9f48309 reads the valid bits in stage 5 and registers them, and registers
+``core_rst_n`` at the slice's entry. Synthesis gave 30,673 cells (5,863 flops), 85 um2 more
+than before, which put the square core one grid step up, to 123.12 um (die 125.28 um).
+The flow of 9f48309 (``make slice-grt``, then ``make slice-gds slice-views``, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - setup TNS SS (ps)
+     - hold WNS FF (ps)
+     - log
+   * - placed
+     - +53.6
+     - 0
+     -
+     - 3_place.log
+   * - tree, repaired, functional
+     - +2.6
+     - 0
+     - +8.0
+     - 4_cts.log
+   * - global route, repaired, functional
+     - -2.3
+     - -3.3
+     - +6.7
+     - 5_1_grt.log
+   * - final, own extraction
+     - -3.3
+     - -6.3
+     - +5.1
+     - 6_final.log
+
+Against the depth-8 run above, placement gained 53 ps and the final stage 28 ps. The
+router ended clean after eight passes (15,911, 3,100, 2,626, 178, 19, 17, 17, 0).
+
+Sign-off's timing groups on this database (``signoff run signoff/irt_slice.toml --only
+slack,clocks,electrical -j 4 --out build/signoff/slice_r2_timing``) agree with the final
+stage to the picosecond::
+
+   OPEN  slack    fail setup/func/SS: -0.003341 ns (at least 0), fill_install.fill_id_captured[0]$_DFF_P_/QN
+                  to fill_install.beat_rotation[1]$_DFF_P_/D; 2 of 12175 endpoints miss, by 0.006329 ns in all
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst ar_addr[4] 0.2013 ns (at most 0.2)
+   PASS  clocks   10 of 10 items passed
+   figures: period_ns=1.111 setup_slack_ns=-0.003341 hold_slack_ns=0.005053
+
+The rtl check passes on this netlist (``--only rtl``, 7 of 7 items): with the valid bits
+declared as a packed array, synthesis no longer turns them into a widened memory.
+
+Timing ECO on the routed database (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted ECO (extraction of the routed database, setup repair with a 5 ps margin and
+hold repair with 12 ps, legalization of the 84 new or resized cells only, incremental
+global route, detailed route) sent every net back through the detailed router: it read
+405,143 guides and counted 1,506,379 markers at 80% of its first pass, 12 minutes in, and
+was stopped. The stage was taken out of the flow. The global-route stage now repairs
+with margins instead (setup 10 ps in the functional mode, hold 25 ps), and reads the
+constraints again on the route's parasitics, since the port budgets follow the mean
+clock arrival; that run is recorded below when it ends.
+
+Depth 8: routed and signed off once
+-----------------------------------
+
+The depth-8 slice (commit 2578e52's flow, fill fixed in fdaecf3) went from its global
+route (-24.8 ps at SS) through detailed routing, fill, extraction, GDS and views
+(``make slice-gds slice-views THREADS=6``, then THREADS=8 after the fill fix). The router
+ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - initial
+     - 16,324
+     - 12
+   * - 1
+     - 3,142
+     - 16
+   * - 2
+     - 2,438
+     - 15
+   * - 3
+     - 114
+     - 8
+   * - 4
+     - 9
+     - 1
+   * - 5, 6
+     - 1
+     - under 1
+   * - 7
+     - 0
+     - 1
+
+The final stage first stopped with ``DPL-0050 No fillers found for SLVTN``: the filler
+placer takes the implant of a gap from its row, so the SLVT fillers are now listed too.
+
+From build/irt_slice/logs/6_final.log (own extraction, functional mode)::
+
+   Final at slow: setup WNS -31.4 ps, TNS -2088.9 ps, hold WNS 26.2 ps, TNS 0.0 ps
+   Final at fast: setup WNS 109.9 ps, TNS 0.0 ps, hold WNS 0.1 ps, TNS 0.0 ps
+   Design area 8783 um^2 60% utilization.
+
+The whole sign-off run (``signoff run signoff/irt_slice.toml -j 8 --out
+build/signoff/irt_slice``, 13 minutes) ended SIGNOFF FAIL with 25 checks passing, among
+them lock, design, bench, coverage, mutants, gatesim, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks,
+electrical and sdc. It failed slack, rtl and record::
+
+   FAIL  slack   fail setup/func/SS: -0.026902 ns (at least 0), lookup_issue.stage6_set[2]$_DFF_P_/QN
+                 to lookup_compare.stage7_single_word[1]$_DFF_P_/D; 61 of 12165 endpoints miss, by 0.3129 ns in all
+   FAIL  rtl     fail outputs: 1 of 286 outputs differ from the RTL: in_credit
+                 fail registers: 2447 of 4863 registers' next states differ from the RTL
+                 fail macros: 36 of 374 macro inputs differ from the RTL
+   ERROR record  runs/signoff.csv has no row for irt_slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func SS / TT / FF
+     - -26.9 / +73.7 / +123.5 ps
+   * - hold slack, func FF / SS
+     - +0.07 / +26.2 ps
+   * - clock skew, latency at SS
+     - 65.5 ps, 270.3 ps
+   * - port skew
+     - 33.7 ps
+   * - cells placed / logic / registers
+     - 40,081 / 27,471 / 5,858
+   * - utilization
+     - 60.0%
+   * - IR drop
+     - 1.92 mV, 0.31% (limit 0.5%)
+   * - power at SS, workload
+     - 35.0 mW, of which SRAMs 30.8 mW
+   * - mutants, coverage (slice in place)
+     - 30 of 30 and 19 of 20; 99.7% lines, 99.3% branches
+
+.. image:: irt_slice_route.png
+   :alt: routed slice
+
+The worst setup path reads the valid bits of the set that stage 6 holds through a
+25-cell select into stage 7's single-word flag. The next worst start at ``core_rst_n``,
+whose 60% input budget leaves 40% to fan out to the 1,024 valid bits. Both call for RTL
+changes: the valid bits of the next set taken into a register one stage earlier, and
+the slice's reset taken into a register at its edge with the top's reset tree one
+register shorter, so that every leaf stays three registers from the synchronizer. The
+hold margin at FF is 0.07 ps, under the 4 to 6 ps that flat timing can take from it.
+
+Depth 16 (superseded)
+---------------------
+
+The placed slice (runs/slice_place.rst) goes through the project's own clock tree, global
+route, detailed route and fill scripts, one database a stage in build/irt_slice. Every
+figure below is from functional mode at SS with 5% OCV and 33 ps of setup uncertainty, or
+at FF for hold, unless a line says otherwise.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built of ``BUFx12f`` with the clock wire estimated on M5 (19 ohm/um) rather than
+the platform's 51 ohm/um. The SRAMs' clock pins are taken off the clock net before the
+tree is built and then joined to the nearest leaf of the ungated register tree, so that the
+tree builder does not give them a macro tree of their own. A first run joined one way to a
+leaf behind a pending-queue clock gate, so the search now follows buffers alone from the
+clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS (ps)
+     - setup TNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - tree built, before repair (both modes' paths)
+     - -126.3
+     - -54,310.4
+     - -50.0
+   * - after setup and hold repair, functional
+     - +0.2
+     - 0.0
+     - +10.8
+
+Hold was repaired at both corners with a margin of 15 ps, which took 3,576 buffers, most of
+them on the scan paths between neighbouring flops and on inputs with a minimum delay of 0.
+The latest register clock pin is reached at 345 ps and the earliest clock gate at 141 ps
+(reports/4_cts_skew.rpt). Utilization went from 54% to 59%.
+
+Global route
+~~~~~~~~~~~~
+
+M2 to M5 with a 0.25 capacity reduction routed without overflow (39% of the resources
+used, M3 the fullest at 54%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS (ps)
+     - setup TNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - global route, before repair
+     - -57.3
+     - -3,089.4
+     - -16.6
+   * - after repair, functional
+     - -21.3
+     - -156.6
+     - +8.5
+
+The worst paths run from the captured fill ID through the read record and the valid bits
+of the sector's sets to the install rotation (``fill_install.beat_rotation``), 23 cells deep.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router works on M2 to M5 with eight threads and needs about 19 GB. A first run was
+stopped by the kernel's out-of-memory killer in its second optimization pass, while other
+jobs shared the machine. The second run, from the same global route, counted these
+violations (build/irt_slice/logs/5_2_route.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - initial
+     - 22,005
+     - 12
+   * - 1
+     - 5,610
+     - 16
+   * - 2
+     - 5,053
+     - 16
+   * - 3
+     - 618
+     -
+   * - 4
+     - 187
+     -
+   * - 5
+     - 71
+     -
+   * - 6
+     - 50
+     -
+
+The route had not ended when this note was written, so the fill, the extracted timing,
+the GDS, the views and the whole sign-off run are still open. They are chained behind it
+(``make slice-gds slice-views``, then ``signoff run signoff/irt_slice.toml --out
+build/signoff/slice``), with logs in build/irt_slice/logs/make_final_1.log and
+signoff_full.log.

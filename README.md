@@ -58,7 +58,7 @@ Every figure names the run that made it and the commit of its inputs.
 | slice cells | about 22,000, at most 44,000 | 30,030 synthesized, 27,023 logic cells placed | `make slice-synth`; slice sign-off | 11aa861 |
 | slice outline and utilization | square, 54% | 123.12 um die, 54.2% at placement | `make check-floorplan` | 11aa861 |
 | slice scan chains | four of at most 1,500 | 1,467, 1,467, 1,467, 1,465; shift on the routed database passes | `make scan-shift-slice` on 6_final.odb | 0bb5800 |
-| slice sign-off run | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/irt_slice.toml -j 4 --record` (runs/slice_route.md, runs/signoff.csv) | 0bb5800 |
+| slice sign-off run | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/irt_slice.toml -j 4 --record` (runs/slice_route.rst, runs/signoff.csv) | 0bb5800 |
 | slice setup / hold, signed off | at least 0 | +14.7 ps at SS / +12.2 ps at FF | same | 0bb5800 |
 | slice slew, signed off | at most 200 ps | 191.7 ps at SS (`in_credit`), 0 pins over | same | 0bb5800 |
 | slice port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps | same | 0bb5800 |
@@ -66,16 +66,16 @@ Every figure names the run that made it and the commit of its inputs.
 | slice power at SS, workload | | 35.1 mW (SRAMs included) | same | 0bb5800 |
 | slice DRC, LVS, routing, grid | clean | clean | same | 0bb5800 |
 | slice mutants and coverage, in place | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | slice sign-off run | 0bb5800 |
-| top outline | about 1.8:1 | 528.5 x 302.1 um, 1.75 (spine 56 um) | `make check-floorplan` (runs/hub_place.md) | 8212071 |
-| top setup at SS, placed | within about -55 ps | +99.2 ps | `make hub-place` (runs/hub_place.md) | 8212071 |
-| top global route | no overflow | 0 overflow, setup -6.1 ps, hold -11.2 ps after repair | flow/hub stages (runs/hub_route.md) | 0bb5800 |
+| top outline | about 1.8:1 | 528.5 x 302.1 um, 1.75 (spine 56 um) | `make check-floorplan` (runs/hub_place.rst) | 8212071 |
+| top setup at SS, placed | within about -55 ps | +99.2 ps | `make hub-place` (runs/hub_place.rst) | 8212071 |
+| top global route | no overflow | 0 overflow, setup -6.1 ps, hold -11.2 ps after repair | flow/hub stages (runs/hub_route.rst) | 0bb5800 |
 | top detailed route | clean | 0 violations after 8 passes, 55 minutes | same | 0bb5800 |
 | top final timing, own extraction | at least 0 | setup +7.2 ps at SS, hold -7.3 ps at FF (after 66 setup and 8 slew SLVT swaps) | same, then `scripts/slew_eco.tcl` and `flow/hub/final.tcl` | 0bb5800 |
 | top register skew at SS, routed | | 115.7 ps with the slices; slices +6.1 to +19.2 ps against the registers' mean at FF | same | 0bb5800 |
 | SLVT share | at most 25% a level | slice 7.3%, top 5.7%, 7.2% in all (routed) | `make check-vt-share` on 6_final.odb | 0bb5800 |
 | floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 8212071 |
 | CI | passes, aim at 20 minutes | 11 of 11 steps in about 16 minutes at 8 threads (27 at 3 threads beside other runs, 0bb5800) | `bash .ci/run` on a clean clone, empty HOME | 1f2c6d1 |
-| top sign-off run | SIGNOFF PASS | OPEN: 25 pass (routing, LVS, levels, drop among them); open: hold, slew, port skew, drc (`tool:` row) | `signoff run signoff/irt_hub.toml -j 12 --record` (runs/hub_route.md, runs/signoff.csv) | 0bb5800 |
+| top sign-off run | SIGNOFF PASS | OPEN: 25 pass (routing, LVS, levels, drop among them); open: hold, slew, port skew, drc (`tool:` row) | `signoff run signoff/irt_hub.toml -j 12 --record` (runs/hub_route.rst, runs/signoff.csv) | 0bb5800 |
 | top setup / hold, signed off | at least 0 | +6.2 ps at SS / -8.5 ps at FF on 5 endpoints | same | 0bb5800 |
 | top slew, signed off | at most 200 ps | 9 pins over at SS, worst 265.7 ps (was 104 pins, 296.5 ps) | same | 0bb5800 |
 | top M4.W.3 markers on SRAM supply bars | all | 5,378 of 5,378 | `make check-sram-pads` | 0bb5800 |
@@ -91,10 +91,10 @@ Every figure names the run that made it and the commit of its inputs.
 
 The RTL is frozen at commit 8212071. Its last changes each answered a report:
 the valid-bit lookup registered in stage 5 and the slice's reset registered
-at its entry (slice setup -26.9 ps at SS, runs/slice_route.md), `slice_id`
+at its entry (slice setup -26.9 ps at SS, runs/slice_route.rst), `slice_id`
 registered at entry (-2.2 ps at the slice's global route), and the AR skid
 register (-51.0 ps from `axi_arready` at the top's global route,
-runs/hub_route.md). What the sign-off runs of that RTL still fail is in the
+runs/hub_route.rst). What the sign-off runs of that RTL still fail is in the
 layout: clock balance, slew repair and the supply grid. From here an RTL
 change needs a reason from a report, a review finding or a failing test.
 
@@ -120,5 +120,5 @@ change needs a reason from a report, a review finding or a failing test.
   slices' Liberty views, passes; hold at FF is -6.6 ps on top paths that the
   sign-off run also lists. Shift mode passes at SS and FF.
 - `make signoff` has not run end to end from a clean checkout; the levels were
-  built by its stages, the top's last stages run directly (runs/hub_route.md).
+  built by its stages, the top's last stages run directly (runs/hub_route.rst).
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
