@@ -748,6 +748,10 @@ module irt_hub_tb;
     if (!core_rst_n && reset_checks) check_core_closed();
     check_core_holds();
 
+    // Functional timing treats scan_in as false on the strength of this check.
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      mismatch($sformatf("scan_en %b test_mode %b in a functional run", scan_en, test_mode));
+
     // handshakes
     for (int s = 0; s < 2; s++) begin
       if (ing_valid[s] && ing_ready[s]) begin

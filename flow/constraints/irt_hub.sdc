@@ -46,6 +46,12 @@ if {!$::test_controls_free} {
   if {$::mode eq "shift"} {
     set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
   }
+  # With scan_en low the scan muxes never select SI, and the scan inputs feed nothing else.
+  # The kit's scan flops carry unconditional SI checks that case analysis leaves timed, so
+  # the scan inputs are false in func. The testbench flags scan_en high in any functional run.
+  if {$::mode eq "func"} {
+    set_false_path -from [get_ports scan_in*]
+  }
 }
 
 # OCV
