@@ -1,0 +1,175 @@
+# Run records
+
+Each record gives the decisive runs of one stage with their figures, a few report
+lines and a picture. `signoff.csv` holds both levels' main figures as the sign-off
+command recorded them.
+
+## Runs
+
+Every decisive run of the records is listed here, failed and stopped ones too, one row for
+each stage that a run reached. Rows are grouped by level, newest first. Each figure is taken
+from a record or from the message of a commit.
+
+| run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
+|---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_slice.toml -j 4 --record` | 0bb5800 | irt_slice | sign-off, PASS | +14.7 | – | +12.2 | n/a | pass | 6,057.65 |
+| `make slice-final slice-gds slice-views` | 0bb5800 | irt_slice | final | +14.1 | – | +12.2 | n/a | n/a | – |
+| `make slice-route` | 0bb5800 | irt_slice | detailed route | – | – | – | n/a | 0 | – |
+| `make slice-route` | 0bb5800 | irt_slice | global route | -6.5 | – | +15.3 | – | n/a | – |
+| `signoff run signoff/irt_slice.toml -j 4 --record` | 76fadbe | irt_slice | sign-off, OPEN (slew) | +11.2 | – | +14.0 | n/a | pass | – |
+| `signoff run --only grid,drc`, copy of the routed slice | 76fadbe † | irt_slice | sign-off of grid and drc, pass | – | – | – | n/a | pass | – |
+| post-route ECO, seven new cells | 6723beb | irt_slice | ECO detailed route, stopped (DRT-1231) | – | – | – | n/a | – | – |
+| post-route ECO, extraction in the ECO's session | 6723beb | irt_slice | ECO detailed route, dropped | – | – | – | n/a | 733,492 [1] | – |
+| post-route ECO, 430-cell hold test | – [2] | irt_slice | ECO detailed route, dropped | – | – | – | n/a | 392 [1] | – |
+| `signoff run signoff/irt_slice.toml -j 4 --record` | 6723beb | irt_slice | sign-off, FAIL (electrical, grid) | +11.2 | – | +14.0 | n/a | – | – |
+| `make slice-gds slice-views` | 6723beb | irt_slice | final | +11.2 | – | +14.0 | n/a | n/a | – |
+| `signoff run`, build/signoff/irt_slice_r6 | 6723beb [3] | irt_slice | sign-off, FAIL (drc) | – | – | – | n/a | 16 [3] | – |
+| `make slice-route` | 6723beb | irt_slice | detailed route | -6.2 | – | +14.0 | n/a | 0 | – |
+| `make slice-route` | 6723beb | irt_slice | global route | -8.5 | – | +15.6 | – | n/a | – |
+| `make slice-route` | 6723beb | irt_slice | clock tree | +2.1 | – | +9.9 | n/a | n/a | – |
+| `make slice-route` | 6723beb | irt_slice | placement | – | – | – | n/a | n/a | – |
+| final stage, 27 SLVT swaps | bc07efa † | irt_slice | final | +11.2 | – | – | n/a | n/a | – |
+| `signoff run signoff/irt_slice.toml -j 4 --record` | d5ea196 | irt_slice | sign-off, OPEN (ir) | +3.7 | – | +15.7 | n/a | pass | – |
+| `make slice-gds slice-views` | d5ea196 | irt_slice | final | +3.7 | – | +15.7 | n/a | n/a | – |
+| first slew ECO, extracted in the final session | d5ea196 † | irt_slice | sign-off lvs, fail (seven M2 patches missing) | – | – | – | n/a | – | – |
+| `signoff run`, build/signoff/irt_slice_r4pre | 8212071 † | irt_slice | sign-off, FAIL (electrical, ir) | +3.7 | – | +15.7 | n/a | – | – |
+| `make slice-gds slice-views` | d5ea196 | irt_slice | detailed route | – | – | – | n/a | 0 | – |
+| `make slice-grt` | d5ea196 | irt_slice | global route | +3.9 | – | +15.0 | – | n/a | – |
+| `make slice-grt` | d5ea196 | irt_slice | clock tree | +2.1 | – | +9.9 | n/a | n/a | – |
+| `make slice-grt THREADS=8 SLICE_BUILD=build/irt_slice_r4` | d5ea196 [4] | irt_slice | placement | +18.3 | 0.0 | – | n/a | n/a | 7,928 |
+| global route of the RTL of 9f48309 | 7273ff0 † | irt_slice | global route | -2.2 | – | – | – | n/a | – |
+| timing ECO on the routed slice (`make slice-eco`) | 00757fb | irt_slice | ECO detailed route, stopped | – | – | – | n/a | 1,506,379 [1] | – |
+| `signoff run signoff/irt_slice.toml --only slack,clocks,electrical -j 4` | 9f48309 | irt_slice | sign-off of slack, clocks and electrical, OPEN (slack), FAIL (electrical) | -3.3 | -6.3 | +5.1 | n/a | not run | – |
+| `make slice-gds slice-views` | 9f48309 | irt_slice | final | -3.3 | -6.3 | +5.1 | n/a | n/a | – |
+| `make slice-gds slice-views` | 9f48309 | irt_slice | detailed route | – | – | – | n/a | 0 | – |
+| `make slice-grt` | 9f48309 | irt_slice | global route | -2.3 | -3.3 | +6.7 | – | n/a | – |
+| `make slice-grt` | 9f48309 | irt_slice | clock tree | +2.6 | 0 | +8.0 | n/a | n/a | – |
+| `make slice-grt` | 9f48309 | irt_slice | placement | +53.6 | 0 | – | n/a | n/a | – |
+| `signoff run signoff/irt_slice.toml -j 8` | fdaecf3 | irt_slice | sign-off, FAIL (slack, rtl, record) | -26.9 | -312.9 | +0.07 | n/a | pass | – |
+| `make slice-gds slice-views THREADS=8` | fdaecf3 | irt_slice | final | -31.4 | -2,088.9 | +0.1 | n/a | n/a | 8,783 |
+| `make slice-gds slice-views THREADS=6` | 2578e52 | irt_slice | final, stopped (DPL-0050) | – | – | – | n/a | n/a | – |
+| `make slice-gds slice-views THREADS=6` | 2578e52 | irt_slice | detailed route | – | – | – | n/a | 0 | – |
+| depth-8 branch, `THREADS=4` | 2578e52 † | irt_slice | global route | -24.8 | -705.8 | +1.5 | 0 | n/a | – |
+| depth-8 branch, second tree | 2578e52 † | irt_slice | clock tree | -0.4 | -0.4 | +13.6 | n/a | n/a | – |
+| depth-8 branch, first tree | 2578e52 † | irt_slice | clock tree, stopped (RSZ-0060) [5] | – | – | – | n/a | n/a | – |
+| `make slice-place THREADS=4` | 2578e52 † | irt_slice | placement | +0.4 | 0.0 | – | n/a | n/a | 7,985 |
+| depth 16, second detailed route | 9e6e4e0 † | irt_slice | detailed route, not ended when recorded | – | – | – | n/a | 50 [6] | – |
+| depth 16, first detailed route | 9e6e4e0 † | irt_slice | detailed route, killed (out of memory) | – | – | – | n/a | – | – |
+| depth 16 | 9e6e4e0 † | irt_slice | global route | -21.3 | -156.6 | +8.5 | 0 | n/a | – |
+| depth 16 | 9e6e4e0 † | irt_slice | clock tree | +0.2 | 0.0 | +10.8 | n/a | n/a | – |
+| depth 16, first tree | 9e6e4e0 † | irt_slice | clock tree, redone (an SRAM clock joined behind a clock gate) | – | – | – | n/a | n/a | – |
+| `signoff run signoff/irt_slice.toml --early build/irt_slice/3_place.odb` | 9e6e4e0 † | irt_slice | early sign-off, PARTIAL | – | – | – | n/a | not run | – |
+| depth 16 | 9e6e4e0 † | irt_slice | placement | +1.7 | 0.0 | – | n/a | n/a | 9,012 |
+| `signoff run signoff/irt_hub.toml -j 12 --record` | 0bb5800 | irt_hub | sign-off, OPEN (slack, electrical, clocks, drc) | +6.2 | – | -8.5 | n/a | 5,378 [7] | 7,678.54 |
+| flow/hub stages run directly, 8 threads | 0bb5800 | irt_hub | final | +7.2 | – [8] | -7.3 | n/a | n/a | – |
+| flow/hub stages run directly, 8 threads | 0bb5800 | irt_hub | detailed route | -35.3 | – | – | n/a | 0 | – |
+| flow/hub stages run directly, 8 threads | 0bb5800 | irt_hub | global route | -6.1 | – | -11.2 | – | n/a | – |
+| router region adjustment over the channels | 0bb5800 | irt_hub | global route, dropped (M2 and M4 capacities negative) | – | – | – | – | n/a | – |
+| double width and spacing on the north port nets | 0bb5800 | irt_hub | global route, stopped (not converged after 17 extra iterations) | – | – | – | – | n/a | – |
+| double width and spacing on the port nets | 0bb5800 | irt_hub | global route, stopped (GRT-0228) | – | – | – | – | n/a | – |
+| `signoff run signoff/irt_hub.toml -j 8`, build/signoff/irt_hub_r6 | 6723beb | irt_hub | sign-off, FAIL (routing, ir, drc, clocks, levels, record) | – | – | -5.0 | n/a | 5,488 [7] | – |
+| flow/hub stages run directly, 10 threads | 6723beb | irt_hub | final | +7.7 | – [8] | -5.0 | n/a | n/a | – |
+| flow/hub stages run directly, 10 threads | 6723beb | irt_hub | detailed route | -22.6 | – | – | n/a | 1 | – |
+| flow/hub stages run directly, 10 threads | 6723beb | irt_hub | global route | -9.4 | – | -2.7 | – | n/a | – |
+| flow/hub stages run directly, 10 threads | 6723beb | irt_hub | clock tree | – | – | – | n/a | n/a | – |
+| first global route, 15 ps hold margin and sizing after hold | 6723beb | irt_hub | global route, dropped | – | – | -54 [9] | – | n/a | – |
+| tree with leaf clusters of 50 um | bc07efa † | irt_hub | clock tree, dropped [10] | – | – | – | n/a | n/a | – |
+| `signoff run signoff/irt_hub.toml --only slack --record`, build/signoff/hub_slack3 | 566ed6b † | irt_hub | sign-off of slack, OPEN | +6.5 | – | -21.3 | n/a | not run | – |
+| `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 | irt_hub | sign-off, FAIL (electrical, slack, clocks, ir) | -4,116 [11] | – | -21.3 | n/a | – | – |
+| `make hub-gds` | d5ea196 | irt_hub | final | +6.5 | – [8] | -21.3 | n/a | n/a | – |
+| `make hub-route` | d5ea196 | irt_hub | detailed route | – | – | – | n/a | 0 | – |
+| `make hub-route`, first attempt | d5ea196 | irt_hub | detailed route, stopped (DRT-0255) | – | – | – | n/a | – | – |
+| `make hub-route` | d5ea196 | irt_hub | global route | +5.4 | – | +5.0 | 0 | n/a | – |
+| `make hub-route` | d5ea196 | irt_hub | clock tree | +5.2 | – | +5.0 | n/a | n/a | – |
+| `make hub-place THREADS=3 HUB_BUILD=build/irt_hub_r4` | 8212071 | irt_hub | placement | +99.2 | – | – | n/a | n/a | – |
+| 56 um spine, slice of 9f48309 | cb616df to 7273ff0 | irt_hub | global route | -11.8 | -31.4 | +5.0 | 0 | n/a | – |
+| 56 um spine, slice of 9f48309 | cb616df to 7273ff0 | irt_hub | clock tree | +11.7 | – | +5.0 | n/a | n/a | – |
+| diagnosis with the clock nets on M4 to M7 | cb616df to 7273ff0 | irt_hub | global route | – | – | -29.2 | – | n/a | – |
+| first global route, clock nets on M2 to M7 | cb616df to 7273ff0 | irt_hub | global route, repair stopped | – | – | -88.5 | – | n/a | – |
+| 56 um spine, slice of 9f48309 | cb616df to 7273ff0 | irt_hub | placement | +30.3 | – | – | n/a | n/a | – |
+| `make hub-congestion`, build/irt_hub_s56a | cb616df | irt_hub | global route | – | – | – | 11 | n/a | – |
+| placement on the 56 um spine, previous slice outline | cb616df | irt_hub | placement | +79.4 | – | – | n/a | n/a | – |
+| d6 (`make hub-congestion`) | e2d4dbd † | irt_hub | global route, stopped in its 12th iteration | – | – | – | – | n/a | – |
+| d5 (`make hub-congestion`) | e64f33f † | irt_hub | global route | -94.6 | -2,953.9 | -102.6 | 2,855 | n/a | – |
+| d4 (`make hub-congestion`) | e64f33f † | irt_hub | global route, stopped after 13 minutes | – | – | – | – | n/a | – |
+| g1 (`make hub-global-route THREADS=6`) | e64f33f † | irt_hub | global route, stopped after 38 minutes | – | – | – | – | n/a | – |
+| d3 (`make hub-congestion`) | e64f33f † | irt_hub | global route | – | – | – | 989 | n/a | – |
+| run 10 (`make hub-cts THREADS=3`) | e3f199c | irt_hub | clock tree | +13.9 | 0 | +5.1 | n/a | n/a | – |
+| run 5 (`make hub-abstract hub-synth hub-floorplan hub-place THREADS=6`) | e3f199c † | irt_hub | placement | +36.6 | 0 | +0.41 [12] | n/a | n/a | – |
+| d2 (`make hub-congestion`) | 774e3a1 † | irt_hub | global route | – | – | – | 49,109 | n/a | – |
+| d1 (`make hub-congestion`) | 774e3a1 † | irt_hub | global route | – | – | – | 61,390 | n/a | – |
+| global route of the depth-16 tree | 7c59fa9 † | irt_hub | global route | -123.7 [13] | – | – | 13,262 | n/a | – |
+| run 9 | 7c59fa9 † | irt_hub | clock tree | -39.2 | -105.3 | +3.7 | n/a | n/a | – |
+| early sign-off of the placed top | fb4b917 † | irt_hub | early sign-off | – | – | – | n/a | not run | – |
+| first tree of the top | 90be66a † | irt_hub | clock tree, not converged (414 ps skew) | – | – | – | n/a | n/a | – |
+| run 4 | 90be66a † | irt_hub | placement | +44.2 | 0 | +0.41 [12] | n/a | n/a | – |
+| `make flat-timing` | 0bb5800 | irt_hub with irt_slice, flat | flat timing, functional mode | -32.4 | – | -6.6 | n/a | n/a | – |
+| `make flat-timing` | d5ea196 | irt_hub with irt_slice, flat | flat timing, functional mode | +3.7 | – | -30.6 | n/a | n/a | – |
+
+A dash means that neither the record nor a commit message gives the figure. n/a marks a
+figure that the stage does not produce. A dagger (†) marks a commit that the record does not
+name. It is the commit that a commit message names for the run, or else the commit whose
+message reports the run, or else the commit that added the run to the record.
+
+WNS and TNS are setup in functional mode at SS, and hold WNS is at FF. A note gives any other
+corner or mode. Each row gives the figures after that stage's repair where the record gives
+both. At detailed route the WNS is that of the routed database on our own extraction, before
+the final stage's SLVT swaps. Sign-off gives slack in ns, which is converted to ps here, and
+its "by X ns in all" is taken as the TNS.
+
+DRC count means a different thing at each stage:
+
+* at detailed route, the router's violations after its last pass (the pass is in the record)
+* at an ECO's detailed route, the markers that the router met, as the note says
+* at sign-off, the markers of the command's drc check, or "pass" where the record gives
+  only the verdict, which can include the kit's stock classes of error
+
+Overflow is the global route's overflow after its last iteration. Area is the design area of
+the flow with the SRAMs, which the placement and final logs give with the utilization. At
+sign-off it is `cell_area_um2` of `signoff.csv`, a figure of the command's own that comes out
+well below the flow's design area of the same slice, so the two are not compared.
+
+Synthesis runs (the depth choice), function-only sign-off runs (bench, mutants, rtl,
+structure, crossings), drop re-runs and scan shift runs are in the records and not in this
+table. The message of 8212071 gives -51.0 ps at SS from `axi_arready` at the top's global
+route on the 56 um floorplan, and no record says which run that was, so it has no row.
+
+Notes:
+
+1. The ECO rows give the router's markers: 733,492 in its first pass, 392 with the
+   parasitics read from a file (pass not recorded), and 1,506,379 at 80% of the first pass,
+   when the run was stopped.
+2. The 430-cell hold test ran on "the previous slice", whose commit the record does not give.
+3. The record puts irt_slice_r6 in the flow of 6723beb before the final stage took out the
+   M4 strap-end vias. Its 16 markers are V4.M4.EN.1 in the sampled windows.
+4. The netlist is that of 11aa861 (`slice_id` registered at entry), which the slice of
+   8212071 uses.
+5. Hold repair stopped after 6,795 buffers, 7.9 ps short of its 15 ps margin.
+6. Violations after the sixth pass. The route had not ended when the record was written.
+7. M4.W.3 markers. In the run of 0bb5800 every one lies on an SRAM supply bar, and the row
+   in signoff/pending is a `tool:` row.
+8. The record gives a TNS beside the negative hold WNS (-27.1 ps at 0bb5800, -77.9 ps at
+   6723beb, -1,048 ps at d5ea196). That is the hold TNS. Setup TNS is not recorded.
+9. Hold at SS.
+10. The registers' arrivals spread over 123 ps.
+11. Output setup in shift mode at SS, from `ring_rst_n` to `ring_in_ready`. Functional setup
+    is not recorded for this run. Hold at SS was -12.3 ps on `axi_rid`.
+12. Ideal clocks.
+13. Before repair.
+
+## Records
+
+| record | stage | decisive figures | commit |
+|---|---|---|---|
+| slice_depth.rst | pending-queue depth | 30,030 cells at depth 8 (11aa861), 35,648 at 16 | 11aa861 |
+| slice_place.rst | slice floorplan, scan, placement | core 120.96 um, 54.2%; setup +18.3 ps at SS | 11aa861 |
+| slice_route.rst | slice tree, routing, sign-off | SIGNOFF PASS, 27 checks; setup +14.7 ps at SS, hold +12.2 ps at FF, drop 0.28% | 0bb5800 |
+| hub_place.rst | top floorplan and placement | 528.5 x 302.1 um (1.75:1), 56 um spine; setup +99.2 ps at SS | 8212071 |
+| hub_cts.rst | top clock tree | depth-8 tree of the 44 um spine (superseded figures); the 56 um runs are in hub_route.rst | e3f199c |
+| hub_route.rst | top global and detailed route, sign-off, flat timing | routed clean; SIGNOFF OPEN, 25 checks pass; hold -8.5 ps at FF, 9 slew pins, port skew 72 ps, M4.W.3 on SRAM pads (tool row); drop 1.32%; flat setup -32.4 ps (func scan inputs) | 0bb5800 |
+
+RTL freeze: commit 8212071 (bench at b774a23). Every RTL change after it needs a reason from a
+report, a review finding or a failing test.
+
+Pictures: `irt_slice_place.png` (placed slice), `irt_slice_route.png` (routed slice),
+`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top).
