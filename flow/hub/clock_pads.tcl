@@ -2,15 +2,18 @@
 # A pad is a buffer put ahead of a clock driver's input, next to it, to delay that driver's
 # sinks. Pads are numbered across stages, so their names stay unique.
 proc add_pad {block master driver} {
+  return [pad_pin $block $master [$driver findITerm A]]
+}
+
+proc pad_pin {block master input} {
   set index 0
   while {[$block findInst clock_pad_$index] ne "NULL"} {
     incr index
   }
   set name clock_pad_$index
-  set input [$driver findITerm A]
   set feed [$input getNet]
   set pad [odb::dbInst_create $block $master $name]
-  lassign [$driver getLocation] x y
+  lassign [[$input getInst] getLocation] x y
   $pad setLocation [expr {$x + [ord::microns_to_dbu 1.08]}] $y
   $pad setPlacementStatus PLACED
   set padded [odb::dbNet_create $block ${name}_clock]

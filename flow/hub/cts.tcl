@@ -25,57 +25,108 @@ clock_tree_synthesis -clk_nets core_clk_free -root_buf BUFx12f_ASAP7_75t_L \
 # The builder clusters leaves by load alone, and one leaf took a register 100 um east of its other
 # five sinks, whose clock pin then saw 94 ps of slew at TT. Holding the clusters to 50 um across
 # instead spread the registers' arrivals from 72 to 123 ps. So a sink over 40 um from its leaf
-# buffer gets a copy of that buffer beside it, on the same parent net, at the same depth.
+# buffer moves to the nearest leaf of the same tree within 40 um. Sinks with no such leaf get a
+# copy of their leaf buffer on the same parent net, one for each group of sinks within 20 um. A
+# single copy at the centre of far sinks that lay apart clocked them 57 ps from the rest.
 set far_limit [dbu 40.0]
-set copies 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set leaf ""
-  set far {}
+set group_limit [dbu 20.0]
+set leaf_load_limit 20
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
+      return [$iterm getInst]
     }
   }
-  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-    continue
+  return ""
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]} {
+    set leaf [leaf_driver $net]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+      dict lappend leaves $tree $net
+    }
   }
-  lassign [$leaf getLocation] leaf_x leaf_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+}
+
+set moved 0
+set copies 0
+dict for {tree nets} $leaves {
+  foreach net $nets {
+    set leaf [leaf_driver $net]
+    set leaf_place [$leaf getLocation]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance [[$iterm getInst] getLocation] $leaf_place] > $far_limit} {
         lappend far $iterm
       }
     }
+    set alone {}
+    foreach iterm $far {
+      set place [[$iterm getInst] getLocation]
+      set best ""
+      set best_distance $far_limit
+      foreach other $nets {
+        if {$other eq $net || [llength [$other getITerms]] > $leaf_load_limit} {
+          continue
+        }
+        set other_distance [distance [[leaf_driver $other] getLocation] $place]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        lappend alone $iterm
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+    while {[llength $alone] > 0} {
+      set first [[[lindex $alone 0] getInst] getLocation]
+      set group {}
+      set rest {}
+      foreach iterm $alone {
+        if {[distance [[$iterm getInst] getLocation] $first] <= $group_limit} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set alone $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] clock_far_$copies]
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block clock_far_${copies}_clock]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
   }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set copy [odb::dbInst_create $block [$leaf getMaster] clock_far_$copies]
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block clock_far_${copies}_clock]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  puts "far sinks: [llength $far] of [$net getName] moved to clock_far_$copies"
-  incr copies
 }
-puts "far sinks: $copies leaf copies"
+puts "far sinks: $moved moved to a nearer leaf, $copies leaf copies"
 
 # SLICE INSERTION DELAY
 source scripts/clock_report.tcl
@@ -184,7 +235,7 @@ clock_report $slice_delays
 # of their tree's root.
 source flow/hub/clock_pads.tcl
 
-proc behind_gate {iterm} {
+proc gate_of {iterm} {
   set net [$iterm getNet]
   while {1} {
     set driver ""
@@ -194,14 +245,18 @@ proc behind_gate {iterm} {
       }
     }
     if {$driver eq ""} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
+      return $inst
     }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+proc behind_gate {iterm} {
+  return [expr {[gate_of $iterm] ne ""}]
 }
 
 proc register_means {} {
@@ -219,6 +274,59 @@ proc register_means {} {
 set pad_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set pad_delay 17.0
 set pads 0
+
+# GATE BALANCE
+# The builder balances each gate's registers on their own, and a gate with a large bank sits one
+# or two buffer levels deeper than a small one, so the banks' means spread over about 80 ps at SS.
+# Each bank takes pads ahead of its gate's clock pin, up to the latest bank or to 60 ps after the
+# median bank, and a bank later than that takes a stronger gate. The register tree is delayed at
+# its root to meet the west slices anyway, so the pads cost little insertion delay.
+proc gate_banks {} {
+  set banks [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set gate [gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} {
+      dict lappend banks [$gate getName] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return $banks
+}
+
+set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_pads 0
+set gate_sizes 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [dict map {name values} [gate_banks] {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set sorted [lsort -real [dict values $means]]
+  set target [expr {min([lindex $sorted end], [lindex $sorted [expr {[llength $sorted] / 2}]] + 60.0)}]
+  set changes 0
+  dict for {name mean} $means {
+    set gate [$block findInst $name]
+    if {$mean > $target + 8.0} {
+      set step [lsearch -exact $gate_masters [[$gate getMaster] getName]]
+      if {$step >= 0 && $step < [llength $gate_masters] - 1} {
+        $gate swapMaster [$db findMaster [lindex $gate_masters [expr {$step + 1}]]]
+        incr gate_sizes
+        incr changes
+      }
+      continue
+    }
+    for {set index 0} {$index < int(round(($target - $mean) / $pad_delay))} {incr index} {
+      pad_pin $block $pad_master [$gate findITerm CLK]
+      incr gate_pads
+      incr changes
+    }
+  }
+  puts [format "gate balance round %d: %d banks from %.1f to %.1f ps, target %.1f ps, %d changes" \
+    $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $changes]
+  if {$changes == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "gate balance: $gate_pads pads, $gate_sizes gates resized"
+incr pads $gate_pads
 for {set round 0} {$round < 3} {incr round} {
   lassign [register_means] free gated
   set count [expr {int(round(($gated - $free) / $pad_delay))}]
