@@ -68,13 +68,15 @@ $(HUB_BUILD)/3_place.odb: $(HUB_BUILD)/2_floorplan.odb $(HUB_SDC) flow/hub/place
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/place.tcl 2>&1 | tee $(HUB_BUILD)/logs/3_place.log
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: hub-cts hub-global-route hub-route hub-final hub-gds
+.PHONY: hub-cts hub-global-route hub-route hub-route-eco hub-final hub-gds
 
 hub-cts: $(HUB_BUILD)/4_cts.odb
 
 hub-global-route: $(HUB_BUILD)/5_2_grt_repaired.odb
 
 hub-route: $(HUB_BUILD)/5_route.odb
+
+hub-route-eco: $(HUB_BUILD)/5_3_route_eco.odb
 
 hub-final: $(HUB_BUILD)/6_final.odb
 
@@ -100,8 +102,14 @@ $(HUB_BUILD)/5_2_grt_repaired.odb: $(HUB_BUILD)/5_1_grt.odb $(HUB_SDC) flow/hub/
 $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_route.log
 
-$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
-	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_route.odb ECO_SDC=$(HUB_SDC) \
+# POST-ROUTE REPAIR
+# Hold delay on the capture branches, slew and capacitance by buffering and sizing, then an
+# incremental route, on this stage's own extraction.
+$(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl
+	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_route_eco.log
+
+$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_3_route_eco.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
+	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_3_route_eco.odb ECO_SDC=$(HUB_SDC) \
 	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(HUB_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(HUB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_slew_eco.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/final.tcl 2>&1 | tee $(HUB_BUILD)/logs/6_final.log

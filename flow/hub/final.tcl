@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(HUB_BUILD)
 file mkdir $build/reports
 
-read_db $build/5_route.odb
+read_db $build/5_3_route_eco.odb
 source flow/hub/liberty.tcl
 
 # SLEW ECO

@@ -1,0 +1,211 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(HUB_BUILD)
+file mkdir $build/reports
+
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CORNERS
+# Sign-off also judges hold at TT, so this stage loads the typical corner beside the two of the flow.
+source $platform/liberty_suppressions.tcl
+define_corners slow fast typical
+foreach {corner tag view} {slow SS ss fast FF ff typical TT tt} {
+  foreach vt {L SL} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $::env(SLICE_VIEWS)/irt_slice_$view.lib
+}
+
+# PARASITICS
+# Functional mode with the test controls held, as sign-off times it. The constraints and the
+# parasitics are read twice, because the port budgets follow the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(HUB_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_route_eco_before.spef
+proc read_parasitics {spef} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $build/5_3_route_eco_before.spef
+read_sdc $::env(HUB_SDC)
+read_parasitics $build/5_3_route_eco_before.spef
+
+proc summary {label} {
+  foreach corner {slow fast typical} {
+    puts [format "route ECO %s at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+      [total_negative_slack -corner $corner -min]]
+  }
+}
+summary before
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_route_eco_electrical_before.rpt
+
+# STATE BEFORE THE EDITS
+# Every instance's master, place and status, to find what the ECO adds, resizes or moves.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# The tree is finished. No clock net is buffered or resized here.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [sta::db_net_to_sta $net]
+  }
+}
+set_dont_touch $clock_nets
+puts "route ECO: [llength $clock_nets] clock nets kept"
+
+global_route -start_incremental
+
+# HOLD ON THE CAPTURE BRANCH
+# A hold miss gets delay cells on the endpoint's own branch of its net, so the other loads of the
+# net, which can be setup-critical clock-gate enables, keep their timing. An endpoint takes at
+# most four cells, and none where its setup slack at SS would fall under the floor.
+set delay_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
+set hold_margin 2.0
+set setup_floor 5.0
+set hold_cells 0
+set hold_skipped {}
+
+proc hold_misses {margin} {
+  set pins {}
+  foreach corner {fast typical slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      dict set pins [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc pin_slack {name kind} {
+  set slack [get_property [get_pins $name] $kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set misses [hold_misses $hold_margin]
+  puts "route ECO hold round $round: [llength $misses] endpoints under $hold_margin ps"
+  if {[llength $misses] == 0} {
+    break
+  }
+  set added 0
+  foreach name $misses {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      lappend hold_skipped "$name (a port)"
+      continue
+    }
+    set need [expr {$hold_margin - [pin_slack $name slack_min]}]
+    set room [expr {[pin_slack $name slack_max] - $setup_floor}]
+    # HB1 gives about 12 ps at FF and 25 ps at SS, HB2 about 20 and 40.
+    set master [expr {$need > 12.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+    set cost [expr {$master eq "HB2xp67_ASAP7_75t_L" ? 40.0 : 25.0}]
+    if {$room < $cost} {
+      lappend hold_skipped [format "%s (hold %.1f ps, setup room %.1f ps)" $name [pin_slack $name slack_min] $room]
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set cell_name hold_branch_$hold_cells
+    insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets -of_objects [get_pins $name]] \
+      -load_pins [get_pins $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    incr hold_cells
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+set_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
+puts "route ECO: $hold_cells hold cells, [llength $hold_skipped] endpoints left"
+foreach entry $hold_skipped {
+  puts "route ECO: hold left $entry"
+}
+
+# SLEW AND CAPACITANCE
+# On the extracted parasitics of the routed nets. The nets just split are estimated (EST-0027).
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 5 -cap_margin 5
+
+# LEGALIZE THE NEW AND RESIZED CELLS
+# Every other cell is locked, so that only the ECO's cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set added 0
+set resized 0
+set moved 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets to route again"
+
+source flow/hub/routing_layers.tcl
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $build/reports/5_3_route_eco_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_3_route_eco_antennas.rpt
+write_db $build/5_3_route_eco.odb
+
+# REPORTS
+# Extraction drops the router's patches from the database in memory, so it follows the write.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_route_eco.spef
+read_sdc $::env(HUB_SDC)
+read_parasitics $build/5_3_route_eco.spef
+read_sdc $::env(HUB_SDC)
+read_parasitics $build/5_3_route_eco.spef
+summary after
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_route_eco_electrical.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $build/reports/5_3_route_eco_hold_ff.rpt
