@@ -45,3 +45,43 @@ proc column_means {block corner} {
   }
   return $means
 }
+
+# The clock gate above a register's clock pin, or "" for a register without one.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver $load
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Arrivals in ps at one corner of the top's registers by bank, keyed by the bank's driver: the
+# clock gate of a gated register, else the buffer that drives its clock pin.
+proc register_banks {corner} {
+  set banks [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set bank [gate_of $iterm]
+    if {$bank eq ""} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          set bank [$load getInst]
+        }
+      }
+    }
+    dict lappend banks [$bank getName] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $banks
+}

@@ -235,26 +235,6 @@ clock_report $slice_delays
 # of their tree's root.
 source flow/hub/clock_pads.tcl
 
-proc gate_of {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver ""
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        set driver $load
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 proc behind_gate {iterm} {
   return [expr {[gate_of $iterm] ne ""}]
 }

@@ -85,10 +85,35 @@ set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set insertion [dict get [slice_insertion $::env(SLICE_VIEWS)] fast]
 set pad_delay 10.0
 set column_target 10.0
-for {set round 0} {$round < 4} {incr round} {
+set bank_pad_delay 17.0
+for {set round 0} {$round < 5} {incr round} {
+  # REGISTER BANKS ON THE ROUTE
+  # On the route one branch of the free registers' tree came out 50 ps after the rest at SS,
+  # where the tree's estimate had every register within 30 ps, and its registers broke the port
+  # skew limit. In the first two rounds each bank earlier than the registers' 90th percentile at SS
+  # takes pads ahead of its gate or leaf buffer, about 17 ps each. The nets that a pad splits
+  # lose their parasitics until the next route, so the columns wait for that route.
+  set bank_pads 0
+  if {$round < 2} {
+    set banks [register_banks slow]
+    set arrivals [lsort -real [concat {*}[dict values $banks]]]
+    set bank_target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+    dict for {name values} $banks {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set driver [$block findInst $name]
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      for {set index 0} {$index < int(round(($bank_target - $mean) / $bank_pad_delay))} {incr index} {
+        pad_pin $block $pad_master [$driver findITerm $input]
+        incr bank_pads
+      }
+    }
+    puts [format "banks round %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d pads" \
+      $round [lindex $arrivals 0] [lindex $arrivals end] $bank_target $bank_pads]
+  }
+
   set means [column_means $block fast]
   set plan {}
-  foreach column {0 1 2 3} {
+  foreach column [expr {$bank_pads > 0 ? {} : {0 1 2 3}}] {
     set early [expr {[dict get $means registers] + $column_target - [dict get $means $column] - $insertion}]
     set count [expr {int(round($early / $pad_delay))}]
     puts [format "column %d round %d: %+.1f ps against the registers' mean at FF, %d pads" \
@@ -97,7 +122,7 @@ for {set round 0} {$round < 4} {incr round} {
       dict set plan $column $count
     }
   }
-  if {[dict size $plan] == 0} {
+  if {[dict size $plan] == 0 && $bank_pads == 0} {
     break
   }
   dict for {column count} $plan {
