@@ -90,14 +90,14 @@ for {set round 0} {$round < 5} {incr round} {
   # REGISTER BANKS ON THE ROUTE
   # On the route one branch of the free registers' tree came out 50 ps after the rest at SS,
   # where the tree's estimate had every register within 30 ps, and its registers broke the port
-  # skew limit. In the first two rounds each bank earlier than the registers' 90th percentile at SS
+  # skew limit. In the first two rounds each bank earlier than the registers' 97th percentile at SS
   # takes pads ahead of its gate or leaf buffer, about 17 ps each. The nets that a pad splits
   # lose their parasitics until the next route, so the columns wait for that route.
   set bank_pads 0
   if {$round < 2} {
     set banks [register_banks slow]
     set arrivals [lsort -real [concat {*}[dict values $banks]]]
-    set bank_target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+    set bank_target [lindex $arrivals [expr {int(0.97 * ([llength $arrivals] - 1))}]]
     dict for {name values} $banks {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       set driver [$block findInst $name]
