@@ -54,14 +54,14 @@ foreach inst [$block getInsts] {
 }
 
 # The tree is finished. No clock net is buffered or resized here.
-set clock_nets {}
+set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [sta::db_net_to_sta $net]
+    $net setDoNotTouch 1
+    incr clock_nets
   }
 }
-set_dont_touch $clock_nets
-puts "route ECO: [llength $clock_nets] clock nets kept"
+puts "route ECO: $clock_nets clock nets kept"
 
 global_route -start_incremental
 
@@ -77,18 +77,19 @@ set hold_cells 0
 set hold_skipped {}
 
 proc hold_misses {margin} {
-  set pins {}
+  set pins [dict create]
   foreach corner {fast typical slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
         -group_path_count 2000 -endpoint_path_count 1] {
-      dict set pins [get_full_name [get_property $path endpoint]] 1
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
     }
   }
-  return [dict keys $pins]
+  return [dict values $pins]
 }
 
-proc pin_slack {name kind} {
-  set slack [get_property [get_pins $name] $kind]
+proc pin_slack {pin kind} {
+  set slack [get_property $pin $kind]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
@@ -99,26 +100,25 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   set added 0
-  foreach name $misses {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+  foreach pin $misses {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
       lappend hold_skipped "$name (a port)"
       continue
     }
-    set need [expr {$hold_margin - [pin_slack $name slack_min]}]
-    set room [expr {[pin_slack $name slack_max] - $setup_floor}]
+    set need [expr {$hold_margin - [pin_slack $pin slack_min]}]
+    set room [expr {[pin_slack $pin slack_max] - $setup_floor}]
     # HB1 gives about 12 ps at FF and 25 ps at SS, HB2 about 20 and 40.
     set master [expr {$need > 12.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
     set cost [expr {$master eq "HB2xp67_ASAP7_75t_L" ? 40.0 : 25.0}]
     if {$room < $cost} {
-      lappend hold_skipped [format "%s (hold %.1f ps, setup room %.1f ps)" $name [pin_slack $name slack_min] $room]
+      lappend hold_skipped [format "%s (hold %.1f ps, setup room %.1f ps)" $name [pin_slack $pin slack_min] $room]
       continue
     }
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     set cell_name hold_branch_$hold_cells
-    insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets -of_objects [get_pins $name]] \
-      -load_pins [get_pins $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+      -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $cell_name -net_name ${cell_name}_net
     incr hold_cells
     incr added
