@@ -74,3 +74,4 @@ clean:
 -include flow/hub.mk
 -include flow/ci.mk
 -include flow/scan.mk
+-include flow/views.mk

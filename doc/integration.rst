@@ -378,10 +378,13 @@ port paths begin and end at registers in the spine and pass through no SRAM.
 The Liberty views cover the functional mode alone, and shift-mode timing at
 the chip uses the netlists, SPEF and shift-mode SDC.
 
-``make handoff`` has not yet run on a routed top. The slice's views were
-written by ``make handoff-slice`` on the slice's routed database, and the
-top's scripts were tried on a database of the top that is not its hand-off
-database.
+``make handoff-slice`` has written every view of the slice from its routed
+database, built by the slice flow of 0bb5800, which is unchanged since. Its
+Liberty, LEF, netlist and SPEF equal those that the slice flow writes for
+the top. The top's views have not been written from either revision's final
+database yet. Their scripts were tried on a routed database of the base top
+ahead of its post-route repair and fill, for revision B with that database
+standing in for its own.
 
 Revision B
 ----------
