@@ -20,13 +20,11 @@ foreach {corner tag view} {slow SS ss fast FF ff typical TT tt} {
 }
 
 # PARASITICS
-# Functional mode with the test controls held, as sign-off times it. The constraints and the
-# parasitics are read twice, because the port budgets follow the registers' mean clock arrival.
+# From flow/hub/extract.tcl on this database, in functional mode with the test controls held, as
+# sign-off times it. The constraints and the parasitics are read twice, because the port budgets
+# follow the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(HUB_SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_route_eco_before.spef
 proc read_parasitics {spef} {
   foreach corner {slow fast typical} {
     read_spef -corner $corner $spef
@@ -200,6 +198,7 @@ write_db $build/5_3_route_eco.odb
 
 # REPORTS
 # Extraction drops the router's patches from the database in memory, so it follows the write.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_route_eco.spef
 read_sdc $::env(HUB_SDC)
