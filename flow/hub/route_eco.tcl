@@ -159,14 +159,17 @@ set added 0
 set resized 0
 set moved 0
 set changed_nets [dict create]
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
+    lappend changed_boxes [$inst getBBox]
   } else {
     lassign [dict get $before $name] master location
     if {$master ne [[$inst getMaster] getName]} {
       incr resized
+      lappend changed_boxes [$inst getBBox]
     } elseif {$location ne [$inst getLocation]} {
       incr moved
     } else {
@@ -180,6 +183,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# NEIGHBOURS
+# The cells within 2.5 um of a new or resized cell are routed again too. At the first try a
+# flop beside a new hold cell had its D pin walled in by old wires, and the router stopped
+# with DRT-1231 after 12 minutes.
+set reach [ord::microns_to_dbu 2.5]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach changed $changed_boxes {
+    if {[$box xMax] >= [$changed xMin] - $reach && [$box xMin] <= [$changed xMax] + $reach &&
+        [$box yMax] >= [$changed yMin] - $reach && [$box yMin] <= [$changed yMax] + $reach} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed_nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "route ECO: $neighbours cells near the changed ones"
+
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
