@@ -1,6 +1,44 @@
 Slice clock tree, routing and sign-off
 ======================================
 
+Rebuilt from a clean build folder: SIGNOFF PASS again (ecd8562)
+---------------------------------------------------------------
+
+The build folder was empty, so the slice was built from RTL with the flow of 0bb5800, unchanged,
+by ``make slice-gds slice-views THREADS=8`` (125 minutes, 8 threads, part of the time beside an
+experimental top of 6 threads). Synthesis gave 30,025 cells, detailed routing ended with 0
+violations, and the final stage repeated the figures of the run of 0bb5800 to the tenth of a
+picosecond although that run used 6 threads for its route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - value
+     - log
+   * - final
+     - setup SS / hold FF, own extraction
+     - +14.1 / +12.2 ps
+     - 6_final.log
+   * - sign-off
+     - verdict
+     - SIGNOFF PASS, 28 checks
+     - build/signoff/irt_slice/report.json
+
+``signoff run signoff/irt_slice.toml -j 3 --record --out build/signoff/irt_slice`` (1,689 s, at
+d89e4ed, beside the top's run of 8 threads) passed every check, the new outline goal among them::
+
+   PASS  slack        36 of 36 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 1496 s
+   PASS  mutants      2 of 2 items passed, 1689 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS irt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die is 15,158.5 um2 (goal at most 15,400), power 35.07 mW at SS with the workload (30.77 mW
+of it in the SRAMs, an estimate on the kit's typical-only SRAM views), drop 0.28%, coverage
+99.7% of lines and 99.3% of branches, mutants 30 of 30 and 19 of 20, as at 0bb5800.
+
 Slew repaired with margin at global route: SIGNOFF PASS (0bb5800)
 -----------------------------------------------------------------
 

@@ -9,15 +9,15 @@ read unit and the register ring bridge.
 
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the slice is signed off (SIGNOFF PASS); the top is not.** RTL at commit
-8212071 (bench at b774a23), flow at 0bb5800 for both levels. The slice passes every
-check of the command (setup +14.7 ps at SS, hold +12.2 ps at FF, drop 0.28%). The top
-is routed clean with its north and south port nets on M7 over the slices and strong
-drivers at the spine's edge: the delivery outputs' slew and the slices' output hold,
-which failed before, now meet, and its drop passes with the slices' power. It stays
-open on hold (-8.5 ps at FF, 5 endpoints), slew (9 pins), port skew (one register) and
-a DRC rule that the command reads inside the slices' SRAM outlines (a `tool:` row), all
-listed in `signoff/pending`. What is open is listed below.
+**Status: the slice is signed off (SIGNOFF PASS); the top is not yet.** RTL at commit
+8212071. The slice was rebuilt from an empty build folder with its flow of 0bb5800 and passed
+every check again (28, the outline goal among them) in the run of d89e4ed. The top is being
+rebuilt on it with a new clock tree balance (clock-gate banks padded to the latest bank, far
+sinks on the nearest leaf, banks balanced again on the global route) and a post-route repair
+stage; its last sign-off figures below are still those of 0bb5800, where it was OPEN on hold,
+slew, port skew and a DRC rule that the command reads inside the slices' SRAM outlines (a
+`tool:` row). Figures that rest on the kit's typical-only SRAM views (the slices' SRAM timing
+with its 10% derate, SRAM power and the drop that uses it) are estimates.
 
 ## Commands
 
@@ -58,12 +58,13 @@ Every figure names the run that made it and the commit of its inputs.
 | slice cells | about 22,000, at most 44,000 | 30,030 synthesized, 27,023 logic cells placed | `make slice-synth`; slice sign-off | 11aa861 |
 | slice outline and utilization | square, 54% | 123.12 um die, 54.2% at placement | `make check-floorplan` | 11aa861 |
 | slice scan chains | four of at most 1,500 | 1,467, 1,467, 1,467, 1,465; shift on the routed database passes | `make scan-shift-slice` on 6_final.odb | 0bb5800 |
-| slice sign-off run | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/irt_slice.toml -j 4 --record` (runs/slice_route.rst, runs/signoff.csv) | 0bb5800 |
+| slice sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 pass, rebuilt from an empty build folder | `signoff run signoff/irt_slice.toml -j 3 --record` (runs/slice_route.rst) | d89e4ed |
+| slice outline goal | at most 15,400 um2 | 15,158.5 um2 | same | d89e4ed |
 | slice setup / hold, signed off | at least 0 | +14.7 ps at SS / +12.2 ps at FF | same | 0bb5800 |
 | slice slew, signed off | at most 200 ps | 191.7 ps at SS (`in_credit`), 0 pins over | same | 0bb5800 |
 | slice port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps | same | 0bb5800 |
-| slice IR drop | at most 0.5% | 0.28% (1.74 mV) | same | 0bb5800 |
-| slice power at SS, workload | | 35.1 mW (SRAMs included) | same | 0bb5800 |
+| slice IR drop | at most 0.5% | 0.28% (1.74 mV), an estimate on the SRAMs' typical power | same | 0bb5800 |
+| slice power at SS, workload | | 35.1 mW, of which 30.8 mW SRAMs (estimate, typical-only SRAM views) | same | 0bb5800 |
 | slice DRC, LVS, routing, grid | clean | clean | same | 0bb5800 |
 | slice mutants and coverage, in place | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | slice sign-off run | 0bb5800 |
 | top outline | about 1.8:1 | 528.5 x 302.1 um, 1.75 (spine 56 um) | `make check-floorplan` (runs/hub_place.rst) | 8212071 |
