@@ -140,14 +140,20 @@ repair_design -slew_margin 5 -cap_margin 5
 # LEGALIZE THE NEW AND RESIZED CELLS
 # Every other cell is locked, so that only the ECO's cells move.
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set unchanged [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$unchanged} {
+    lappend padded [string map {[ \\[ ] \\]} $name]
   }
 }
+# A site of room on each side of every new cell: abutted to a new hold cell, a flop's D pin had
+# no access point and the router stopped with DRT-1231 after 12 minutes.
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
