@@ -1,6 +1,77 @@
 irt_hub clock tree
 ==================
 
+Clock-gate banks and far sinks (65a497c, d89e4ed, fdeccdd)
+-----------------------------------------------------------
+
+The routed top of 0bb5800 had 115.7 ps of register skew at SS and failed port skew on one
+delivery-queue register, 72 ps after the mean (at most 55.6 ps). The distribution of the
+registers' arrivals on an experimental top (this flow on the slice's views written after its
+tree, ``make hub-cts HUB_BUILD=build/hub_exp SLICE_DB=build/irt_slice/4_cts.odb``) showed two
+causes:
+
+- The builder balances each clock gate's registers on their own, and a gate with a bank of 64
+  or 128 registers sits one or two BUFx12f levels below its ICGx1 where a bank of 35 has none.
+  The banks' means spread from 464 to 543 ps at SS.
+- The far-sink copies: one copy of a leaf buffer, placed at the centre of four far sinks that
+  lay apart, clocked them 57 ps after the rest of the free registers.
+
+The tree stage now pads every bank ahead of its gate's clock pin up to the latest bank (at most
+60 ps after the median), and moves each sink over 40 um from its leaf to the nearest leaf of the
+same tree, with a copy only where no leaf is within 40 um. The register tree is delayed at its
+root to meet the west slices anyway, so the pads cost little insertion delay.
+
+On the route the arrivals moved again: at the experimental top's global route one branch of the
+free registers' tree came out 50 ps after the rest at SS (skew 94.1 ps). The global route stage
+now pads each bank (a gate's registers, or a free leaf buffer's) to the registers' 97th
+percentile at SS in two rounds, each followed by a new route, before the column balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - register skew SS / FF (ps)
+     - register insertion mean SS (ps)
+   * - experimental top, banks not yet padded
+     - tree
+     - 85.2 / 72.7
+     - 594.1
+   * - experimental top, banks padded, far sinks moved
+     - tree
+     - 29.9 / 29.6
+     - 599.4
+   * - experimental top, no balance on the route
+     - global route, repaired
+     - 94.1 / 81.2
+     - 681.8
+   * - top of this flow (``make hub-gds THREADS=8``), before the banks
+     - tree
+     - 67.8 / 53.9
+     - 507.8
+   * - same, banks padded (597 pads)
+     - tree
+     - 45.7 / 37.0
+     - 612.6
+   * - same, banks balanced on the route (887 pads), columns
+     - global route, repaired
+     - 53.8 / 59.8
+     - 760.8
+
+From the tree and global route logs (``scripts/clock_report.tcl``)::
+
+   gate balance round 0: 181 banks from 481.4 to 538.5 ps, target 538.5 ps, 331 changes
+   gate balance: 597 pads, 0 gates resized
+   clock slow: 10205 registers, insertion delay min 594.6 mean 612.6 max 640.3 ps, skew 45.7 ps
+   banks round 0: registers from 676.8 to 781.8 ps at SS, target 744.0 ps, 504 pads
+   banks round 1: registers from 737.8 to 821.2 ps at SS, target 803.4 ps, 383 pads
+   clock slow: 10205 registers, insertion delay min 744.3 mean 760.8 max 798.1 ps, skew 53.8 ps
+
+The cost is insertion delay: the registers' mean at SS rose from about 600 ps to 761 ps at
+global route, because each round of pads also made the latest registers later (the route
+changes under the pads). The padded target on the route chases the latest bank, so a third
+round was left out. The slices' columns stood +6.7 to +18.0 ps after the registers' mean at FF.
+
 The top's core_clk reaches 10,161 registers, 9,391 of them behind clock gates (the top has 182 ICGx1) and
 770 without one, and the clock pins of the eight slices. The depth-8 slice's SS view gives
 clock paths whose midpoint, 248.8 ps, we take as its insertion delay (167.4 ps at FF, against
