@@ -105,11 +105,19 @@ $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 # POST-ROUTE REPAIR
 # Hold delay on the capture branches, slew and capacitance by buffering and sizing, then an
 # incremental route, on this stage's own extraction.
+# HUB_ROUTE_ECO=0 passes the routed database on unrepaired: the stage's detailed route stops with
+# DRT-1231 on one flop's D pin, which padding and rerouting its neighbours did not cure.
+HUB_ROUTE_ECO ?= 1
+
 $(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl
+ifeq ($(HUB_ROUTE_ECO),0)
+	cp $< $@
+else
 	set -o pipefail; EXTRACT_DB=$(HUB_BUILD)/5_route.odb EXTRACT_SPEF=$(HUB_BUILD)/5_3_route_eco_before.spef \
 	  $(HUB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_extract.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_route_eco.log
+endif
 
 $(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_3_route_eco.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
 	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_3_route_eco.odb ECO_SDC=$(HUB_SDC) \
