@@ -1,6 +1,99 @@
 irt_hub routing
 ===============
 
+New tree balance, post-route repair stopped by DRT-1231 (fdeccdd to 6584f16)
+-----------------------------------------------------------------------------
+
+The build folder was empty, so the top was built from RTL on the rebuilt slice, by
+``make hub-gds THREADS=8`` with the flow of fdeccdd (the tree balance by clock-gate
+bank and on the route, runs/hub_cts.rst). Global route ended with no overflow and detailed route
+with 0 violations after six passes (30,761 after the first, 70 minutes).
+
+A new stage between routing and the final stage (``flow/hub/route_eco.tcl``, make's
+``5_3_route_eco.odb``) puts delay cells on the capture branch of each hold miss alone, so that
+the other loads of the net (the skid gates' setup-critical enables on the completion ready
+inputs) keep their timing, repairs slew and capacitance on the stage's own extraction, and routes
+the changed nets incrementally. Its edits met every hold endpoint in its own timing, but its
+detailed route did not finish in four tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - result
+   * - 1
+     - extraction and detailed route in one session
+     - 3,282,836 violations in the first pass; stopped. Extraction drops the router's patches
+       from the database in memory, as in the slice's ECO of 6723beb. The parasitics now come
+       from a session of their own (``flow/hub/extract.tcl``).
+   * - 2
+     - 118 changed nets routed again
+     - ``[ERROR DRT-1231] Pin u_delivery1.gen_queue\[3\].u_queue.gen_entry\[3\].entry_q\[43\]$_DFF_P_/D
+       does not have access point`` after 12 minutes
+   * - 3
+     - also the nets of the 3,194 cells within 2.5 um of a new or resized cell (5,012 nets)
+     - the same error on the same pin
+   * - 4
+     - a site of padding on each side of every new or resized cell
+     - the same error on the same pin
+
+The flop's surroundings after the stage's edits were not examined (a script to list them
+failed on the name's escaped brackets), so the cause is not known. ``HUB_ROUTE_ECO=0`` passes the routed database on unrepaired, and the run below was
+built that way at 6584f16 (``make hub-gds HUB_ROUTE_ECO=0 THREADS=8``), so the top's hold and
+slew misses stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - value
+     - log
+   * - global route, repaired
+     - overflow; setup / hold WNS
+     - 0; +5.4 / -12.8 ps (2,841 hold endpoints, then 8 hold buffers and 22 resized)
+     - 5_1_global_route.log, 5_2_grt_repair.log
+   * - detailed route
+     - violations
+     - 30,761 after the first pass, 0 after the sixth, 70 minutes
+     - 5_2_route.log
+   * - routed, own extraction
+     - setup SS / hold FF / hold TT
+     - +3.6 / -5.1 / +2.4 ps
+     - 5_3_route_eco.log
+   * - post-route repair, its own timing
+     - hold cells; endpoints under 2 ps after them; slew buffers
+     - 24; 0; 48 added, 2 resized
+     - 5_3_route_eco.log
+   * - final (``HUB_ROUTE_ECO=0``)
+     - setup SS / hold FF after 4 setup and 13 slew SLVT swaps
+     - +11.7 / -5.1 ps (TNS -11.0 ps)
+     - 6_final.log
+   * - final
+     - pins over 200 ps at SS or FF
+     - 24, worst wire27365/A 345.6 ps
+     - reports/6_final_electrical.rpt
+   * - final
+     - register skew SS / FF; registers' mean SS
+     - 60.1 / 50.9 ps; 732.6 ps
+     - 6_final.log
+   * - final
+     - port registers and slices (pin + insertion) at SS
+     - 700.4 to 765.9 ps, skew 65.5 ps
+     - 6_final.log
+   * - final
+     - design area, utilization
+     - 129,300 um2, 81%
+     - 6_final.log
+
+The worst hold paths are a ring-bridge register into a completion-queue credit register
+(-5.1 ps) and slice-6 outputs into completion and delivery queue entries (-2.6 to -0.7 ps).
+The slews over the limit are long spine nets behind the global route's repair buffers
+(``wire*``, ``load_slew*``), hold-buffer inputs and three AXI R inputs.
+
+.. image:: irt_hub_route.png
+
 Port nets on M7, strong port drivers, slice columns 10 ps late (0bb5800)
 ------------------------------------------------------------------------
 
