@@ -9,15 +9,20 @@ read unit and the register ring bridge.
 
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the slice is signed off (SIGNOFF PASS); the top is not yet.** RTL at commit
-8212071. The slice was rebuilt from an empty build folder with its flow of 0bb5800 and passed
-every check again (28, the outline goal among them) in the run of d89e4ed. The top is being
-rebuilt on it with a new clock tree balance (clock-gate banks padded to the latest bank, far
-sinks on the nearest leaf, banks balanced again on the global route) and a post-route repair
-stage; its last sign-off figures below are still those of 0bb5800, where it was OPEN on hold,
-slew, port skew and a DRC rule that the command reads inside the slices' SRAM outlines (a
-`tool:` row). Figures that rest on the kit's typical-only SRAM views (the slices' SRAM timing
-with its 10% derate, SRAM power and the drop that uses it) are estimates.
+**Status: the slice is signed off (SIGNOFF PASS); the top is not.** RTL at commit
+8212071. Both levels were rebuilt this time from an empty build folder. The slice passed every
+check again (28, the outline goal among them) in the run of d89e4ed. The top was rebuilt at
+6584f16 with a new clock tree balance (clock-gate banks padded to the latest bank, far sinks on
+the nearest leaf, banks balanced again on the global route): its port skew now passes and its
+register skew at SS fell from 115.7 to 60.1 ps. Its sign-off run of 6d85c0b is open on hold
+(-5.1 ps at FF on 5 endpoints) and slew (24 pins), because the new post-route repair stage,
+whose edits meet every hold endpoint in its own timing, stops in its detailed route with
+DRT-1231, so the run was built without it (`HUB_ROUTE_ECO=0`). It also failed the crossings
+check on the scan inputs, which the functional SDC now declares false; a `[[crossing]]` entry
+at 8b13e4c passes that check in a run of its own. The DRC rule that the command reads inside the
+slices' SRAM outlines stays a `tool:` row. Revision B, the hand-off views of the tops and
+release 1.0 are not done. Figures that rest on the kit's typical-only SRAM views (the slices'
+SRAM timing with its 10% derate, SRAM power and the drop that uses it) are estimates.
 
 ## Commands
 
@@ -69,13 +74,14 @@ Every figure names the run that made it and the commit of its inputs.
 | slice mutants and coverage, in place | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 99.7% lines, 99.3% branches | slice sign-off run | 0bb5800 |
 | top outline | about 1.8:1 | 528.5 x 302.1 um, 1.75 (spine 56 um) | `make check-floorplan` (runs/hub_place.rst) | 8212071 |
 | top setup at SS, placed | within about -55 ps | +99.2 ps | `make hub-place` (runs/hub_place.rst) | 8212071 |
-| top global route | no overflow | 0 overflow, setup -6.1 ps, hold -11.2 ps after repair | flow/hub stages (runs/hub_route.rst) | 0bb5800 |
-| top detailed route | clean | 0 violations after 8 passes, 55 minutes | same | 0bb5800 |
-| top final timing, own extraction | at least 0 | setup +7.2 ps at SS, hold -7.3 ps at FF (after 66 setup and 8 slew SLVT swaps) | same, then `scripts/slew_eco.tcl` and `flow/hub/final.tcl` | 0bb5800 |
-| top register skew at SS, routed | | 115.7 ps with the slices; slices +6.1 to +19.2 ps against the registers' mean at FF | same | 0bb5800 |
-| SLVT share | at most 25% a level | slice 7.3%, top 5.7%, 7.2% in all (routed) | `make check-vt-share` on 6_final.odb | 0bb5800 |
-| floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 8212071 |
-| CI | passes, aim at 20 minutes | 11 of 11 steps in about 16 minutes at 8 threads (27 at 3 threads beside other runs, 0bb5800) | `bash .ci/run` on a clean clone, empty HOME | 1f2c6d1 |
+| top global route | no overflow | 0 overflow, setup +5.4 ps, hold -12.8 ps after repair | `make hub-gds THREADS=8` (runs/hub_route.rst) | fdeccdd |
+| top detailed route | clean | 0 violations after 6 passes, 70 minutes | same | fdeccdd |
+| top post-route repair | hold and slew met | 24 hold cells meet every endpoint in its own timing; its route stops with DRT-1231 | `make hub-gds THREADS=8` (runs/hub_route.rst) | ed27efa |
+| top final timing, own extraction | at least 0 | setup +11.7 ps at SS, hold -5.1 ps at FF, without the post-route repair | `make hub-gds HUB_ROUTE_ECO=0 THREADS=8` | 6584f16 |
+| top register skew, routed | | 60.1 ps at SS, 50.9 ps at FF (115.7 ps at SS before); with the slices 65.5 ps at SS; insertion delay 732.6 ps mean at SS | `scripts/clock_report.tcl` in the final stage (runs/hub_cts.rst) | 6584f16 |
+| SLVT share | at most 25% a level | slice 7.3%, top 6.7%, 7.3% in all (routed) | `make check-vt-share` on 6_final.odb | 6584f16 |
+| floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 6584f16 |
+| CI | passes, aim at 20 minutes | 11 of 11 steps in 22 minutes at 4 threads beside the top's route (16 minutes at 8 threads, 1f2c6d1) | `bash .ci/run` on a clean clone, empty HOME | d987bcb |
 | top sign-off run | SIGNOFF PASS | OPEN: 25 pass (routing, LVS, levels, drop among them); open: hold, slew, port skew, drc (`tool:` row) | `signoff run signoff/irt_hub.toml -j 12 --record` (runs/hub_route.rst, runs/signoff.csv) | 0bb5800 |
 | top setup / hold, signed off | at least 0 | +6.2 ps at SS / -8.5 ps at FF on 5 endpoints | same | 0bb5800 |
 | top slew, signed off | at most 200 ps | 9 pins over at SS, worst 265.7 ps (was 104 pins, 296.5 ps) | same | 0bb5800 |
@@ -84,9 +90,10 @@ Every figure names the run that made it and the commit of its inputs.
 | top IR drop | at most 2.5% | 1.32% VDD (8.32 mV), 1.10% VSS, slices at their run's 35.07 mW | top sign-off run | 0bb5800 |
 | top power at SS, workload | | 285.4 mW | same | 0bb5800 |
 | cells, all levels | | 239,783 | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
-| flat timing, func | at least 0 | setup -32.4 ps at SS (functional-mode paths from the east scan inputs to the west slices' first chain flops), hold -6.6 ps at FF (ring bridge, ingress, completion ready) | `make flat-timing` on the sign-off runs of 0bb5800 | 0bb5800 |
-| flat timing, shift | at least 0 | setup +638.5 ps at SS, hold +0.4 ps at FF | same | 0bb5800 |
-| scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops (57,491 flops), 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | 0bb5800 |
+| flat timing, func | at least 0 | setup +13.7 ps at SS; hold -16.2 ps at SS and -10.5 ps at FF, slice outputs into the completion queues | `make flat-timing THREADS=4` on the sign-off runs of d89e4ed (slice) and 6d85c0b (top) | 6584f16 |
+| flat timing, shift | at least 0 | setup +615.3 ps at SS, hold +0.9 ps at FF | same | 6584f16 |
+| scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops (57,491 flops), 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | 6584f16 |
+| reset X-check | no unknown control output | 10 outputs, 0 of 489 samples unknown | `make check-reset` | 6584f16 |
 
 ## RTL freeze
 
@@ -101,25 +108,31 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Open
 
-- Top hold: -8.5 ps at FF on 5 endpoints, the completion ready inputs into the
-  output registers' valid, whose hold buffers also feed the skid gates'
-  setup-critical enables; -0.1 ps at TT on one ring-bridge path. The slices'
-  outputs now meet (the columns stand 6 to 19 ps after the registers at FF).
-- Top slew: 9 pins over 200 ps at SS, worst the input of a hold buffer on an AXI R
-  input (265.7 ps), and two clock-gate clock pins in the delivery queues at TT and
-  FF (206.4 ps). A post-route buffering stage is the fix; none runs yet.
-- Top port skew: one delivery-queue register clocked 72 ps after the mean at SS
-  (limit 55.6 ps).
-- Top DRC: the command reads the slices' layout inside their SRAMs' outlines at
-  the top, where the kit's SRAMs have no layout, and marks the slice grid's via
-  pads on the SRAMs' M4 supply bars (M4.W.3, 0.096 um, the bars' own height).
-  This is a `tool:` row; `make check-sram-pads` places every marker on such a
-  bar and stands in for the check there.
-- Flat timing (both netlists, each slice copy's parasitics): in functional mode
-  the scan inputs, which enter at the east edge, reach the first chain flops of
-  the west slices 32.4 ps late at SS, a path that the top's run, timed on the
-  slices' Liberty views, passes; hold at FF is -6.6 ps on top paths that the
-  sign-off run also lists. Shift mode passes at SS and FF.
-- `make signoff` has not run end to end from a clean checkout; the levels were
-  built by its stages, the top's last stages run directly (runs/hub_route.rst).
+- Top hold: -5.1 ps at FF on 5 endpoints in the sign-off run of 6d85c0b (a ring-bridge
+  register into a completion-queue credit register, slice-6 outputs into queue entries) and
+  -0.02 ps at SS on one slice-4 output. The post-route repair stage (`flow/hub/route_eco.tcl`)
+  clears them in its own timing with 24 delay cells on the capture branches, but its detailed
+  route stops with DRT-1231 on one flop's D pin, also after routing the neighbours' nets again and
+  padding the new cells (runs/hub_route.rst). `HUB_ROUTE_ECO=0` builds without it.
+- Top slew: 24 pins over 200 ps at SS, worst wire27365/A (343.2 ps), long spine nets behind the
+  global route's repair buffers, hold-buffer inputs and three AXI R inputs. The same stage buffers
+  them.
+- Flat timing in functional mode: the scan-input path is gone (setup +13.7 ps at SS, was
+  -32.4 ps), but hold reads -16.2 ps at SS and -10.5 ps at FF on slice outputs into the top's
+  completion queues, 10 to 16 ps worse than the top's run on the slices' views. The slice's views
+  are written from its SDC with `set_driving_cell` on the clock, which `write_timing_model`
+  counts into every arc; they must be written without it, and the top rebuilt on them.
+- Top DRC: the command reads the slices' layout inside their SRAMs' outlines at the top, where
+  the kit's SRAMs have no layout, and marks the slice grid's via pads on the SRAMs' M4 supply
+  bars (M4.W.3). This is a `tool:` row; `make check-sram-pads` places every marker on such a bar
+  and stands in for the check there.
+- The top's sign-off run of 6d85c0b failed crossings on the scan inputs; the entry added at
+  8b13e4c passes in `signoff run --only crossings`, and the whole run has not been repeated.
+- `make signoff` has not run as one command from a clean checkout: this time the levels were
+  built from an empty build folder by its make targets (`make slice-gds slice-views THREADS=8`,
+  `make hub-gds THREADS=8`, then `HUB_ROUTE_ECO=0`), and the sign-off runs, flat timing and own
+  checks were started by hand with the same commands as its recipe.
+- Revision B: the ECO scripts are in progress and have not run on the base database; the
+  hand-off views of the slice build and were compared with the slice flow's own, those of the
+  tops have not been written from a final database; release 1.0 is not made.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
