@@ -75,3 +75,4 @@ clean:
 -include flow/ci.mk
 -include flow/scan.mk
 -include flow/views.mk
+-include flow/revb.mk

@@ -1,0 +1,111 @@
+# REVISION B
+# An ECO on the routed base top: the delivery pins move to the east edge and are buffered
+# from the registers at the spine centre. The base database, its slice views and its
+# netlist stay as the base flow wrote them.
+REVB_BUILD ?= $(BUILD)/irt_hub_revb
+REVB_BASE_DB ?= $(BUILD)/irt_hub/6_final.odb
+REVB_SDC ?= eco/irt_hub_revb.sdc
+REVB_SLICE_VIEWS ?= $(BUILD)/irt_hub/slice
+REVB_ENV = REVB_BUILD=$(REVB_BUILD) REVB_BASE_DB=$(REVB_BASE_DB) REVB_SDC=$(REVB_SDC) \
+  SLICE_VIEWS=$(REVB_SLICE_VIEWS) QT_QPA_PLATFORM=offscreen
+REVB_OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: revb revb-timing check-revb-count check-revb-pins check-revb-selftest signoff-revb
+
+revb: $(REVB_BUILD)/6_final.gds revb-timing
+
+# ECO
+# Pin move, repeaters, placement of the new cells and the incremental global route.
+$(REVB_BUILD)/5_eco_grt.odb: $(REVB_BASE_DB) $(REVB_SDC) flow/constraints/irt_hub.sdc eco/revb.tcl \
+    flow/hub/liberty.tcl flow/hub/routing_layers.tcl
+	mkdir -p $(REVB_BUILD)/logs
+	set -o pipefail; $(REVB_ENV) $(REVB_OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_eco.log
+
+# DETAILED ROUTE
+# A pin that loses its access point (DRT-1231) stops the router. Its name is taken from the
+# log, and the next attempt starts again from the global route with that net's wires removed.
+$(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb eco/revb_route.tcl
+	rm -f $(REVB_BUILD)/5_access_pins.txt $(REVB_BUILD)/logs/5_route_*.log
+	set -o pipefail; for attempt in 1 2 3; do \
+	  $(REVB_ENV) $(REVB_OPENROAD) eco/revb_route.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_route_$$attempt.log && exit 0; \
+	  grep -ho 'Pin [^ ]* does not have access point' $(REVB_BUILD)/logs/5_route_*.log | cut -d' ' -f2 | \
+	    sort -u > $(REVB_BUILD)/5_access_pins.txt; \
+	  [ -s $(REVB_BUILD)/5_access_pins.txt ] || exit 1; \
+	done; exit 1
+
+# SWAPS AND FILL
+# The base's own setup and slew swaps, listed on the routed ECO's extraction under revision B's
+# constraints with the base's threshold and margin, then applied with the fill.
+$(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.def $(REVB_BUILD)/6_final.v $(REVB_BUILD)/6_final.sdc &: \
+    $(REVB_BUILD)/5_route.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
+	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_route.odb ECO_SDC=$(REVB_SDC) \
+	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(REVB_BUILD)/5_3_slew_eco.txt \
+	  ECO_REPORT=$(REVB_BUILD)/reports/5_3_slew_eco.rpt \
+	  $(REVB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_slew_eco.log
+	set -o pipefail; $(REVB_ENV) $(REVB_OPENROAD) eco/revb_final.tcl 2>&1 | tee $(REVB_BUILD)/logs/6_final.log
+
+# TIMING
+# Our own extraction at SS and FF, of the base under revision B's constraints and of the ECO.
+revb-timing: $(REVB_BUILD)/reports/timing_base.txt $(REVB_BUILD)/reports/timing_revb.txt
+	cat $^
+
+$(REVB_BUILD)/reports/timing_base.txt: $(REVB_BASE_DB) $(REVB_SDC) eco/revb_timing.tcl
+	mkdir -p $(REVB_BUILD)/logs
+	set -o pipefail; $(REVB_ENV) TIMING_DB=$(REVB_BASE_DB) TIMING_SDC=$(REVB_SDC) TIMING_MODE=func_revb \
+	  TIMING_TAG=base TIMING_REPORT=$@ $(REVB_OPENROAD) eco/revb_timing.tcl 2>&1 | tee $(REVB_BUILD)/logs/timing_base.log
+
+$(REVB_BUILD)/reports/timing_revb.txt: $(REVB_BUILD)/6_final.odb $(REVB_SDC) eco/revb_timing.tcl
+	mkdir -p $(REVB_BUILD)/logs
+	set -o pipefail; $(REVB_ENV) TIMING_DB=$(REVB_BUILD)/6_final.odb TIMING_SDC=$(REVB_SDC) TIMING_MODE=func_revb \
+	  TIMING_TAG=revb TIMING_REPORT=$@ $(REVB_OPENROAD) eco/revb_timing.tcl 2>&1 | tee $(REVB_BUILD)/logs/timing_revb.log
+
+# GDS
+# Merged as the base's, with the technology file beside this DEF.
+REVB_PLATFORM = $(FLOW_HOME)/platforms/asap7
+REVB_SLICE_GDS ?= $(BUILD)/irt_slice/6_final.gds
+REVB_GDS_IN = $(REVB_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(REVB_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(wildcard $(REVB_SLICE_GDS))
+
+$(REVB_BUILD)/6_final.gds: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.def $(wildcard $(REVB_SLICE_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(REVB_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(REVB_BUILD)/klayout.lyt --reference-dir $(REVB_BUILD) \
+	  --lef-files $(REVB_PLATFORM)/lef/asap7_tech_1x_201209.lef $(REVB_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(REVB_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(REVB_SLICE_VIEWS)/irt_slice.lef
+	set -o pipefail; GDS_ALLOW_EMPTY="fakeram.*$(if $(wildcard $(REVB_SLICE_GDS)),,|irt_slice)" \
+	  klayout -zz -rd design_name=irt_hub -rd in_def=$(REVB_BUILD)/6_final.def \
+	  -rd in_files="$(REVB_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(REVB_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(REVB_BUILD)/logs/6_gds.log
+
+# OWN CHECKS
+# Instances added, removed, resized or moved against the base (at most 1,500), and the pin
+# sides: delivery on the east edge, every other pin as in the base.
+REVB_DB ?= $(REVB_BUILD)/6_final.odb
+REVB_CHECKS = $(REVB_BUILD)/checks
+REVB_EXPECT_FAIL = bash tests/checks/expect_fail.sh
+
+check-revb-count:
+	REVB_BASE_DB=$(REVB_BASE_DB) REVB_DB=$(REVB_DB) $(REVB_OPENROAD) eco/revb_count.tcl
+
+check-revb-pins:
+	REVB_BASE_DB=$(REVB_BASE_DB) REVB_DB=$(REVB_DB) $(REVB_OPENROAD) eco/check_revb_pins.tcl
+
+# SELF-TEST
+# Both faults are planted in copies of the base database, which must be built beforehand.
+check-revb-selftest:
+	mkdir -p $(REVB_CHECKS)
+	FAULT_INPUT_DB=$(REVB_BASE_DB) FAULT_OUTPUT_DB=$(REVB_CHECKS)/count_fault.odb \
+	  $(REVB_OPENROAD) tests/checks/revb_count_fault.tcl > $(REVB_CHECKS)/count_fault.log 2>&1
+	$(REVB_EXPECT_FAIL) revb_count $(REVB_CHECKS)/revb_count.log \
+	  '^resized +1501 ' '^instances changed +1501 .*FAIL$$' -- \
+	  env REVB_BASE_DB=$(REVB_BASE_DB) REVB_DB=$(REVB_CHECKS)/count_fault.odb \
+	  $(REVB_OPENROAD) eco/revb_count.tcl
+	FAULT_INPUT_DB=$(REVB_BASE_DB) FAULT_OUTPUT_DB=$(REVB_CHECKS)/pins_fault.odb \
+	  $(REVB_OPENROAD) tests/checks/revb_pins_fault.tcl > $(REVB_CHECKS)/pins_fault.log 2>&1
+	$(REVB_EXPECT_FAIL) check_revb_pins $(REVB_CHECKS)/check_revb_pins.log \
+	  '^revb +delivery pins east.* 132 of 132 off .*FAIL$$' '^revb +other pins as in the base +1 moved.*FAIL$$' -- \
+	  env REVB_BASE_DB=$(REVB_BASE_DB) REVB_DB=$(REVB_CHECKS)/pins_fault.odb \
+	  $(REVB_OPENROAD) eco/check_revb_pins.tcl
+
+# SIGN-OFF
+signoff-revb: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.gds
+	signoff run signoff/irt_hub_revb.toml -j $(THREADS) --out $(BUILD)/signoff/irt_hub_revb

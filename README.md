@@ -82,13 +82,15 @@ Every figure names the run that made it and the commit of its inputs.
 | SLVT share | at most 25% a level | slice 7.3%, top 6.7%, 7.3% in all (routed) | `make check-vt-share` on 6_final.odb | 6584f16 |
 | floorplan targets | utilization, outline, keep-out, pins, channels | 20 of 20 met on the placed databases | `make check-floorplan` | 6584f16 |
 | CI | passes, aim at 20 minutes | 11 of 11 steps in 22 minutes at 4 threads beside the top's route (16 minutes at 8 threads, 1f2c6d1) | `bash .ci/run` on a clean clone, empty HOME | d987bcb |
-| top sign-off run | SIGNOFF PASS | OPEN: 25 pass (routing, LVS, levels, drop among them); open: hold, slew, port skew, drc (`tool:` row) | `signoff run signoff/irt_hub.toml -j 12 --record` (runs/hub_route.rst, runs/signoff.csv) | 0bb5800 |
-| top setup / hold, signed off | at least 0 | +6.2 ps at SS / -8.5 ps at FF on 5 endpoints | same | 0bb5800 |
-| top slew, signed off | at most 200 ps | 9 pins over at SS, worst 265.7 ps (was 104 pins, 296.5 ps) | same | 0bb5800 |
-| top M4.W.3 markers on SRAM supply bars | all | 5,378 of 5,378 | `make check-sram-pads` | 0bb5800 |
-| top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | top sign-off run | 0bb5800 |
-| top IR drop | at most 2.5% | 1.32% VDD (8.32 mV), 1.10% VSS, slices at their run's 35.07 mW | top sign-off run | 0bb5800 |
-| top power at SS, workload | | 285.4 mW | same | 0bb5800 |
+| top sign-off run | SIGNOFF PASS | FAIL: 25 pass (clocks with port skew, routing, LVS, levels, drop, goals among them); failed: crossings (scan inputs, passes at 8b13e4c in its own run); open: hold, slew, drc (`tool:` row) | `signoff run signoff/irt_hub.toml -j 12 --record` (runs/hub_route.rst, runs/signoff.csv), 2,834 s | 6d85c0b |
+| top setup / hold, signed off | at least 0 | +13.9 ps / -5.1 ps at FF on 5 endpoints (-0.02 ps at SS on one) | same | 6d85c0b |
+| top clocks | port skew within 55.6 ps, clock slew 60 ps | pass (recorded port skew 59.4 ps, clock slew 56.0 ps, latency 732.6 ps) | same | 6d85c0b |
+| top outline goal | at most 163,000 um2 | 159,675 um2 | same | 6d85c0b |
+| top slew, signed off | at most 200 ps | 24 pins over at SS, worst wire27365/A 343.2 ps, without the post-route repair | same | 6d85c0b |
+| top M4.W.3 markers on SRAM supply bars | all | 5,488 of 5,488 | `make check-sram-pads` | 6d85c0b |
+| top mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 20 of 20; 99.8% lines, 99.5% branches | top sign-off run | 6d85c0b |
+| top IR drop | at most 2.5% | 1.32% (8.32 mV), slices at their run's 35.07 mW (an estimate on the SRAMs' typical power) | top sign-off run | 6d85c0b |
+| top power at SS, workload | | 288.3 mW (estimate: the slices' SRAM power is typical-only) | same | 6d85c0b |
 | cells, all levels | | 239,783 | `signoff run signoff/irt_hub.toml -j 6 --record` | d5ea196 |
 | flat timing, func | at least 0 | setup +13.7 ps at SS; hold -16.2 ps at SS and -10.5 ps at FF, slice outputs into the completion queues | `make flat-timing THREADS=4` on the sign-off runs of d89e4ed (slice) and 6d85c0b (top) | 6584f16 |
 | flat timing, shift | at least 0 | setup +615.3 ps at SS, hold +0.9 ps at FF | same | 6584f16 |
@@ -132,7 +134,10 @@ change needs a reason from a report, a review finding or a failing test.
   built from an empty build folder by its make targets (`make slice-gds slice-views THREADS=8`,
   `make hub-gds THREADS=8`, then `HUB_ROUTE_ECO=0`), and the sign-off runs, flat timing and own
   checks were started by hand with the same commands as its recipe.
-- Revision B: the ECO scripts are in progress and have not run on the base database; the
-  hand-off views of the slice build and were compared with the slice flow's own, those of the
-  tops have not been written from a final database; release 1.0 is not made.
+- Revision B: the ECO stage (`eco/`, `flow/revb.mk`, `signoff/irt_hub_revb.toml`) is written,
+  its instance count and pin checks fail on their planted faults (`make check-revb-selftest`),
+  and its configuration validates, but it has not run to a routed database: a trial on the
+  base's routed database read 9,091 violations after the first pass of its detailed route. The
+  hand-off views of the slice build (`make handoff-slice`) and match the slice flow's own; those
+  of the tops have not been written from a final database. Release 1.0 is not made.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
