@@ -94,6 +94,46 @@ The slews over the limit are long spine nets behind the global route's repair bu
 
 .. image:: irt_hub_route.png
 
+Sign-off (``signoff run signoff/irt_hub.toml -j 12 --record --out build/signoff/irt_hub``, 2,834 s,
+at 6d85c0b, after the slice's run of d89e4ed)::
+
+   FAIL  crossings    5 of 6 items passed, 103 s
+           fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_slice7.scan_in[3] (core_clk)
+   OPEN  electrical   13 of 19 items passed, 542 s
+           fail slew/func/SS: 24 pins over; worst wire27365/A 0.3432 ns (at most 0.2), wire27136/A 0.2911 ns (at most 0.2)
+   OPEN  slack        29 of 33 items passed, 545 s
+           fail hold/func/SS: -1.6e-05 ns (at least 0), u_slice4/cpl_data0[10] to u_completion0.gen_queue[4].u_queue.gen_entry[3].entry_q[10]$_DFF_P_/D
+           fail hold/func/FF: -0.005058 ns (at least 0), u_ring_bridge.bus2_q[23]$_DFF_P_/QN to u_completion0.gen_queue[3].u_queue.credit$_SDFF_PN0_/SI; 5 of 24878 endpoints miss
+   PASS  clocks       16 of 16 items passed, 981 s
+   PASS  ir           2 of 2 items passed, 1057 s
+   PASS  lvs          7 of 7 items passed, 1178 s
+   PASS  routing      6 of 6 items passed, 1419 s
+   OPEN  drc          3 of 4 items passed, 2834 s
+           fail rule/M4.W.3: 5488 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL irt_hub (not signed off): 25 passed; failed: crossings; open: drc, slack, electrical
+
+The clocks check, which failed at 0bb5800 on port skew (72.0 ps on one register), passes: the
+tree's balance is the cause (runs/hub_cts.rst). Setup is +13.9 ps, the drop 1.32% with the slices
+at their run's power (an estimate, the SRAMs' power being typical-only), power 288.3 mW, the die
+159,675 um2 against the outline goal of 163,000 um2.
+
+The crossings failure comes from this session's SDC: the functional mode now declares the scan
+inputs false (the flat analysis had timed them into the west slices' first chain flops), and
+the command then takes them as asynchronous inputs. They are listed as a static crossing in
+func at 8b13e4c, and ``signoff run signoff/irt_hub.toml --only crossings`` passes 7 of 7; the
+whole run was not repeated. ``make check-sram-pads`` placed all 5,488 M4.W.3 markers on the
+SRAMs' M4 supply bars (4,818 on fakeram_256x64, 670 on fakeram7_128x64, none elsewhere).
+
+After the run: ``make flat-timing THREADS=4`` read functional setup +13.7 ps at SS (it was -32.4 ps
+on the scan inputs) and hold -16.2 ps at SS and -10.5 ps at FF, on slice-4 and slice-6 completion
+outputs into the top's completion queues, which the top's run on the slices' views reads at
+-0.02 ps. The slice's views are written from its SDC with ``set_driving_cell`` on the clock,
+which ``write_timing_model`` counts into every arc, so the top reads the slices' outputs late;
+the views need writing without it. Shift mode passed (setup +615.3 ps at SS, hold +0.9 ps at FF).
+Scan shift of both routed databases passed (4 and 41 chains, 0 failing), the reset X-check,
+SLVT share (7.3% in all), the floorplan targets (20 of 20) and the bench figures passed.
+
 Port nets on M7, strong port drivers, slice columns 10 ps late (0bb5800)
 ------------------------------------------------------------------------
 

@@ -12,6 +12,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_slice.toml -j 3 --record` | d89e4ed | irt_slice | sign-off, PASS | +14.7 | – | +12.2 | n/a | pass | 6,057.65 |
+| `make slice-gds slice-views THREADS=8`, empty build folder | ecd8562 | irt_slice | final | +14.1 | 0.0 | +12.2 | n/a | 0 | – |
 | `signoff run signoff/irt_slice.toml -j 4 --record` | 0bb5800 | irt_slice | sign-off, PASS | +14.7 | – | +12.2 | n/a | pass | 6,057.65 |
 | `make slice-final slice-gds slice-views` | 0bb5800 | irt_slice | final | +14.1 | – | +12.2 | n/a | n/a | – |
 | `make slice-route` | 0bb5800 | irt_slice | detailed route | – | – | – | n/a | 0 | – |
@@ -60,6 +62,14 @@ from a record or from the message of a commit.
 | depth 16, first tree | 9e6e4e0 † | irt_slice | clock tree, redone (an SRAM clock joined behind a clock gate) | – | – | – | n/a | n/a | – |
 | `signoff run signoff/irt_slice.toml --early build/irt_slice/3_place.odb` | 9e6e4e0 † | irt_slice | early sign-off, PARTIAL | – | – | – | n/a | not run | – |
 | depth 16 | 9e6e4e0 † | irt_slice | placement | +1.7 | 0.0 | – | n/a | n/a | 9,012 |
+| `make flat-timing THREADS=4`, func | 6584f16 | irt_hub with slices | flat timing | +13.7 | 0.0 | -16.2 (SS), -10.5 (FF) | n/a | n/a | – |
+| `signoff run signoff/irt_hub.toml -j 12 --record` | 6d85c0b | irt_hub | sign-off, FAIL (crossings); open slack, electrical, drc | +13.9 | – | -5.1 | n/a | 5,488 [7] | 7,957.73 |
+| `make hub-gds HUB_ROUTE_ECO=0 THREADS=8` | 6584f16 | irt_hub | final | +11.7 | 0.0 | -5.1 | n/a | n/a | 129,300 (design area) |
+| `make hub-gds THREADS=8`, post-route repair | ed27efa | irt_hub | repair route, stopped (DRT-1231) | +3.6 before | – | 0 endpoints under 2 ps in its own timing | n/a | – | – |
+| `make hub-gds THREADS=8` | fdeccdd | irt_hub | detailed route | – | – | – | n/a | 0 | – |
+| `make hub-gds THREADS=8` | fdeccdd | irt_hub | global route, repaired | +5.4 | 0.0 | -12.8 | 0 | n/a | – |
+| `make hub-gds THREADS=8` | 320f8fc | irt_hub | clock tree | +90.6 | 0.0 | +5.0 | n/a | n/a | – |
+| experimental top on the slice's tree views, `HUB_BUILD=build/hub_exp` | 65a497c | irt_hub | global route, repaired; route stopped by hand | +3.6 | 0.0 | -10.3 | 0 | n/a | – |
 | `signoff run signoff/irt_hub.toml -j 12 --record` | 0bb5800 | irt_hub | sign-off, OPEN (slack, electrical, clocks, drc) | +6.2 | – | -8.5 | n/a | 5,378 [7] | 7,678.54 |
 | flow/hub stages run directly, 8 threads | 0bb5800 | irt_hub | final | +7.2 | – [8] | -7.3 | n/a | n/a | – |
 | flow/hub stages run directly, 8 threads | 0bb5800 | irt_hub | detailed route | -35.3 | – | – | n/a | 0 | – |
