@@ -128,9 +128,9 @@ SRAMs' M4 supply bars (4,818 on fakeram_256x64, 670 on fakeram7_128x64, none els
 After the run: ``make flat-timing THREADS=4`` read functional setup +13.7 ps at SS (it was -32.4 ps
 on the scan inputs) and hold -16.2 ps at SS and -10.5 ps at FF, on slice-4 and slice-6 completion
 outputs into the top's completion queues, which the top's run on the slices' views reads at
--0.02 ps. The slice's views are written from its SDC with ``set_driving_cell`` on the clock,
-which ``write_timing_model`` counts into every arc, so the top reads the slices' outputs late;
-the views need writing without it. Shift mode passed (setup +615.3 ps at SS, hold +0.9 ps at FF).
+-0.02 ps. The slice's views are already written without the ports' driving cells, so the
+cause of the difference was not found in the session; the views' fixed output load and the
+derates on the slice's own clock path are the first suspects. Shift mode passed (setup +615.3 ps at SS, hold +0.9 ps at FF).
 Scan shift of both routed databases passed (4 and 41 chains, 0 failing), the reset X-check,
 SLVT share (7.3% in all), the floorplan targets (20 of 20) and the bench figures passed.
 

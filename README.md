@@ -121,9 +121,10 @@ change needs a reason from a report, a review finding or a failing test.
   them.
 - Flat timing in functional mode: the scan-input path is gone (setup +13.7 ps at SS, was
   -32.4 ps), but hold reads -16.2 ps at SS and -10.5 ps at FF on slice outputs into the top's
-  completion queues, 10 to 16 ps worse than the top's run on the slices' views. The slice's views
-  are written from its SDC with `set_driving_cell` on the clock, which `write_timing_model`
-  counts into every arc; they must be written without it, and the top rebuilt on them.
+  completion queues, 10 to 16 ps worse than the top's run on the slices' views. The views are
+  already written without the ports' driving cells, so the difference has another cause, not
+  found in the session (the views' fixed output load and the derates on the slice's own clock
+  path, which the model cannot share with the top, are the first suspects).
 - Top DRC: the command reads the slices' layout inside their SRAMs' outlines at the top, where
   the kit's SRAMs have no layout, and marks the slice grid's via pads on the SRAMs' M4 supply
   bars (M4.W.3). This is a `tool:` row; `make check-sram-pads` places every marker on such a bar
