@@ -1,0 +1,132 @@
+Revision B ECO
+==============
+
+Revision B moves the 132 delivery pins (``dlv0_*``, ``dlv1_*``) from the north edge to the east
+edge at a 50% output budget and gives the R channel a 52% input budget. It is made by ECO on
+the routed base top (``make revb``, flow/revb.mk), which leaves the base database, its RTL and
+its scripts as they are. No register is added or moved, so the clock tree and the scan chains
+stay as the base built them.
+
+The stage
+---------
+
+- ``eco/revb.tcl`` holds every clock net and every cell that drives one (odb dont-touch), puts
+  the delivery pins on free M4 and M6 tracks of the east edge nearest the spine's middle line,
+  two tracks from any other pin and with the base's east pin shapes, and removes the fill. Each
+  delivery net is cut into pieces of at most 100 um: BUFx4f repeaters from the output drivers
+  towards the pins, BUFx12f from the two ready pins towards their loads. The delay cell that the
+  base's hold repair put after each ready pin takes the plain buffer of its own width in place,
+  if the input keeps 10 ps of hold at FF. Only the new repeaters are legalized (every other
+  placed cell is locked), the delivery nets lose their north wires, and the global route runs
+  incrementally.
+- ``eco/revb_route.tcl`` routes in detail. A stop on DRT-1231 is caught by the make rule, which
+  removes the named pin's net wires and starts again from the global route, at most three times.
+- ``scripts/slew_eco.tcl``, the base's own post-route step, lists SLVT swaps for setup (5 ps
+  margin) and slew (195 ps) on the routed ECO's extraction under ``eco/irt_hub_revb.sdc``, and
+  ``eco/revb_final.tcl`` applies them with the fill and writes 6_final.odb, .def, .v and .sdc.
+  The GDS is merged as the base's.
+- ``eco/revb_timing.tcl`` extracts a database on its own and reports it under revision B's
+  constraints at SS and FF, once for the base and once for the ECO.
+
+The revision B constraints (``eco/irt_hub_revb.sdc``) read the base SDC as mode ``func`` for
+``func_revb`` and then set the R and delivery budgets again (577.7 ps and 555.5 ps). On the
+experimental top's floorplan, ``check_setup -verbose`` gave the same report with them as with
+the base SDC in both modes, and ``read_sdc`` reported no unmatched name.
+
+Trial on the base's routed database
+-----------------------------------
+
+The trial ran on a copy of the base's ``5_route.odb`` (routed clean, before its post-route repair
+and fill), with ``make -f Makefile -f flow/revb.mk revb THREADS=2 REVB_BUILD=build/revb_work/route``.
+The base under revision B's constraints, on our own extraction::
+
+
+   timing base: setup at SS WNS 3.8 ps, TNS 0.0 ps; hold at FF WNS -5.1 ps, TNS -11.0 ps
+   timing base: delivery outputs       setup at SS   255.1 ps, hold at FF    70.1 ps
+   timing base: delivery ready inputs  setup at SS    21.6 ps, hold at FF     5.4 ps
+   timing base: R inputs               setup at SS     3.8 ps, hold at FF    12.9 ps
+   timing base: R ready output         setup at SS   190.0 ps, hold at FF   118.7 ps
+
+The R channel meets 52% by 3.8 ps at SS: ``axi_rvalid`` passes a hold cell (HB4xp67, 96 ps) and
+its port buffer into the fill clock gate's enable, whose clock arrives early.
+
+The ECO stage placed the pins at y = 145.3 to 156.8 um (41 on M4, 91 on M6, between the ring
+pins) and 310 repeaters. On the placement estimate, which charges long wires 32 ohm/um where
+the routed spine buses run on M6 and M7 at 12, the changed ports read (the stage's log,
+5_eco.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port paths at SS, placement estimate
+     - setup
+   * - delivery outputs
+     - +107.9 ps
+   * - delivery ready inputs
+     - -131.6 ps, then -81.8 ps with the delay cell in its place as BUFx4
+   * - R inputs
+     - -74.3 ps (unchanged by the ECO)
+   * - R ready output
+     - +223.6 ps
+
+The ready inputs feed the enables of the output registers' clock gates, whose clock arrives
+about 220 ps ahead of the registers' mean, so of the 555.5 ps left inside the hub they keep
+about 300 ps for 280 um of wire. BUFx4f repeaters read -70.6 ps there and BUFx12f -42.4 ps on
+the experimental top's placement; that is why the ready pins get BUFx12f and lose the base's
+delay cell (hold at FF 122.5 ps without it on the estimate).
+
+The first detailed route stopped after 50 minutes, as the sign-off command's closing notes warn::
+
+
+   [ERROR DRT-1231] Pin u_delivery1.gen_queue\[3\].u_queue.gen_entry\[3\].entry_q\[43\]$_DFF_P_/D does not have access point
+
+No repeater stands next to that register, and the ECO did not touch its net. The top's own post-route repair (runs/hub_route.rst) stopped on the same pin, so the fault lies with that pin in the base database, not with either stage's edits. The
+make rule took the pin from the log, and the second attempt removed the wires of its net
+(``net30193``) and routed again. It passed the point of the first stop, but the router does not
+keep the base's wiring as it stands: its first pass visits the whole top and ended with 9,091
+violations after 62 minutes at 2 threads (``DRT-0199``). That trial ran the stage from before the delay-cell step, and it had not finished when
+this record was written, so there are no routed ECO figures yet.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - configuration
+     - ``signoff validate signoff/irt_hub_revb.toml``
+     - valid
+   * - instances changed, at most 1,500
+     - ``make check-revb-count``
+     - 310 added, 1 resized, 0 moved or removed: 311
+   * - pin sides
+     - ``make check-revb-pins``
+     - delivery 0 of 132 off the east M4/M6 tracks, 0 other pins changed, closest 2.0 tracks
+   * - frozen
+     - ``signoff run --only frozen``, this configuration pointed at the two databases
+     - 11 of 11 items pass (ports, pins, clock_tree, logic, placement, outline, V7 to M9, listed exceptions); cells_added 310, cells_resized 1, cells_moved 0, nets_rerouted 133
+   * - planted faults
+     - ``make check-revb-selftest``
+     - both checks fail on their faults (1,501 resized cells; delivery pins north and ``scan_en`` one track off)
+
+The count, pin and frozen rows compare the base's ``6_final.odb`` with the ECO stage's global
+route of it (``5_eco_grt.odb``, the present ``eco/revb.tcl``), before detailed routing. The
+frozen check leaves fill out: the 720,972 filler cells that the stage removes are no change to
+it, so the configuration lists only the delivery pins as exceptions.
+
+Not run
+-------
+
+- Detailed routing, swaps, fill and GDS on the base's ``6_final.odb``, which appeared near the end
+  of this work (only the stage up to the global route ran on it).
+- ``signoff run signoff/irt_hub_revb.toml`` (``make signoff-revb``), with its equivalence,
+  timing and layout checks. The equivalence of the ECO with the base RTL is therefore not
+  shown yet.
+- Timing after routing (``timing revb``), the swaps and the GDS of the ECO: the trial's detailed
+  route had not finished.
+- The delivery ready inputs are the risk: on the placement estimate they miss by 81.8 ps and
+  the R inputs by 74.3 ps, where the base's own extraction read the R inputs at +3.8 ps. Their
+  routed figure decides whether the SLVT swaps of the base's post-route step are enough.

@@ -4,6 +4,8 @@ Each record gives the decisive runs of one stage with their figures, a few repor
 lines and a picture. `signoff.csv` holds both levels' main figures as the sign-off
 command recorded them.
 
+- `revb_eco.rst`: revision B by ECO, the stage and its trial on the base's routed database.
+
 ## Runs
 
 Every decisive run of the records is listed here, failed and stopped ones too, one row for
