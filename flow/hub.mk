@@ -104,19 +104,32 @@ $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 
 # POST-ROUTE REPAIR
 # Hold delay on the capture branches, slew and capacitance by buffering and sizing, then an
-# incremental route, on this stage's own extraction.
-# HUB_ROUTE_ECO=0 passes the routed database on unrepaired: the stage's detailed route stops with
-# DRT-1231 on one flop's D pin, which padding and rerouting its neighbours did not cure.
+# incremental route, on this stage's own extraction. HUB_ROUTE_ECO=0 passes the routed database
+# on unrepaired.
 HUB_ROUTE_ECO ?= 1
 
-$(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
+$(HUB_BUILD)/5_3_eco_grt.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl
-ifeq ($(HUB_ROUTE_ECO),0)
-	cp $< $@
-else
 	set -o pipefail; EXTRACT_DB=$(HUB_BUILD)/5_route.odb EXTRACT_SPEF=$(HUB_BUILD)/5_3_route_eco_before.spef \
 	  $(HUB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_extract.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_route_eco.log
+
+# A pin that loses its access point (DRT-1231) stops the router. Its name is taken from the
+# log, and the next attempt starts again from the global route with that net's wires removed.
+ifeq ($(HUB_ROUTE_ECO),0)
+$(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb
+	cp $< $@
+else
+$(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_3_eco_grt.odb flow/hub/eco_route.tcl
+	rm -f $(HUB_BUILD)/5_3_access_pins.txt $(HUB_BUILD)/logs/5_3_eco_route_*.log
+	set -o pipefail; for attempt in 1 2 3; do \
+	  ROUTE_IN=$< ROUTE_OUT=$@ ROUTE_ACCESS=$(HUB_BUILD)/5_3_access_pins.txt \
+	    ROUTE_DRC=$(HUB_BUILD)/reports/5_3_route_eco_drc.rpt \
+	    $(HUB_OPENROAD) flow/hub/eco_route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_eco_route_$$attempt.log && exit 0; \
+	  grep -ho 'Pin [^ ]* does not have access point' $(HUB_BUILD)/logs/5_3_eco_route_*.log | cut -d' ' -f2 | \
+	    sort -u > $(HUB_BUILD)/5_3_access_pins.txt; \
+	  [ -s $(HUB_BUILD)/5_3_access_pins.txt ] || exit 1; \
+	done; exit 1
 endif
 
 $(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_3_route_eco.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl

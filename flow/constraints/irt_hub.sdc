@@ -68,6 +68,16 @@ if {[llength $srams]} {
   set_timing_derate -late -cell_delay 1.10 $srams
 }
 
+# The slice's timing view holds one table for each output arc, written without the slice's own
+# derates. With the early derate of 0.95, a slice's clock-to-output on the routed top read 18 ps
+# over flat timing's at SS (338 ps against 320 ps), which hid hold misses at the completion
+# queues. The slices' early arcs carry 0.90 instead, which gives 320 ps. They are derated only
+# where the slices are timed on their views.
+set slices [get_cells -quiet -filter "ref_name == irt_slice" u_slice*]
+if {[llength $slices] && [llength [get_lib_cells -quiet */irt_slice]]} {
+  set_timing_derate -early -cell_delay 0.90 $slices
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

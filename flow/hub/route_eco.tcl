@@ -34,14 +34,11 @@ read_parasitics $build/5_3_route_eco_before.spef
 read_sdc $::env(HUB_SDC)
 read_parasitics $build/5_3_route_eco_before.spef
 
-proc summary {label} {
-  foreach corner {slow fast typical} {
-    puts [format "route ECO %s at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
-      [total_negative_slack -corner $corner -min]]
-  }
+foreach corner {slow fast typical} {
+  puts [format "route ECO before at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+    [total_negative_slack -corner $corner -min]]
 }
-summary before
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_route_eco_electrical_before.rpt
 
 # STATE BEFORE THE EDITS
@@ -151,8 +148,7 @@ foreach inst [$block getInsts] {
     lappend padded [string map {[ \\[ ] \\]} $name]
   }
 }
-# A site of room on each side of every new cell: abutted to a new hold cell, a flop's D pin had
-# no access point and the router stopped with DRT-1231 after 12 minutes.
+# A site of room on each side of every new cell keeps its neighbours' pins reachable.
 set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
@@ -165,18 +161,15 @@ set added 0
 set resized 0
 set moved 0
 set changed_nets [dict create]
-set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
-    lappend changed_boxes [$inst getBBox]
   } else {
     lassign [dict get $before $name] master location
     if {$master ne [[$inst getMaster] getName]} {
       incr resized
-      lappend changed_boxes [$inst getBBox]
-    } elseif {$location ne [$inst getLocation]} {
+      } elseif {$location ne [$inst getLocation]} {
       incr moved
     } else {
       continue
@@ -189,33 +182,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# NEIGHBOURS
-# The cells within 2.5 um of a new or resized cell are routed again too. At the first try a
-# flop beside a new hold cell had its D pin walled in by old wires, and the router stopped
-# with DRT-1231 after 12 minutes.
-set reach [ord::microns_to_dbu 2.5]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach changed $changed_boxes {
-    if {[$box xMax] >= [$changed xMin] - $reach && [$box xMin] <= [$changed xMax] + $reach &&
-        [$box yMax] >= [$changed yMin] - $reach && [$box yMin] <= [$changed yMax] + $reach} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed_nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-puts "route ECO: $neighbours cells near the changed ones"
-
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -226,21 +192,4 @@ puts "route ECO: $added cells added, $resized resized, $moved moved, [dict size 
 source flow/hub/routing_layers.tcl
 global_route -end_incremental
 
-# DETAILED ROUTE
-set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $build/reports/5_3_route_eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/5_3_route_eco_antennas.rpt
-write_db $build/5_3_route_eco.odb
-
-# REPORTS
-# Extraction drops the router's patches from the database in memory, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_route_eco.spef
-read_sdc $::env(HUB_SDC)
-read_parasitics $build/5_3_route_eco.spef
-read_sdc $::env(HUB_SDC)
-read_parasitics $build/5_3_route_eco.spef
-summary after
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_route_eco_electrical.rpt
-report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $build/reports/5_3_route_eco_hold_ff.rpt
+write_db $build/5_3_eco_grt.odb
