@@ -28,9 +28,11 @@ signoff-function:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command on each level, the slice
-# first because the top's levels check reads its run, then the project's own checks. The
-# floorplan targets are held on the placed databases, since the slice's 54% is a
-# floorplan figure (the routed slice, with its tree and repair buffers, holds 62.9%).
+# first because the top's levels check reads its run, then the project's own checks.
+# Revision B follows on the base's final database, with its own sign-off, checks and flat
+# timing, and last the hand-off views of every level. The floorplan targets are held on the
+# placed databases, since the slice's 54% is a floorplan figure (the routed slice, with its
+# tree and repair buffers, holds 62.9%).
 signoff: slice-gds slice-views hub-gds
 	status=0; \
 	signoff run signoff/irt_slice.toml -j $(THREADS) --out $(BUILD)/signoff/irt_slice || status=1; \
@@ -41,21 +43,31 @@ signoff: slice-gds slice-views hub-gds
 	  SCAN_HUB_SLICE_DB=$(BUILD)/irt_slice/6_final.odb \
 	  CHECK_SLICE_DB=$(BUILD)/irt_slice/3_place.odb CHECK_HUB_DB=$(BUILD)/irt_hub/3_place.odb \
 	  VT_SLICE_DB=$(BUILD)/irt_slice/6_final.odb VT_HUB_DB=$(BUILD)/irt_hub/6_final.odb || status=1; \
+	$(MAKE) revb signoff-revb || status=1; \
+	$(MAKE) -k check-revb-count check-revb-pins check-revb-selftest || status=1; \
+	SCAN_BUILD=$(BUILD)/scan/hub_revb $(MAKE) scan-shift-hub SCAN_HUB_DB=$(BUILD)/irt_hub_revb/6_final.odb \
+	  SCAN_HUB_SLICE_DB=$(BUILD)/irt_slice/6_final.odb || status=1; \
+	$(MAKE) flat-timing FLAT_HUB=$(BUILD)/signoff/irt_hub_revb FLAT_SDC=eco/irt_hub_revb.sdc \
+	  FLAT_MODES="func_revb shift" FLAT_OUT=$(BUILD)/flat_revb || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # FLAT TIMING
 # Both netlists and each slice copy's parasitics, as sign-off wrote them, one corner and
 # one mode a session.
-FLAT_SLICE = $(BUILD)/signoff/irt_slice
-FLAT_HUB = $(BUILD)/signoff/irt_hub
+FLAT_SLICE ?= $(BUILD)/signoff/irt_slice
+FLAT_HUB ?= $(BUILD)/signoff/irt_hub
+FLAT_SDC ?= flow/constraints/irt_hub.sdc
+FLAT_MODES ?= func shift
+FLAT_OUT ?= $(BUILD)/flat
 
 flat-timing:
-	mkdir -p $(BUILD)/flat
-	set -o pipefail; status=0; for mode in func shift; do for corner in SS FF; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner HUB_SDC=flow/constraints/irt_hub.sdc \
+	mkdir -p $(FLAT_OUT)
+	set -o pipefail; status=0; for mode in $(FLAT_MODES); do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner HUB_SDC=$(FLAT_SDC) \
 	  HUB_NETLIST=$(FLAT_HUB)/layout/final.v HUB_SPEF=$(FLAT_HUB)/parasitics/$$corner.spef \
 	  SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
-	  FLAT_REPORT=$(BUILD)/flat/$${mode}_$$corner.txt \
+	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.txt \
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl | tail -n 1 || status=1; \
 	done; done; exit $$status
 
