@@ -42,6 +42,13 @@ Margins
   only, so their cell delays are derated by 10% instead. At the hub the
   derate applies only when the slices are timed flat, since their views hide
   the SRAMs.
+* At the hub the slices' views take an early derate of 10%. A view holds one
+  table for each output arc, written without the slice's own derates, so at
+  5% a slice's clock-to-output on the routed top read 18 ps over flat
+  timing's at SS (338 ps against 320 ps) and hid hold misses at the
+  completion queues. With 10% the top's worst hold on the same database read
+  1.6 ps below flat timing's at SS and 2.7 ps below at FF, both on the
+  pessimistic side.
 * Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries
   10 fF.
 * The maximum transition is 200 ps, below the 227 ps that the fakeram inputs

@@ -60,13 +60,87 @@ puts "route ECO: $clock_nets clock nets kept"
 
 global_route -start_incremental
 
+# LONG WIRES
+# Over the limit on the routed database, the wire sets the slew, not its driver (a BUFx24 gave
+# 342 ps after 97 um of routed wire, 38 fF), and the placement estimate does not see it. Each net
+# with an input within 20 ps of the limit at SS or FF takes a repeater halfway between its driver
+# and the centre of those inputs.
+set slew_report $build/reports/5_3_route_eco_long_wires.rpt
+set_max_transition 180 [current_design]
+file delete $slew_report
+foreach corner {slow fast} {
+  report_check_types -max_slew -violators -corner $corner >> $slew_report
+}
+set_max_transition 200 [current_design]
+set file [open $slew_report]
+set long_nets [dict create]
+set long_net_objects [dict create]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set long_nets [get_full_name $net] [get_full_name $pin] $pin
+  dict set long_net_objects [get_full_name $net] $net
+}
+close $file
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set repeaters 0
+dict for {net_name loads} $long_nets {
+  set net [dict get $long_net_objects $net_name]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+    puts "route ECO: $net_name is a clock net, left"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] == 1} {
+    lassign [pin_xy $driver] x y
+  } elseif {[llength $port] == 1} {
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+  } else {
+    puts "route ECO: no single driver on $net_name, left"
+    continue
+  }
+  set load_x 0
+  set load_y 0
+  foreach pin [dict values $loads] {
+    lassign [pin_xy $pin] px py
+    set load_x [expr {$load_x + $px}]
+    set load_y [expr {$load_y + $py}]
+  }
+  set count [dict size $loads]
+  set x [ord::dbu_to_microns [expr {($x + $load_x / $count) / 2}]]
+  set y [ord::dbu_to_microns [expr {($y + $load_y / $count) / 2}]]
+  set cell_name long_wire_$repeaters
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
+    -load_pins [dict values $loads] -location [list $x $y] \
+    -buffer_name $cell_name -net_name ${cell_name}_net
+  incr repeaters
+}
+puts "route ECO: $repeaters repeaters on long wires"
+
 # HOLD ON THE CAPTURE BRANCH
 # A hold miss gets delay cells on the endpoint's own branch of its net, so the other loads of the
 # net, which can be setup-critical clock-gate enables, keep their timing. An endpoint takes at
 # most four cells, and none where its setup slack at SS would fall under the floor.
 set delay_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
-set hold_margin 2.0
+# With a 2 ps margin here, hold read -3.5 ps after the new cells were routed, so the margin is 6 ps.
+set hold_margin 6.0
 set setup_floor 5.0
 set hold_cells 0
 set hold_skipped {}
