@@ -1,6 +1,52 @@
 irt_hub routing
 ===============
 
+Slices' early derate, post-route repair in rounds (e34a8e8 to 09e2e3b and after)
+---------------------------------------------------------------------------------
+
+**Flat hold.** Flat timing read -16.2 ps at SS where the top's run read -0.02 ps on the same
+path (``u_slice4/cpl_data0[10]`` into a completion-queue entry). The top's full path on the
+sign-off database shows the cause: the slice view's clock-to-output arc at 13.1 fF is 356.0 ps
+without derate, 338.2 ps with the early derate of 0.95, and the flat netlist's own path from
+the slice's clock pin to the output is 319.9 ps (214.3 ps of the slice's tree, 105.6 ps of data).
+``write_timing_model`` writes one table for each arc, without the slice's derates. A test on
+the same database with a derate on the slice instances alone::
+
+   early derate on u_slice*   arc (ps)   slack at that endpoint, SS
+   1.00                       356.0      +17.8
+   0.95 (before)              338.2      -0.02
+   0.90                       320.4      -17.8 (flat: -16.2)
+
+The hub SDC now gives the slices' views an early derate of 0.90, only when they are timed on
+their views (e34a8e8). On the sign-off database of 6d85c0b that reads hold -17.8 ps at SS
+(69 endpoints, TNS -387.1 ps) and -13.2 ps at FF (310 endpoints, TNS -1,101.5 ps), against flat
+timing's -16.2 ps and -10.5 ps (TNS -449.7 ps): both on the pessimistic side, by 1.6 and 2.7 ps.
+
+**DRT-1231.** The post-route repair now routes in a session of its own
+(``flow/hub/eco_route.tcl``, shared with revision B). The make rule reads the pins that the
+router reports without an access point, and the next attempt removes their nets' wires before
+routing. The stage no longer reroutes the changed cells' neighbours.
+
+**Round 1** (``make HUB_BUILD=build/irt_hub_6584f16 -o .../5_route.odb hub-gds THREADS=6`` at
+e34a8e8, on the routed database of 6584f16). 457 endpoints were under the 2 ps margin, and 792
+delay cells on the capture branches cleared them in the stage's own timing; ``repair_design``
+added 48 buffers. The first route stopped after 10.6 minutes with DRT-1231 on the same
+``u_delivery1...entry_q[43]`` D pin as before; the second, with that net's wires removed,
+ended with 0 violations after 49.8 minutes (4,371 after its first pass). The final stage read
+setup +13.2 ps at SS, hold -3.5 ps at SS and -2.6 ps at FF, and 28 pins over 200 ps (the worst
+404.4 ps on ``_29319_/E``, behind a BUFx2 that ``repair_design`` had put on a 39 fF route).
+The slews were those of the routed wires, not of the drivers: ``wire35063`` (BUFx24) drove
+38.4 fF with 21.1 ps at its output and 342.3 ps at its load 97 um away, a wire delay of
+113.8 ps. ``repair_design`` times such nets on the placement estimate and leaves them.
+
+**Round 2** (the same command on a copy of round 1's repaired database, build/hub_fb2, at
+09e2e3b). Each net with an input within 20 ps of the limit on the extraction took a
+BUFx12f repeater halfway between its driver and the centre of those inputs (74), and the hold
+margin went up to 6 ps (387 more delay cells). The route was clean at the first attempt in
+38.8 minutes. Final stage: setup +11.1 ps at SS, hold +1.3 ps at SS and -4.4 ps at FF on two
+endpoints, 27 pins over 200 ps (the worst 291.1 ps on ``u_slice6/fill_data[230]``, a branch
+of a broadcast net that the repeater at the centre of its far inputs did not serve).
+
 New tree balance, post-route repair stopped by DRT-1231 (fdeccdd to 6584f16)
 -----------------------------------------------------------------------------
 

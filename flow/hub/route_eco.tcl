@@ -62,9 +62,10 @@ global_route -start_incremental
 
 # LONG WIRES
 # Over the limit on the routed database, the wire sets the slew, not its driver (a BUFx24 gave
-# 342 ps after 97 um of routed wire, 38 fF), and the placement estimate does not see it. Each net
-# with an input within 20 ps of the limit at SS or FF takes a repeater halfway between its driver
-# and the centre of those inputs.
+# 342 ps after 97 um of routed wire, 38 fF), and the placement estimate does not see it. Each
+# input within 20 ps of the limit at SS or FF takes a repeater of its own, halfway between its
+# driver and itself. One repeater at the centre of a net's far inputs left inputs on other
+# branches over the limit.
 set slew_report $build/reports/5_3_route_eco_long_wires.rpt
 set_max_transition 180 [current_design]
 file delete $slew_report
@@ -73,19 +74,27 @@ foreach corner {slow fast} {
 }
 set_max_transition 200 [current_design]
 set file [open $slew_report]
-set long_nets [dict create]
-set long_net_objects [dict create]
+set long_loads [dict create]
+set long_load_nets [dict create]
+set long_ports {}
 foreach line [split [read $file] "\n"] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+      lappend long_ports $port
+    }
+    continue
+  }
+  if {[get_property $pin direction] ne "input"} {
     continue
   }
   set net [get_nets -of_objects $pin]
-  dict set long_nets [get_full_name $net] [get_full_name $pin] $pin
-  dict set long_net_objects [get_full_name $net] $net
+  dict set long_loads [get_full_name $pin] $pin
+  dict set long_load_nets [get_full_name $pin] $net
 }
 close $file
 
@@ -99,8 +108,9 @@ proc pin_xy {pin} {
 }
 
 set repeaters 0
-dict for {net_name loads} $long_nets {
-  set net [dict get $long_net_objects $net_name]
+dict for {load_name load} $long_loads {
+  set net [dict get $long_load_nets $load_name]
+  set net_name [get_full_name $net]
   if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
     puts "route ECO: $net_name is a clock net, left"
     continue
@@ -115,28 +125,33 @@ dict for {net_name loads} $long_nets {
     puts "route ECO: no single driver on $net_name, left"
     continue
   }
-  set load_x 0
-  set load_y 0
-  foreach pin [dict values $loads] {
-    lassign [pin_xy $pin] px py
-    set load_x [expr {$load_x + $px}]
-    set load_y [expr {$load_y + $py}]
-  }
-  set count [dict size $loads]
-  set x [ord::dbu_to_microns [expr {($x + $load_x / $count) / 2}]]
-  set y [ord::dbu_to_microns [expr {($y + $load_y / $count) / 2}]]
+  lassign [pin_xy $load] load_x load_y
+  set x [ord::dbu_to_microns [expr {($x + $load_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]
   set cell_name long_wire_$repeaters
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
-    -load_pins [dict values $loads] -location [list $x $y] \
+    -load_pins $load -location [list $x $y] \
     -buffer_name $cell_name -net_name ${cell_name}_net
   incr repeaters
 }
-puts "route ECO: $repeaters repeaters on long wires"
+
+# An input port over the limit drives its whole net through the constraints' BUFx2, so it
+# takes a repeater at the pin for all its loads.
+foreach port $long_ports {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+  set cell_name long_wire_$repeaters
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
+    -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $cell_name -net_name ${cell_name}_net
+  incr repeaters
+}
+puts "route ECO: $repeaters repeaters on long wires, [llength $long_ports] of them at input ports"
 
 # HOLD ON THE CAPTURE BRANCH
 # A hold miss gets delay cells on the endpoint's own branch of its net, so the other loads of the
 # net, which can be setup-critical clock-gate enables, keep their timing. An endpoint takes at
-# most four cells, and none where its setup slack at SS would fall under the floor.
+# most six cells, and none where its setup slack at SS would fall under the floor.
 set delay_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
 # With a 2 ps margin here, hold read -3.5 ps after the new cells were routed, so the margin is 6 ps.
@@ -162,7 +177,7 @@ proc pin_slack {pin kind} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set misses [hold_misses $hold_margin]
   puts "route ECO hold round $round: [llength $misses] endpoints under $hold_margin ps"
   if {[llength $misses] == 0} {
@@ -197,7 +212,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 set_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
-puts "route ECO: $hold_cells hold cells, [llength $hold_skipped] endpoints left"
+puts "route ECO: $hold_cells hold cells, [llength [hold_misses 0.0]] endpoints still under 0 ps"
 foreach entry $hold_skipped {
   puts "route ECO: hold left $entry"
 }
