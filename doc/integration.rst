@@ -378,6 +378,11 @@ port paths begin and end at registers in the spine and pass through no SRAM.
 The Liberty views cover the functional mode alone, and shift-mode timing at
 the chip uses the netlists, SPEF and shift-mode SDC.
 
+A view has one table for each output arc, written without the block's own
+derates. The level that instantiates a view must therefore give it an early
+cell derate of 0.90, as the hub's SDC does for the slices. With the chip's
+0.95 alone, a slice's clock-to-output read 18 ps over flat timing's at SS.
+
 ``make handoff-slice`` has written every view of the slice from its routed
 database, built by the slice flow of 0bb5800, which is unchanged since. Its
 Liberty, LEF, netlist and SPEF equal those that the slice flow writes for

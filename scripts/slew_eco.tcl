@@ -37,6 +37,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set swaps [dict create]
 proc twin_of {inst} {
+  # Revision B holds the clock tree's cells as dont_touch.
+  if {[$inst isDoNotTouch]} {
+    return ""
+  }
   set master [[$inst getMaster] getName]
   if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [$::db findMaster $twin] ne "NULL"} {
     return $twin

@@ -138,7 +138,12 @@ dict for {load_name load} $long_loads {
 # An input port over the limit drives its whole net through the constraints' BUFx2, so it
 # takes a repeater at the pin for all its loads.
 foreach port $long_ports {
-  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] != 1} {
+    puts "route ECO: no net named as port [get_full_name $port], left"
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
   lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
   set cell_name long_wire_$repeaters
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
