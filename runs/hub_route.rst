@@ -47,6 +47,62 @@ margin went up to 6 ps (387 more delay cells). The route was clean at the first 
 endpoints, 27 pins over 200 ps (the worst 291.1 ps on ``u_slice6/fill_data[230]``, a branch
 of a broadcast net that the repeater at the centre of its far inputs did not serve).
 
+**Round 3** (build/hub_fb3, the stage of c43fe89 without its input-port block). Each input
+within 20 ps of the limit took a repeater of its own, halfway from its driver (48), and the
+hold loop ran up to six rounds (26 cells, 0 endpoints under 0 ps after them). Clean route at the
+first attempt in 36 minutes. Final stage: setup +11.2 ps at SS, hold +7.8 ps at SS and +6.0 ps
+at FF, 12 pins over 200 ps (worst 273.7 ps on ``long_wire_2138610/A``, a repeater of round 2).
+
+**Round 4** (build/hub_fb4, 303edc8). Input ports over the limit, which drive their whole net
+through the constraints' BUFx2, took a repeater at the pin: 20 repeaters, 7 of them at ports,
+and one hold cell. Clean route at the first attempt in 37.6 minutes. Final stage: setup
++11.1 ps at SS, hold +7.8 ps at SS and +6.0 ps at FF, design area 129,412 um2, 10 pins over
+200 ps (worst 278.2 ps on ``long_wire_1539141/A``, then ``axi_rdata[149]`` at 243.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - pins over 200 ps, worst
+   * - routed, before (6584f16)
+     - –
+     - +11.7
+     - -0.02 / -5.1 (-17.8 / -13.2 with the new derate)
+     - 24, 345.6 ps
+   * - 1
+     - 840
+     - +13.2
+     - -3.5 / -2.6
+     - 28, 404.4 ps
+   * - 2
+     - 462
+     - +11.1
+     - +1.3 / -4.4
+     - 27, 291.1 ps
+   * - 3
+     - 75
+     - +11.2
+     - +7.8 / +6.0
+     - 12, 273.7 ps
+   * - 4
+     - 21
+     - +11.1
+     - +7.8 / +6.0
+     - 10, 278.2 ps
+
+The figures are the final stage's own timing on its extraction, which the sign-off run of
+round 2 matched (hold -4.4 ps at FF on the same two endpoints, 27 slew pins, worst 291.1 ps).
+Hold closed in round 3. Slew falls with each round but does not close: a repeater halfway along
+a routed wire leaves the wire from the driver to the repeater, and where the legalizer cannot
+place it near its spot (at the die's edge beside the R ports) its input stays over the limit.
+The rounds were run by hand on copies of the previous round's repaired database, because
+``make`` runs the stage once; the make flow from RTL with this SDC was stopped in its detailed
+route to free the cores and has not been run to the end (its global route had 0 overflow,
+setup -3.5 ps and hold -16.8 ps after repair, ``RSZ-0064``).
+
 New tree balance, post-route repair stopped by DRT-1231 (fdeccdd to 6584f16)
 -----------------------------------------------------------------------------
 
