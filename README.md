@@ -9,20 +9,20 @@ read unit and the register ring bridge.
 
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the slice is signed off (SIGNOFF PASS); the top is not.** RTL at commit
-8212071. Both levels were rebuilt this time from an empty build folder. The slice passed every
-check again (28, the outline goal among them) in the run of d89e4ed. The top was rebuilt at
-6584f16 with a new clock tree balance (clock-gate banks padded to the latest bank, far sinks on
-the nearest leaf, banks balanced again on the global route): its port skew now passes and its
-register skew at SS fell from 115.7 to 60.1 ps. Its sign-off run of 6d85c0b is open on hold
-(-5.1 ps at FF on 5 endpoints) and slew (24 pins), because the new post-route repair stage,
-whose edits meet every hold endpoint in its own timing, stops in its detailed route with
-DRT-1231, so the run was built without it (`HUB_ROUTE_ECO=0`). It also failed the crossings
-check on the scan inputs, which the functional SDC now declares false; a `[[crossing]]` entry
-at 8b13e4c passes that check in a run of its own. The DRC rule that the command reads inside the
-slices' SRAM outlines stays a `tool:` row. Revision B, the hand-off views of the tops and
-release 1.0 are not done. Figures that rest on the kit's typical-only SRAM views (the slices'
-SRAM timing with its 10% derate, SRAM power and the drop that uses it) are estimates.
+**Status: the slice is signed off (SIGNOFF PASS, also with `--release`); the top is not.**
+RTL at commit 8212071. The figures of the top come from its sign-off run on the database of
+round 4 of the post-route repair (build folder `build/hub_fb4`, scripts of 303edc8), made by
+hand on copies of the routed database of 6584f16 with the stage run four times: `make` runs it
+once, and the make flow from RTL with the present SDC was stopped in its detailed route and has
+not been run to the end. That run passes slack (setup +13.2 ps, hold +2.3 ps), clocks, LVS,
+routing, drop and goals, and stays open on slew (10 pins, worst 278.2 ps) and on the DRC
+`tool:` row. Flat timing disagreed with the top's run on hold because the slice's views carry
+no derate; the hub SDC now derates them early by 0.90 (e34a8e8), and flat timing has not been
+run again since. Revision B has not been routed on a final base; on round 3's database its
+detailed route was clean but setup read -156.8 ps at SS on the routed ECO (the delivery ready
+inputs from the east edge into the output registers' clock-gate enables). Release 1.0 is not
+made. Figures that rest on the kit's typical-only SRAM views (the slices' SRAM timing with its
+10% derate, SRAM power and the drop that uses it) are estimates.
 
 ## Commands
 
@@ -76,6 +76,11 @@ Every figure names the run that made it and the commit of its inputs.
 | top setup at SS, placed | within about -55 ps | +99.2 ps | `make hub-place` (runs/hub_place.rst) | 8212071 |
 | top global route | no overflow | 0 overflow, setup +5.4 ps, hold -12.8 ps after repair | `make hub-gds THREADS=8` (runs/hub_route.rst) | fdeccdd |
 | top detailed route | clean | 0 violations after 6 passes, 70 minutes | same | fdeccdd |
+| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 pass | `signoff run signoff/irt_slice.toml --release -j 1` | e34a8e8 |
+| top post-route repair, four rounds | hold and slew met | hold met from round 3 (+7.8 ps SS, +6.0 ps FF); slew 28, 27, 12, 10 pins over | stage `flow/hub/route_eco.tcl` by hand on copies (runs/hub_route.rst) | e34a8e8 to 303edc8 |
+| top sign-off run, round 4 | SIGNOFF PASS | FAIL only on the stale slack pending row (removed at 09ac3e2); open: slew, drc (`tool:`); 26 pass | `signoff run signoff/irt_hub.toml -D hub=build/hub_fb4 -j 7 --record` | 303edc8 |
+| top setup / hold, signed off | at least 0 | +13.2 ps / +2.3 ps | same | 303edc8 |
+| top slew, signed off | at most 200 ps | 10 pins over at SS, worst long_wire_1539141/A 278.2 ps | same | 303edc8 |
 | top post-route repair | hold and slew met | 24 hold cells meet every endpoint in its own timing; its route stops with DRT-1231 | `make hub-gds THREADS=8` (runs/hub_route.rst) | ed27efa |
 | top final timing, own extraction | at least 0 | setup +11.7 ps at SS, hold -5.1 ps at FF, without the post-route repair | `make hub-gds HUB_ROUTE_ECO=0 THREADS=8` | 6584f16 |
 | top register skew, routed | | 60.1 ps at SS, 50.9 ps at FF (115.7 ps at SS before); with the slices 65.5 ps at SS; insertion delay 732.6 ps mean at SS | `scripts/clock_report.tcl` in the final stage (runs/hub_cts.rst) | 6584f16 |
@@ -110,35 +115,19 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Open
 
-- Top hold: -5.1 ps at FF on 5 endpoints in the sign-off run of 6d85c0b (a ring-bridge
-  register into a completion-queue credit register, slice-6 outputs into queue entries) and
-  -0.02 ps at SS on one slice-4 output. The post-route repair stage (`flow/hub/route_eco.tcl`)
-  clears them in its own timing with 24 delay cells on the capture branches, but its detailed
-  route stops with DRT-1231 on one flop's D pin, also after routing the neighbours' nets again and
-  padding the new cells (runs/hub_route.rst). `HUB_ROUTE_ECO=0` builds without it.
-- Top slew: 24 pins over 200 ps at SS, worst wire27365/A (343.2 ps), long spine nets behind the
-  global route's repair buffers, hold-buffer inputs and three AXI R inputs. The same stage buffers
-  them.
-- Flat timing in functional mode: the scan-input path is gone (setup +13.7 ps at SS, was
-  -32.4 ps), but hold reads -16.2 ps at SS and -10.5 ps at FF on slice outputs into the top's
-  completion queues, 10 to 16 ps worse than the top's run on the slices' views. The views are
-  already written without the ports' driving cells, so the difference has another cause, not
-  found in the session (the views' fixed output load and the derates on the slice's own clock
-  path, which the model cannot share with the top, are the first suspects).
-- Top DRC: the command reads the slices' layout inside their SRAMs' outlines at the top, where
-  the kit's SRAMs have no layout, and marks the slice grid's via pads on the SRAMs' M4 supply
-  bars (M4.W.3). This is a `tool:` row; `make check-sram-pads` places every marker on such a bar
-  and stands in for the check there.
-- The top's sign-off run of 6d85c0b failed crossings on the scan inputs; the entry added at
-  8b13e4c passes in `signoff run --only crossings`, and the whole run has not been repeated.
-- `make signoff` has not run as one command from a clean checkout: this time the levels were
-  built from an empty build folder by its make targets (`make slice-gds slice-views THREADS=8`,
-  `make hub-gds THREADS=8`, then `HUB_ROUTE_ECO=0`), and the sign-off runs, flat timing and own
-  checks were started by hand with the same commands as its recipe.
-- Revision B: the ECO stage (`eco/`, `flow/revb.mk`, `signoff/irt_hub_revb.toml`) is written,
-  its instance count and pin checks fail on their planted faults (`make check-revb-selftest`),
-  and its configuration validates, but it has not run to a routed database: a trial on the
-  base's routed database read 9,091 violations after the first pass of its detailed route. The
-  hand-off views of the slice build (`make handoff-slice`) and match the slice flow's own; those
-  of the tops have not been written from a final database. Release 1.0 is not made.
+- Top slew: 10 pins over 200 ps at SS in the sign-off run of round 4 (303edc8), worst
+  long_wire_1539141/A at 278.2 ps. Each round of the post-route repair put repeaters halfway
+  along the routed wires over the limit; 28 pins fell to 10, and the rest are repeaters' inputs
+  that the legalizer placed away from their spot and two AXI R ports (runs/hub_route.rst).
+- The post-route repair closes only when run several times, and `make` runs it once. The make
+  flow from RTL with the slices' derate was stopped in its detailed route, so the top's
+  figures do not yet come from one `make` run, and `make signoff` has not run as one command.
+- Top DRC: the `tool:` row on the M4.W.3 markers on the SRAMs' supply bars stays (5,488 again
+  with signoff 1.6d), with `make check-sram-pads` standing in.
+- Flat timing has not been run on round 4's database. The cause of its earlier hold gap
+  (the views' arcs carry no derate) is fixed in the hub SDC.
+- Revision B: its detailed route on round 3's database was clean, but setup read -156.8 ps at
+  SS on the routed ECO, on the delivery ready inputs from the east edge into the output
+  registers' clock-gate enables, whose clock arrives early. Its sign-off, instance count on a
+  final database, hand-off views of the tops and release 1.0 are not done.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
