@@ -14,6 +14,14 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_hub.toml -D hub=build/hub_fb4 -j 7 --record` | 303edc8 | irt_hub | sign-off, FAIL (stale slack row), open slew and drc | +13.2 | – | +2.3 | n/a | 5,488 (tool: row) | – |
+| post-route repair round 4, build/hub_fb4 | 303edc8 | irt_hub | final | +11.1 | 0.0 | +6.0 | n/a | 0 | 129,412 |
+| post-route repair round 3, build/hub_fb3 | c43fe89 † | irt_hub | final | +11.2 | 0.0 | +6.0 | n/a | 0 | – |
+| `signoff run signoff/irt_hub.toml -D hub=build/hub_fb2 -j 5` | 09e2e3b | irt_hub | sign-off, OPEN (slack, electrical, drc) | – | – | -4.4 | n/a | 5,488 (tool: row) | – |
+| post-route repair round 2, build/hub_fb2 | 09e2e3b | irt_hub | final | +11.1 | 0.0 | -4.4 | n/a | 0 | 129,392 |
+| post-route repair round 1, build/irt_hub_6584f16 | e34a8e8 | irt_hub | final | +13.2 | 0.0 | -3.5 | n/a | 0 | 129,350 |
+| `make hub-gds THREADS=8` from RTL | e34a8e8 | irt_hub | detailed route, stopped | -3.5 | – | -16.8 | 0 | – | – |
+| `signoff run signoff/irt_slice.toml --release -j 1` | e34a8e8 | irt_slice | sign-off, PASS (release) | +14.7 | – | +12.2 | n/a | pass | 6,057.7 |
 | `signoff run signoff/irt_slice.toml -j 3 --record` | d89e4ed | irt_slice | sign-off, PASS | +14.7 | – | +12.2 | n/a | pass | 6,057.65 |
 | `make slice-gds slice-views THREADS=8`, empty build folder | ecd8562 | irt_slice | final | +14.1 | 0.0 | +12.2 | n/a | 0 | – |
 | `signoff run signoff/irt_slice.toml -j 4 --record` | 0bb5800 | irt_slice | sign-off, PASS | +14.7 | – | +12.2 | n/a | pass | 6,057.65 |
