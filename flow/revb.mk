@@ -26,12 +26,36 @@ $(REVB_BUILD)/5_eco_grt.odb: $(REVB_BASE_DB) $(REVB_SDC) flow/constraints/irt_hu
 $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl flow/hub/eco_route.sh
 	flow/hub/eco_route.sh $< $@ 5 $(THREADS)
 
+# POST-ROUTE REPAIR
+# The base's repair rounds (flow/hub/route_eco.tcl) on the routed ECO under revision B's
+# constraints: long-wire repeaters, hold on the capture branch, slew and capacitance, then an
+# incremental route, each round on its own extraction. In each round eco/revb_repair.tcl first
+# takes the base's port cells off the ready inputs' repeated paths. The tree's cells are held.
+REVB_ROUTE_ECO_ROUNDS ?= 3
+
+$(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
+    flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl
+	rm -f $(REVB_BUILD)/5_3_round*
+	set -o pipefail; input=$<; \
+	for round in $$(seq 1 $(REVB_ROUTE_ECO_ROUNDS)); do \
+	  EXTRACT_DB=$$input EXTRACT_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
+	    $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_extract.log || exit 1; \
+	  HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \
+	    ECO_EDITS=eco/revb_repair.tcl ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
+	    ECO_OUT=$(REVB_BUILD)/5_3_round$${round}_grt.odb \
+	    $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_repair.log || exit 1; \
+	  [ -f $(REVB_BUILD)/5_3_round$${round}_grt.odb ] || break; \
+	  flow/hub/eco_route.sh $(REVB_BUILD)/5_3_round$${round}_grt.odb $(REVB_BUILD)/5_3_round$$round.odb \
+	    5_3_round$$round $(THREADS) || exit 1; \
+	  input=$(REVB_BUILD)/5_3_round$$round.odb; \
+	done; cp $$input $@
+
 # SWAPS AND FILL
-# The base's own setup and slew swaps, listed on the routed ECO's extraction under revision B's
+# The base's own setup and slew swaps, listed on the repaired ECO's extraction under revision B's
 # constraints with the base's threshold and margin, then applied with the fill.
 $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.def $(REVB_BUILD)/6_final.v $(REVB_BUILD)/6_final.sdc &: \
-    $(REVB_BUILD)/5_route.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
-	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_route.odb ECO_SDC=$(REVB_SDC) \
+    $(REVB_BUILD)/5_3_route_eco.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
+	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_3_route_eco.odb ECO_SDC=$(REVB_SDC) \
 	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(REVB_BUILD)/5_3_slew_eco.txt \
 	  ECO_REPORT=$(REVB_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(REVB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_slew_eco.log

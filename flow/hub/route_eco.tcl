@@ -61,6 +61,12 @@ puts "route ECO: $clock_nets clock nets kept"
 
 global_route -start_incremental
 
+# A stage built on this one may make its own edits first, on the same parasitics and record
+# of the cells before (ECO_EDITS names the script; the base flow sets none).
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+}
+
 # LONG WIRES
 # Over the limit on the routed database, the wire sets the slew, not its driver (a BUFx24 gave
 # 342 ps after 97 um of routed wire, 38 fF), and the placement estimate does not see it. Each
@@ -133,9 +139,14 @@ dict for {load_name load} $long_loads {
   set x [ord::dbu_to_microns [expr {($x + $load_x) / 2}]]
   set y [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]
   set cell_name long_wire_$repeaters
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
-    -load_pins $load -location [list $x $y] \
-    -buffer_name $cell_name -net_name ${cell_name}_net
+  # The resizer cannot put a buffer before some loads (RSZ-3017 on a slice's input pin): such
+  # a load is reported and left.
+  if {[catch {insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
+      -load_pins $load -location [list $x $y] \
+      -buffer_name $cell_name -net_name ${cell_name}_net} message]} {
+    puts "route ECO: no repeater before $load_name, left: $message"
+    continue
+  }
   incr repeaters
 }
 
