@@ -31,7 +31,9 @@ $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl fl
 # constraints: long-wire repeaters, hold on the capture branch, slew and capacitance, then an
 # incremental route, each round on its own extraction. In each round eco/revb_repair.tcl first
 # takes the base's port cells off the ready inputs' repeated paths. The tree's cells are held.
-REVB_ROUTE_ECO_ROUNDS ?= 3
+# One round: on build/revb_fb9 round 1 took setup at SS from -104.9 to -8.7 ps before the swaps,
+# and round 2 went back to -73.6 ps (runs/revb_eco.rst).
+REVB_ROUTE_ECO_ROUNDS ?= 1
 
 $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl

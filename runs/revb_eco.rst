@@ -19,10 +19,17 @@ The stage
   if the input keeps 10 ps of hold at FF. Only the new repeaters are legalized (every other
   placed cell is locked), the delivery nets lose their north wires, and the global route runs
   incrementally.
-- ``eco/revb_route.tcl`` routes in detail. A stop on DRT-1231 is caught by the make rule, which
-  removes the named pin's net wires and starts again from the global route, at most three times.
+- ``flow/hub/eco_route.sh`` with ``flow/hub/eco_route.tcl``, the base's ECO route, routes in
+  detail. A stop on DRT-1231 is caught by the script, which removes the named pin's net wires and
+  starts again from the global route, at most three times.
+- One round of the base's post-route repair (``flow/hub/route_eco.tcl``, make target
+  ``5_3_route_eco.odb``) under revision B's constraints, on the routed ECO's own extraction:
+  ``eco/revb_repair.tcl`` first takes the base's port cells off the two ready inputs' repeated
+  paths and adds one repeater halfway on each last piece; then come the base's repeaters on
+  long wires, hold cells on the capture branch (6 ps margin at FF, TT and SS), repair_design,
+  legalization of the new cells alone and the ECO route. From 808360c.
 - ``scripts/slew_eco.tcl``, the base's own post-route step, lists SLVT swaps for setup (5 ps
-  margin) and slew (195 ps) on the routed ECO's extraction under ``eco/irt_hub_revb.sdc``, and
+  margin) and slew (195 ps) on the repaired ECO's extraction under ``eco/irt_hub_revb.sdc``, and
   ``eco/revb_final.tcl`` applies them with the fill and writes 6_final.odb, .def, .v and .sdc.
   The GDS is merged as the base's.
 - ``eco/revb_timing.tcl`` extracts a database on its own and reports it under revision B's
@@ -32,6 +39,89 @@ The revision B constraints (``eco/irt_hub_revb.sdc``) read the base SDC as mode 
 ``func_revb`` and then set the R and delivery budgets again (577.7 ps and 555.5 ps). On the
 experimental top's floorplan, ``check_setup -verbose`` gave the same report with them as with
 the base SDC in both modes, and ``read_sdc`` reported no unmatched name.
+
+Post-route repair rounds on the routed ECO (808360c, build/revb_fb9)
+--------------------------------------------------------------------
+
+The fourth attempt leaves the stage of e74088b as it is and repairs its routed database in
+place, as the base's own post-route rounds did for the base. Its starting point was
+build/revb_fb6's ``5_route.odb`` (the stage of e74088b, routed clean, before the swaps). The
+rounds read, at the start of each (``route ECO before``, flow/hub/route_eco.tcl, on that
+round's extraction, with the SLVT swaps of the final stage not yet made):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - hold at FF
+     - pins over 200 ps
+   * - ``5_route.odb`` of e74088b
+     - -104.9 ps
+     - +2.9 ps
+     - 62, worst 599.3 ps (``revb_repeater39207``)
+   * - after round 1
+     - -8.7 ps
+     - +1.4 ps
+     - 19, worst 812.6 ps
+   * - after round 2
+     - -73.6 ps
+     - +5.8 ps
+     - 24, worst 313.0 ps
+
+The ready path showed the cause of the old miss. In ``5_route.odb`` the fourth repeater of
+``dlv1_ready`` drove the base's port buffer ``input24856`` 59 um away, and the router gave that
+piece 41 um of M2 and M3 and 37 um of M4 and M5, down to y = 123.4 um at the spine's south edge
+and back: 138 ps for a piece that the other repeaters cross in about 40. Round 1
+(``make build/revb_fb9/5_3_route_eco.odb THREADS=6``, three rounds configured) removed
+``hold36386``, ``input24855`` and ``input24856``, put a BUFx12f halfway on each ready input's
+last piece, and then added 89 long-wire repeaters, 87 hold cells and 2 buffers of
+repair_design: 180 cells, 309 nets routed again. Its route went from 4,530 violations after the
+first pass to 26, which held for several passes, and to 0 within the 20-pass cap (88 minutes at
+6 threads, beside the clean-clone run's top route). After it the ready input ran from the pin at
+1,364.5 ps to the last repeater's output at 1,593.5 ps: 229 ps for 260 um.
+
+Round 2 went back to -73.6 ps. ``eco/revb_repair.tcl`` takes any cell after the stage's
+``revb_repeater*`` cells for a port cell, so in round 2 it removed round 1's
+``revb_ready_repeater`` and placed a new one at the same point. The ready nets were routed again,
+and the path at SS read ``revb_ready_repeater39746`` 63.5 ps, then ``_35708_`` (AO21x1, LVT,
+five loads) 104.1 ps into ``u_delivery0.u_output_register.u_skid_gate``'s enable, whose clock
+arrives 609.8 ps after the edge against the registers' mean of about 800 ps. Round 3 was
+stopped in its route, and ``REVB_ROUTE_ECO_ROUNDS`` is 1. The database of the stage is round 1's:
+make with one round copies the last round's database to ``5_3_route_eco.odb``, and that copy
+was made by hand from the run's round 1. The script's treatment of its own repeater in a second
+round is a known weakness; with one round it does not arise.
+
+The final stage and our own timing (``make build/revb_fb9/6_final.gds revb-timing THREADS=6
+REVB_BUILD=build/revb_fb9 REVB_BASE_DB=build/hub_fb6/6_final.odb
+REVB_SLICE_VIEWS=build/hub_fb6/slice``)::
+
+   timing revb: setup at SS WNS 7.8 ps, TNS 0.0 ps; hold at FF WNS 1.4 ps, TNS 0.0 ps
+   timing revb: delivery outputs       setup at SS    13.1 ps, hold at FF   150.0 ps
+   timing revb: delivery ready inputs  setup at SS    32.5 ps, hold at FF    59.7 ps
+   timing revb: R inputs               setup at SS    30.7 ps, hold at FF     7.6 ps
+   timing revb: R ready output         setup at SS   182.7 ps, hold at FF   120.6 ps
+   timing revb: slew violations 19, capacitance violations 0
+
+Setup and every port budget of revision B are met on our own extraction. The slews are now on
+the round's own cells and their neighbours, not on the delivery repeaters::
+
+   u_completion0.gen_queue[2].u_queue.gen_entry[1].entry_q[17]$_DFF_P_/D  200.00  812.60 -612.60 (VIOLATED)
+   hold_branch_1639673/A                 200.00  812.56 -612.56 (VIOLATED)
+   hold37531/A                           200.00  581.73 -381.73 (VIOLATED)
+   load_slew27858/A                      200.00  463.77 -263.77 (VIOLATED)
+   u_slice2/cpl_data0[17]                200.00  445.31 -245.31 (VIOLATED)
+   long_wire_7539643/A                   200.00  427.96 -227.96 (VIOLATED)
+
+Two hold cells of round 1 share a completion-queue register's data net, and the net reads
+812.6 ps at all three of its inputs. The long-wire step skips a slice's input pin, which the
+resizer cannot buffer before (RSZ-3017, ``u_slice6/fill_data[194]`` in round 1), and the slice
+inputs ``cpl_data0[17]`` and ``dlv_data0[60]`` stay over. These were not repaired in this session.
+
+``make check-revb-count`` and ``make check-revb-pins`` (``REVB_DB=build/revb_fb9/6_final.odb``):
+578 added, 3 removed (``hold36386``, ``input24855``, ``input24856``), 18 resized and 130 moved,
+729 instances changed against the limit of 1,500, PASS; 0 of 132 delivery pins off the east
+tracks, 0 other pins moved, closest 2.0 tracks, PASS.
 
 Pins beside the spine, with own guides (441eda8, dropped)
 --------------------------------------------------------
