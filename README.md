@@ -11,7 +11,8 @@ read unit and the register ring bridge.
 
 **Status: the slice is signed off (SIGNOFF PASS, also with `--release`). The base top is not
 signed off: its sign-off run ends SIGNOFF OPEN and its release run FAIL, in both on the DRC
-`tool:` row alone. Revision B is not signed off (setup and slew open). Release 1.0 is made
+`tool:` row alone. Revision B is not signed off: since 367b279 it meets setup, hold and every
+port budget, and stays open on 19 slew pins and the DRC `tool:` row. Release 1.0 is made
 from the best routed database of each level and is not a signed-off release. The figures
 below come from the runs that each names, on the commits given there.**
 
@@ -27,21 +28,21 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | FAIL: 25 pass; open slack, electrical and the DRC `tool:` row; failed crossings (entry added since), levels, record (B) |
-| setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | -66.2 ps, `dlv1_ready` into a clock-gate enable (B) |
-| hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +2.5 ps (B) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | R inputs met at 52%; delivery outputs -2.3 ps and ready inputs -66.2 ps at 50% (B) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 62 repeater inputs over, worst 600.7 ps (B) |
+| setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +10.0 ps (B) |
+| hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +1.4 ps at FF (B) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met: R inputs at 52%; delivery outputs +13.1 ps and ready inputs +32.5 ps at 50% (own timing, build/revb_fb9) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 19 pins over in the top, worst 812.6 ps, on cells of the post-route repair round (B, pending row) |
 | port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps (S) | 24.9 ps, 56.2 ps (T) | 25.7 ps, 56.2 ps (B) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (S, estimate) | 1.32% VDD, 1.10% VSS (T, estimate) | 0.38% without the slices, since levels found no slice run (B) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (S, estimate) | 1.32% VDD, 1.10% VSS (T, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
 | power at SS, workload | | 35.1 mW (S, estimate) | 288.3 mW with the slices (T, estimate) | 8.0 mW without the slices (B) |
-| SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | not measured |
+| SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | 6.6% (7.3% over all levels; `make check-vt-share` on build/revb_fb9) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed | 528.5 x 302.1 um, 1.75 | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 | 159,675 um2 (T) | unchanged |
 | DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; DRC as the base (B) |
 | hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (T's bench) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
-| flat timing with the slices | at least 0 | | func SS +13.5 / +9.9 ps, shift pass, func FF hold -0.0 ps on one port path (F, pending row) | not run |
-| instances changed by the ECO | at most 1,500 | | | 565: 398 added, 37 resized, 133 moved (`make check-revb-count`, e74088b) |
+| flat timing with the slices | at least 0 | | func SS +13.5 / +9.9 ps, shift pass, func FF hold -0.0 ps on one port path (F, pending row) | func_revb SS +9.4 / +2.8 ps, shift pass (hold +0.9 ps at FF), func_revb FF hold -4.7 ps on four port paths (`make flat-timing` on B, pending row) |
+| instances changed by the ECO | at most 1,500 | | | 729: 578 added, 3 removed, 18 resized, 130 moved (`make check-revb-count` on build/revb_fb9) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers and 296 outputs; frozen 11 of 11 (B) |
 
 ## Commands
@@ -107,19 +108,20 @@ checkout, which has not run to the end.
   signoff 1.6d) lie on the slices' via pads on the SRAMs' M4 supply bars, inside the SRAM
   outlines that the slice's own run leaves out, and `make check-sram-pads` places 5,488 of
   5,488 on such a bar. Its release run (`--release`, c791567) fails on that row only, 29 pass.
-- Flat timing: func FF hold reads -0.0 ps on one port path (`axi_rdata[253]`), because the
-  flat mean clock arrival that the port budgets count from takes in the slices' registers
-  (pending row `flat-timing`).
-- Revision B is not signed off. Its best routed database (build/revb_fb6, stage of e74088b)
-  misses setup by 66.2 ps and has 62 slew pins, from route detours of its delivery bus. Two
-  further stages were routed and dropped: the pins spread over the spine's height (-79.4 ps,
-  58 slew pins) and the pins on M6 beside the spine with the long pieces guided on M6 and M7
-  (441eda8: +28.8 ps at global route, but the detailed router left the guides for M2 to M5,
-  -134.9 ps and 212 slew pins routed). `eco/revb.tcl` is the stage of e74088b
-  (runs/revb_eco.rst). Revision B's release run has not been run.
-- `make signoff` has not run to the end on a clean checkout. A run on a clean clone of f93aa84
-  built the slice to final (setup +8.0 ps, hold +13.3 ps, route clean, a database that differs
-  from the signed-off one) and the top to its clock tree in about 2 h 20 min, and was stopped in
-  the top's global route to free memory for revision B.
+- Flat timing: func FF hold reads -0.0 ps on one port path (`axi_rdata[253]`) in the base, and
+  func_revb FF hold -4.7 ps on four port paths in revision B, where the tops' own runs pass
+  (pending rows `flat-timing` and `flat-timing-revb`). In the base the cause is the flat mean
+  clock arrival that the port budgets count from, which takes in the slices' registers.
+- Revision B is not signed off. One post-route repair round on the routed ECO (build/revb_fb9,
+  808360c) closed setup (+10.0 ps at SS), hold (+1.4 ps) and every port budget, but left 19
+  pins over the slew limit (worst 812.6 ps) on its own hold cells and repeaters and two slice
+  inputs that the resizer cannot buffer before; a second round read 24 pins and went back to
+  -73.6 ps on the ready path (runs/revb_eco.rst). Its DRC row is the base's `tool:` row.
+- `make signoff` has not run to the end on a clean checkout. The run on a clean clone (started
+  at f93aa84, resumed at 36006fd with the same flow files) built the slice to final and the top
+  through its detailed route (clean, 81 minutes; setup +18.7 ps, hold -18.2 ps at FF before the
+  repair rounds), and failed in the top's first repair round: its route stopped on DRT-1231,
+  and both retries were killed by the kernel for memory, beside two revision B sign-off runs
+  that took about 16 GB each. The next run needs the machine to itself.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

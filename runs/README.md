@@ -14,6 +14,17 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"` | 367b279 | irt_hub_revb | flat timing with the slices: func_revb SS pass, shift SS and FF pass, func_revb FF hold fails on four port paths | +9.4 | 0.0 | -4.7 (func_revb FF) | n/a | n/a | – |
+| `SCAN_BUILD=build/scan/hub_revb make scan-shift-hub SCAN_HUB_DB=build/revb_fb9/6_final.odb SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb` | 367b279 | irt_hub_revb | scan shift: 41 chains, 57,491 flops, 0 failing, PASS | – | – | – | n/a | n/a | – |
+| `make handoff-revb HANDOFF_REVB_DB=build/revb_fb9/6_final.odb HANDOFF_REVB_GDS=build/revb_fb9/6_final.gds HANDOFF_HUB_SLICE_VIEWS=build/hub_fb6/slice` | 367b279 | irt_hub_revb | hand-off views written (the first start was stopped by hand to free memory) | – | – | – | n/a | n/a | – |
+| `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --only slack,electrical,clocks -j 2` | 808360c † | irt_hub_revb | sign-off of slack, electrical and clocks: setup and hold met (stale pending row), 19 slew pins | +10.0 | – | +1.4 | n/a | not run | – |
+| `make build/revb_fb9/6_final.gds revb-timing THREADS=6`, round 1's database | 808360c † | irt_hub_revb | final (own timing), every revision B port budget met | +7.8 | 0.0 | +1.4 | n/a | 0 | – |
+| same rounds, round 3 | 808360c | irt_hub_revb | repair round, stopped in its detailed route | – | – | – | n/a | – | – |
+| same rounds, round 2 (round 1's ready repeaters placed again) | 808360c | irt_hub_revb | repair round, routed clean; read at round 3's start, before the swaps | -73.6 | 0.0 | +5.8 | n/a | 0 | – |
+| `make build/revb_fb9/5_3_route_eco.odb THREADS=6` on build/revb_fb6's routed ECO, round 1 | 808360c | irt_hub_revb | repair round, routed clean in 88 min (4,530 after pass 0); read at round 2's start, before the swaps | -8.7 | 0.0 | +1.4 | n/a | 0 | – |
+| `make signoff THREADS=8` resumed on the clean clone (now at 36006fd; flow files as f93aa84), build under /var/cache | 36006fd | irt_hub | post-route repair round 1, failed after 236 min of the resumed run: 1,186 hold cells, 57 long-wire repeaters, 43 port nets spaced, 1,273 cells added; its route stopped on DRT-1231 (`entry_q[5]` SI of a completion queue) after 62 min at 623 violations, and both retries were killed by the kernel (out of memory beside two revision B sign-off runs) | +18.7 before | – | -18.2 before (FF) | n/a | 623 | – |
+| same | 36006fd | irt_hub | detailed route, clean, 81 min | – | – | – | n/a | 0 (29,948 after pass 0) | – |
+| same | 36006fd | irt_hub | global route and its repair (global route step 57 min, of which 5 min 50 s in the router by GRT-0303; repair step 46 min, hold repair found 3,003 endpoints and inserted 4 buffers, RSZ-0064) | +35.2 | – | -14.0 | 0 | n/a | – |
 | `make revb` stages to GDS and own timing, build/revb_fb7 | 441eda8 | irt_hub_revb | final (own timing), dropped: pieces routed off their guides on M2 to M5 | -134.9 | -817.7 | +3.3 | n/a | 0 | – |
 | `make build/revb_fb7/5_route.odb THREADS=6`, second start | 441eda8 | irt_hub_revb | ECO detailed route, clean after pass 16, 3 h 34 min | – | – | – | n/a | 0 (23,417 after pass 0) | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=10` | ac64b97 | both | CI, 11 of 11 steps pass, about 19 minutes | – | – | – | – | – | – |
