@@ -123,6 +123,39 @@ inputs ``cpl_data0[17]`` and ``dlv_data0[60]`` stay over. These were not repaire
 729 instances changed against the limit of 1,500, PASS; 0 of 132 delivery pins off the east
 tracks, 0 other pins moved, closest 2.0 tracks, PASS.
 
+On the same database (367b279):
+
+- ``make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc
+  FLAT_MODES="func_revb shift"``, with the slice's sign-off run on the present slice GDS::
+
+     flat func_revb SS: setup WNS 9.4 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps, PASS
+     flat func_revb FF: setup WNS 128.5 ps TNS 0.0 ps, hold WNS -4.7 ps TNS -9.9 ps, FAIL
+     flat shift SS: setup WNS 611.5 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps, PASS
+     flat shift FF: setup WNS 794.5 ps TNS 0.0 ps, hold WNS 0.9 ps TNS 0.0 ps, PASS
+
+  The four hold misses are port paths (``axi_rdata[253]`` -4.7 ps, ``axi_rdata[250]`` -2.3,
+  ``cpl1_ready`` -1.5, ``axi_rresp[1]`` -1.4), which the top's run passes; the base's flat run
+  misses the first of them by 0.0 ps. Pending row ``flat-timing-revb``.
+- ``SCAN_BUILD=build/scan/hub_revb make scan-shift-hub SCAN_HUB_DB=build/revb_fb9/6_final.odb
+  SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb``: 41 chains, 57,491 flops, longest 1,467,
+  3,062 cycles, 0 failing, PASS.
+- ``make check-vt-share VT_HUB_DB=build/revb_fb9/6_final.odb``: SLVT 6.6% of the top's cells,
+  7.3% over the top and eight slices, PASS.
+- ``make handoff-revb HANDOFF_REVB_DB=build/revb_fb9/6_final.odb
+  HANDOFF_REVB_GDS=build/revb_fb9/6_final.gds HANDOFF_HUB_SLICE_VIEWS=build/hub_fb6/slice``
+  wrote revision B's views.
+
+Sign-off of build/revb_fb9, ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6
+-D revb=build/revb_fb9 --release -j 4`` (367b279): SIGNOFF FAIL, 28 checks pass, among them
+slack (setup +10.0 ps at SS, hold +1.4 ps; every port budget of ``func_revb`` and ``shift``),
+clocks (port skew 26.3 ps at SS, clock slew 56.2 ps), equiv (10,583 registers, 296 outputs and
+3,672 macro inputs proved equal to the base's synthesized netlist), frozen (11 of 11: 578 added,
+3 removed, 18 resized, 130 moved, 2,214 nets rerouted), LVS, routing, ir (1.32% VDD, 1.10% VSS,
+an estimate), levels and mutants. Failed: electrical (19 pins at SS, worst 812.6 ps; 17 at TT,
+15 at FF), drc (the 5,488 M4.W.3 markers of the ``tool:`` row, 4,931 s) and record (no recorded
+run of revision B in runs/signoff.csv when it started). A first start of this run was killed
+by the kernel for memory beside the clean-clone route and the recorded run.
+
 Pins beside the spine, with own guides (441eda8, dropped)
 --------------------------------------------------------
 

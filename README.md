@@ -22,28 +22,28 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest 
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
 it) are estimates. Runs: S is `signoff run signoff/irt_slice.toml --release -j 6` (fb05ff4,
 SIGNOFF PASS); T is `signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record`
-(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb6 -j 6` (e08836c, SIGNOFF FAIL), the best routed revision B; F is `make flat-timing` (5cf6809) on
+(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4` (367b279, SIGNOFF FAIL), the best routed revision B; F is `make flat-timing` (5cf6809) on
 the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | FAIL: 25 pass; open slack, electrical and the DRC `tool:` row; failed crossings (entry added since), levels, record (B) |
+| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | FAIL under the release bars: 28 pass; failed electrical (19 slew pins), drc (the `tool:` row) and record (no recorded run yet) (B) |
 | setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +10.0 ps (B) |
 | hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +1.4 ps at FF (B) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met: R inputs at 52%; delivery outputs +13.1 ps and ready inputs +32.5 ps at 50% (own timing, build/revb_fb9) |
 | slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 19 pins over in the top, worst 812.6 ps, on cells of the post-route repair round (B, pending row) |
-| port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps (S) | 24.9 ps, 56.2 ps (T) | 25.7 ps, 56.2 ps (B) |
+| port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps (S) | 24.9 ps, 56.2 ps (T) | 26.3 ps, 56.2 ps (B) |
 | static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (S, estimate) | 1.32% VDD, 1.10% VSS (T, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
-| power at SS, workload | | 35.1 mW (S, estimate) | 288.3 mW with the slices (T, estimate) | 8.0 mW without the slices (B) |
+| power at SS, workload | | 35.1 mW (S, estimate) | 288.3 mW with the slices (T, estimate) | 288.5 mW with the slices (B, estimate) |
 | SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | 6.6% (7.3% over all levels; `make check-vt-share` on build/revb_fb9) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed | 528.5 x 302.1 um, 1.75 | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 | 159,675 um2 (T) | unchanged |
-| DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; DRC as the base (B) |
+| DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, as the base (B, `tool:` row) |
 | hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (T's bench) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
 | flat timing with the slices | at least 0 | | func SS +13.5 / +9.9 ps, shift pass, func FF hold -0.0 ps on one port path (F, pending row) | func_revb SS +9.4 / +2.8 ps, shift pass (hold +0.9 ps at FF), func_revb FF hold -4.7 ps on four port paths (`make flat-timing` on B, pending row) |
 | instances changed by the ECO | at most 1,500 | | | 729: 578 added, 3 removed, 18 resized, 130 moved (`make check-revb-count` on build/revb_fb9) |
-| equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers and 296 outputs; frozen 11 of 11 (B) |
+| equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
 
 ## Commands
 
@@ -98,6 +98,12 @@ hand-off views (`make handoff`) were written from them.
 | `irt_slice` | build/irt_slice (slice flow of 0bb5800) | `signoff run signoff/irt_slice.toml --release -j 6` (fb05ff4) | SIGNOFF PASS, 29 pass |
 | `irt_hub` | build/hub_fb6 (repair rounds of 05e94b7) | `signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 --release -j 4` (c791567) | SIGNOFF FAIL on the DRC `tool:` row alone, 29 pass |
 | `irt_hub_revb` | build/revb_fb6 (stage of e74088b) | not run with `--release`; its run of e08836c | SIGNOFF FAIL (slack, electrical) |
+
+After release 1.0, revision B's best routed database became build/revb_fb9 (one post-route
+repair round, 367b279). Its release run, `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6
+-D revb=build/revb_fb9 --release -j 4` (367b279), ends SIGNOFF FAIL with 28 checks passed and
+electrical (19 slew pins), drc (the `tool:` row) and record failed; its views were written
+again from it (`make handoff-revb`). Release 1.0 and its tag stay as they were.
 
 The figures in the table above come from these runs, not from one `make signoff` on a clean
 checkout, which has not run to the end.

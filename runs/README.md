@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4 --out build/signoff/irt_hub_revb_release` | 367b279 | irt_hub_revb | sign-off, release bars, FAIL: 28 pass; failed electrical (19 slew pins), drc (`tool:` row) and record; drc 4,931 s | +10.0 | – | +1.4 | n/a | 5,488 (tool: row) | 8,204.2 |
+| same, first start | 808360c † | irt_hub_revb | sign-off, killed by the kernel (out of memory) after its slack check, which read the stale slack row | – | – | – | n/a | – | – |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"` | 367b279 | irt_hub_revb | flat timing with the slices: func_revb SS pass, shift SS and FF pass, func_revb FF hold fails on four port paths | +9.4 | 0.0 | -4.7 (func_revb FF) | n/a | n/a | – |
 | `SCAN_BUILD=build/scan/hub_revb make scan-shift-hub SCAN_HUB_DB=build/revb_fb9/6_final.odb SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb` | 367b279 | irt_hub_revb | scan shift: 41 chains, 57,491 flops, 0 failing, PASS | – | – | – | n/a | n/a | – |
 | `make handoff-revb HANDOFF_REVB_DB=build/revb_fb9/6_final.odb HANDOFF_REVB_GDS=build/revb_fb9/6_final.gds HANDOFF_HUB_SLICE_VIEWS=build/hub_fb6/slice` | 367b279 | irt_hub_revb | hand-off views written (the first start was stopped by hand to free memory) | – | – | – | n/a | n/a | – |
