@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 6927c52 | both | CI, 11 of 11 steps pass, about 15 minutes | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4 --out build/signoff/irt_hub_revb_release` | 367b279 | irt_hub_revb | sign-off, release bars, FAIL: 28 pass; failed electrical (19 slew pins), drc (`tool:` row) and record; drc 4,931 s | +10.0 | – | +1.4 | n/a | 5,488 (tool: row) | 8,204.2 |
 | same, first start | 808360c † | irt_hub_revb | sign-off, killed by the kernel (out of memory) after its slack check, which read the stale slack row | – | – | – | n/a | – | – |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"` | 367b279 | irt_hub_revb | flat timing with the slices: func_revb SS pass, shift SS and FF pass, func_revb FF hold fails on four port paths | +9.4 | 0.0 | -4.7 (func_revb FF) | n/a | n/a | – |
