@@ -27,7 +27,7 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | FAIL under the release bars: 28 pass; failed electrical (19 slew pins), drc (the `tool:` row) and record (no recorded run yet) (B) |
+| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | OPEN on electrical (19 slew pins) and the DRC `tool:` row, 28 pass (`--record -j 3`, 367b279); FAIL under the release bars on those two and record, which the release run met before the recorded row existed (B) |
 | setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +10.0 ps (B) |
 | hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +1.4 ps at FF (B) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met: R inputs at 52%; delivery outputs +13.1 ps and ready inputs +32.5 ps at 50% (own timing, build/revb_fb9) |
