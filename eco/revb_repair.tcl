@@ -28,7 +28,8 @@ foreach net [$block getNets] {
 puts "revb repair: $held cells that drive a clock net held"
 
 # READY INPUTS
-# Each ready input runs from its pin through the stage's repeaters (revb_repeater*) and then
+# Each ready input runs from its pin through the stage's repeaters (revb_repeater*, and
+# revb_ready_repeater* from an earlier round) and then
 # through the base's port cells, each with a single load, to its logic. The port cells go, the
 # last repeater drives the logic, and that last piece takes one more repeater halfway, so that
 # no piece is longer than the others.
@@ -60,7 +61,7 @@ foreach port {dlv0_ready dlv1_ready} {
   set port_cells {}
   while {$load ne "" && [regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
     set inst [$load getInst]
-    if {[string match revb_repeater* [$inst getName]]} {
+    if {[string match revb_*repeater* [$inst getName]]} {
       if {[llength $port_cells]} {
         error "revb repair: $port has a repeater after the port cells"
       }

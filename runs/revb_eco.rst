@@ -89,8 +89,9 @@ five loads) 104.1 ps into ``u_delivery0.u_output_register.u_skid_gate``'s enable
 arrives 609.8 ps after the edge against the registers' mean of about 800 ps. Round 3 was
 stopped in its route, and ``REVB_ROUTE_ECO_ROUNDS`` is 1. The database of the stage is round 1's:
 make with one round copies the last round's database to ``5_3_route_eco.odb``, and that copy
-was made by hand from the run's round 1. The script's treatment of its own repeater in a second
-round is a known weakness; with one round it does not arise.
+was made by hand from the run's round 1. After this run the script takes its own ``revb_ready_repeater*`` cells for repeaters, so that a
+later round leaves them in place; round 1 is unchanged by that, and no second round has run
+with it.
 
 The final stage and our own timing (``make build/revb_fb9/6_final.gds revb-timing THREADS=6
 REVB_BUILD=build/revb_fb9 REVB_BASE_DB=build/hub_fb6/6_final.odb
