@@ -128,3 +128,10 @@ check-revb-selftest:
 # SIGN-OFF
 signoff-revb: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.gds
 	signoff run signoff/irt_hub_revb.toml -j $(THREADS) --out $(BUILD)/signoff/irt_hub_revb
+
+# PICTURE
+# runs/irt_hub_revb_route.png, generated from the routed revision B and committed with this rule.
+.PHONY: revb-picture
+revb-picture: $(REVB_DB) eco/revb_picture.tcl
+	REVB_DB=$(REVB_DB) REVB_PICTURE=runs/irt_hub_revb_route.png QT_QPA_PLATFORM=offscreen \
+	  $(REVB_OPENROAD) eco/revb_picture.tcl

@@ -157,6 +157,11 @@ an estimate), levels and mutants. Failed: electrical (19 pins at SS, worst 812.6
 run of revision B in runs/signoff.csv when it started). A first start of this run was killed
 by the kernel for memory beside the clean-clone route and the recorded run.
 
+.. image:: irt_hub_revb_route.png
+   :alt: routed revision B (build/revb_fb9): eight slices, the spine between them, the delivery buses now routed east along the spine
+
+The picture is drawn by ``make revb-picture REVB_DB=build/revb_fb9/6_final.odb``.
+
 The recorded run, ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9
 -j 3 --record`` (367b279), ends SIGNOFF OPEN: the same 28 checks pass, electrical and drc are open
 on their pending rows, and its figures are in runs/signoff.csv.
