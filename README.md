@@ -60,8 +60,8 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 
-CI (`bash .ci/run`) passed on a clean clone of 6927c52 with an empty HOME: 11 of 11 steps in
-about 15 minutes at 6 threads, beside two sign-off runs.
+CI (`bash .ci/run`) passed on a clean clone of 7db4837 with an empty HOME: 11 of 11 steps in
+about 17 minutes at 6 threads, beside the clean-clone top run.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator,

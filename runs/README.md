@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 7db4837 | both | CI, 11 of 11 steps pass, about 17 minutes | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 -j 3 --record --out build/signoff/irt_hub_revb_fb9` | 367b279 | irt_hub_revb | sign-off, OPEN (electrical, drc tool: row), 28 pass; row added to signoff.csv; drc 6,437 s | +10.0 | – | +1.4 | n/a | 5,488 (tool: row) | 8,204.2 |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 6927c52 | both | CI, 11 of 11 steps pass, about 15 minutes | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4 --out build/signoff/irt_hub_revb_release` | 367b279 | irt_hub_revb | sign-off, release bars, FAIL: 28 pass; failed electrical (19 slew pins), drc (`tool:` row) and record; drc 4,931 s | +10.0 | – | +1.4 | n/a | 5,488 (tool: row) | 8,204.2 |
