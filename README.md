@@ -128,6 +128,7 @@ checkout, which has not run to the end.
   through its detailed route (clean, 81 minutes; setup +18.7 ps, hold -18.2 ps at FF before the
   repair rounds), and failed in the top's first repair round: its route stopped on DRT-1231,
   and both retries were killed by the kernel for memory, beside two revision B sign-off runs
-  that took about 16 GB each. The next run needs the machine to itself.
+  that took about 16 GB each. It was started again at 7db4837 from the top's repair rounds and
+  was still running when this README was last written; the next run needs the machine to itself.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
