@@ -66,6 +66,7 @@ flat-timing:
 	set -o pipefail; status=0; for mode in $(FLAT_MODES); do for corner in SS FF; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner HUB_SDC=$(FLAT_SDC) \
 	  HUB_NETLIST=$(FLAT_HUB)/layout/final.v HUB_SPEF=$(FLAT_HUB)/parasitics/$$corner.spef \
+	  HUB_RUN_SDC=$(FLAT_HUB)/timing/$$mode/$$corner/effective.sdc \
 	  SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
 	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.txt \
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl | tail -n 1 || status=1; \

@@ -67,6 +67,20 @@ check-selftest:
 	  tests/checks/sram_pads/hub.def tests/checks/sram_pads/slice.def $(SRAM_LEFS)
 	$(EXPECT_FAIL) reset_xcheck $(CHECKS_BUILD)/reset_xcheck.log '^ing0_ready .*FAIL' -- \
 	  env XCHECK_BUILD=$(CHECKS_BUILD)/xcheck bash scripts/reset_xcheck.sh -DDROP_RESET=west_reset_n
+	$(EXPECT_FAIL) flat_timing-no-reference $(CHECKS_BUILD)/flat_no_reference.log \
+	  '^FLAT FAIL: .* names no reference pin for core_clk$$' -- \
+	  env FLAT_CORNER=SS FLAT_MODE=func HUB_SDC=flow/constraints/irt_hub.sdc \
+	  HUB_RUN_SDC=tests/checks/flat_no_reference.sdc HUB_NETLIST=tests/checks/flat_no_reference.sdc \
+	  HUB_SPEF=tests/checks/flat_no_reference.sdc SLICE_NETLIST=tests/checks/flat_no_reference.sdc \
+	  SLICE_SPEF=tests/checks/flat_no_reference.sdc FLAT_REPORT=$(CHECKS_BUILD)/flat_no_reference.txt \
+	  sta -no_init -exit scripts/flat_timing.tcl
+	$(EXPECT_FAIL) flat_timing-two-references $(CHECKS_BUILD)/flat_two_references.log \
+	  '^FLAT FAIL: .* names two reference pins for core_clk$$' -- \
+	  env FLAT_CORNER=SS FLAT_MODE=func HUB_SDC=flow/constraints/irt_hub.sdc \
+	  HUB_RUN_SDC=tests/checks/flat_two_references.sdc HUB_NETLIST=tests/checks/flat_two_references.sdc \
+	  HUB_SPEF=tests/checks/flat_two_references.sdc SLICE_NETLIST=tests/checks/flat_two_references.sdc \
+	  SLICE_SPEF=tests/checks/flat_two_references.sdc FLAT_REPORT=$(CHECKS_BUILD)/flat_two_references.txt \
+	  sta -no_init -exit scripts/flat_timing.tcl
 	$(EXPECT_FAIL) ci_global_place $(CHECKS_BUILD)/ci_global_place.log \
 	  'CI FAIL: SDC: .*in_msg2' 'CI FAIL: unconstrained endpoint' -- \
 	  env CI_LIBERTY=flow/slice/liberty.tcl CI_INPUT_DB=$(CHECK_SLICE_DB) \

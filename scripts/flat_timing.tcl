@@ -24,8 +24,33 @@ set hub_spef [readable [required HUB_SPEF]]
 set slice_netlist [readable [required SLICE_NETLIST]]
 set slice_spef [readable [required SLICE_SPEF]]
 set hub_sdc [readable [required HUB_SDC]]
+set hub_run_sdc [readable [required HUB_RUN_SDC]]
 set report [required FLAT_REPORT]
 set slices 8
+
+# REFERENCE REGISTERS
+# The top's sign-off run times the slices by their views, so the registers' mean clock arrival
+# that its port budgets count from is the hub's own registers'. Flat, the slices' registers
+# would join that mean. The clock pin that the top's run took as each clock's reference, read
+# from the constraints that it wrote for this mode and corner, is given to the hub's SDC.
+set file [open $hub_run_sdc]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {[info exists ::port_reference($clock)] && $::port_reference($clock) ne $pin} {
+      puts "FLAT FAIL: $hub_run_sdc names two reference pins for $clock"
+      exit 1
+    }
+    set ::port_reference($clock) $pin
+  }
+}
+close $file
+foreach clock {core_clk ring_clk} {
+  if {![info exists ::port_reference($clock)]} {
+    puts "FLAT FAIL: $hub_run_sdc names no reference pin for $clock"
+    exit 1
+  }
+  puts "flat: $clock ports against $::port_reference($clock)"
+}
 
 if {![dict exists {SS SS FF FF} $corner]} {
   puts "FLAT FAIL: corner $corner is neither SS nor FF"

@@ -89,8 +89,17 @@ set_max_fanout 32 [current_design]
 # both directions. The specification sets none for the test ports, which get 40%.
 # Every chain shifts on core_clk but the last, the ring stop's chain, which shifts on ring_clk.
 source /opt/signoff/sdc.tcl
-set outside(core_clk) [at_mean_arrival core_clk]
-set outside(ring_clk) [at_mean_arrival ring_clk]
+# Flat timing (scripts/flat_timing.tcl) loads the slices' netlists, whose registers would move
+# the mean (425.1 ps against the top's 467.7 ps at FF on build/hub_fb6). It names, in
+# port_reference(CLOCK), the register that the top's own sign-off run took as its reference, so
+# that both analyses time the ports against the same clock pin. Every other reader leaves it unset.
+foreach clock {core_clk ring_clk} {
+  if {[info exists ::port_reference($clock)]} {
+    set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  } else {
+    set outside($clock) [at_mean_arrival $clock]
+  }
+}
 
 set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_chains {}
