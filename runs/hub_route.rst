@@ -127,6 +127,32 @@ against 467.7 ps in the top's run), so its input ports launch 42.6 ps earlier. T
 inside the design reads +11.6 ps. The slices' early derate of 0.90 brought the two analyses
 together inside the design (the gap was -16.2 ps at SS at 6584f16).
 
+Flat timing against the top's reference register (911efa1)
+----------------------------------------------------------
+
+Diagnosis, from the run above: the flat FF hold miss of -0.0 ps is a port path, and the gap
+to the top's +6.1 ps is the reference of the port budgets. The hub's SDC counts them from the
+register nearest the mean clock arrival (``at_mean_arrival``), and flat timing, with the
+slices' netlists loaded, takes the slices' registers into that mean (425.1 ps at FF against
+467.7 ps in the top's run), so every input port launched 42.6 ps earlier than in the top's run.
+
+Fix: scripts/flat_timing.tcl reads, from the constraints that the top's sign-off run wrote for
+the same mode and corner (``timing/MODE/CORNER/effective.sdc`` of that run), the clock pin that
+it took as each clock's reference, and the hub's SDC uses that pin when ``port_reference``
+names one (no other reader sets it, so the flow and sign-off read the SDC as before). A run
+that finds no reference pin, or two for one clock, fails; ``make check-selftest`` plants both.
+
+``make flat-timing FLAT_HUB=build/signoff/irt_hub_fb6 FLAT_SLICE=build/signoff/irt_slice_release
+FLAT_OUT=build/flat_fb6_ref THREADS=1`` (911efa1, same netlists and SPEF as above)::
+
+   flat func SS: setup WNS 13.2 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps, PASS
+   flat func FF: setup WNS 258.2 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps, PASS
+   flat shift SS: setup WNS 614.7 ps TNS 0.0 ps, hold WNS 10.2 ps TNS 0.0 ps, PASS
+   flat shift FF: setup WNS 796.1 ps TNS 0.0 ps, hold WNS 2.3 ps TNS 0.0 ps, PASS
+
+Setup at SS (+13.2 ps) and hold at FF in functional mode (+6.3 ps) now read as in the top's run
+(+13.2 ps, +6.1 ps); the pending row ``flat-timing`` is removed.
+
 Slices' early derate, post-route repair in rounds (e34a8e8 to 09e2e3b and after)
 ---------------------------------------------------------------------------------
 

@@ -137,6 +137,17 @@ On the same database (367b279):
   The four hold misses are port paths (``axi_rdata[253]`` -4.7 ps, ``axi_rdata[250]`` -2.3,
   ``cpl1_ready`` -1.5, ``axi_rresp[1]`` -1.4), which the top's run passes; the base's flat run
   misses the first of them by 0.0 ps. Pending row ``flat-timing-revb``.
+- With flat timing counting the port budgets from the top's own reference register (911efa1,
+  runs/hub_route.rst), ``make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9
+  FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice
+  FLAT_OUT=build/flat_revb_fb9_ref THREADS=1`` on the same files::
+
+     flat func_revb SS: setup WNS 10.0 ps TNS 0.0 ps, hold WNS 9.0 ps TNS 0.0 ps, PASS
+     flat func_revb FF: setup WNS 142.2 ps TNS 0.0 ps, hold WNS 4.8 ps TNS 0.0 ps, PASS
+     flat shift SS: setup WNS 611.5 ps TNS 0.0 ps, hold WNS 10.6 ps TNS 0.0 ps, PASS
+     flat shift FF: setup WNS 794.5 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps, PASS
+
+  The pending row ``flat-timing-revb`` is removed.
 - ``SCAN_BUILD=build/scan/hub_revb make scan-shift-hub SCAN_HUB_DB=build/revb_fb9/6_final.odb
   SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb``: 41 chains, 57,491 flops, longest 1,467,
   3,062 cycles, 0 failing, PASS.

@@ -22,7 +22,7 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest 
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
 it) are estimates. Runs: S is `signoff run signoff/irt_slice.toml --release -j 6` (fb05ff4,
 SIGNOFF PASS); T is `signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record`
-(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4` (367b279, SIGNOFF FAIL), the best routed revision B; F is `make flat-timing` (5cf6809) on
+(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4` (367b279, SIGNOFF FAIL), the best routed revision B; F is `make flat-timing` (911efa1) on
 the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 
 | target | specification | slice | base top | revision B |
@@ -41,7 +41,7 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 | DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, as the base (B, `tool:` row) |
 | hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (T's bench) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
-| flat timing with the slices | at least 0 | | func SS +13.5 / +9.9 ps, shift pass, func FF hold -0.0 ps on one port path (F, pending row) | func_revb SS +9.4 / +2.8 ps, shift pass (hold +0.9 ps at FF), func_revb FF hold -4.7 ps on four port paths (`make flat-timing` on B, pending row) |
+| flat timing with the slices | at least 0 | | func SS +13.2 / +9.9 ps, func FF hold +6.3 ps, shift SS / FF hold +10.2 / +2.3 ps (F) | func_revb SS +10.0 / +9.0 ps, func_revb FF hold +4.8 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 911efa1) |
 | instances changed by the ECO | at most 1,500 | | | 729: 578 added, 3 removed, 18 resized, 130 moved (`make check-revb-count` on build/revb_fb9) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
 
@@ -114,10 +114,6 @@ checkout, which has not run to the end.
   signoff 1.6d) lie on the slices' via pads on the SRAMs' M4 supply bars, inside the SRAM
   outlines that the slice's own run leaves out, and `make check-sram-pads` places 5,488 of
   5,488 on such a bar. Its release run (`--release`, c791567) fails on that row only, 29 pass.
-- Flat timing: func FF hold reads -0.0 ps on one port path (`axi_rdata[253]`) in the base, and
-  func_revb FF hold -4.7 ps on four port paths in revision B, where the tops' own runs pass
-  (pending rows `flat-timing` and `flat-timing-revb`). In the base the cause is the flat mean
-  clock arrival that the port budgets count from, which takes in the slices' registers.
 - Revision B is not signed off. One post-route repair round on the routed ECO (build/revb_fb9,
   808360c) closed setup (+10.0 ps at SS), hold (+1.4 ps) and every port budget, but left 19
   pins over the slew limit (worst 812.6 ps) on its own hold cells and repeaters and two slice

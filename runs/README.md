@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1`, ports against the top run's reference register | 911efa1 | irt_hub_revb | flat timing with the slices: all four pass (func_revb FF hold +4.8 ps, shift FF hold +2.5 ps) | +10.0 | 0.0 | +2.5 | n/a | n/a | – |
+| `make flat-timing FLAT_HUB=build/signoff/irt_hub_fb6 FLAT_SLICE=build/signoff/irt_slice_release THREADS=1`, ports against the top run's reference register | 911efa1 | irt_hub | flat timing with the slices: all four pass (func FF hold +6.3 ps, shift FF hold +2.3 ps) | +13.2 | 0.0 | +2.3 | n/a | n/a | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 7db4837 | both | CI, 11 of 11 steps pass, about 17 minutes | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 -j 3 --record --out build/signoff/irt_hub_revb_fb9` | 367b279 | irt_hub_revb | sign-off, OPEN (electrical, drc tool: row), 28 pass; row added to signoff.csv; drc 6,437 s | +10.0 | – | +1.4 | n/a | 5,488 (tool: row) | 8,204.2 |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 6927c52 | both | CI, 11 of 11 steps pass, about 15 minutes | – | – | – | – | – | – |
