@@ -133,3 +133,32 @@ puts "revb repair: [llength $removed_cells] port cells removed, $ready_repeaters
 set file [open $build/reports/5_3_revb_removed.txt w]
 puts $file [join $removed_cells "\n"]
 close $file
+
+# DETOURED NETS (from round 2)
+# After round 1 of build/revb_fb9 the pins over the slew limit sat on nets that the router had
+# taken far round the spine's full horizontal tracks, up a slice on M7 and back: 35 um from
+# driver to load routed as 346 um (revb_net39170, 319 ps at its load), and a slice output's
+# 68 um as 463 um (812.6 ps). Such a wire sets the slew whatever drives it. From round 2, each
+# load over 180 ps at SS or FF on the round's extraction (the long-wire step's threshold) takes
+# a chain of repeaters (eco/revb_detours.tcl), so that a piece that is detoured again is short.
+# The long-wire step that follows then finds these nets split, and leaves them; the new global
+# route is judged again by eco/revb_after_route.tcl.
+if {$eco_round >= 2} {
+  source eco/revb_detours.tcl
+  set detour_report $build/reports/5_3_round${eco_round}_detours.rpt
+  set_max_transition 180 [current_design]
+  file delete $detour_report
+  foreach corner {slow fast} {
+    report_check_types -max_slew -violators -corner $corner >> $detour_report
+  }
+  set_max_transition 200 [current_design]
+  set file [open $detour_report]
+  set detour_pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend detour_pins $name
+    }
+  }
+  close $file
+  detour_chains $detour_pins
+}

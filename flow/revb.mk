@@ -31,19 +31,22 @@ $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl fl
 # constraints: long-wire repeaters, hold on the capture branch, slew and capacitance, then an
 # incremental route, each round on its own extraction. In each round eco/revb_repair.tcl first
 # takes the base's port cells off the ready inputs' repeated paths. The tree's cells are held.
-# One round: on build/revb_fb9 round 1 took setup at SS from -104.9 to -8.7 ps before the swaps,
-# and round 2 went back to -73.6 ps (runs/revb_eco.rst).
-REVB_ROUTE_ECO_ROUNDS ?= 1
+# From round 2, eco/revb_repair.tcl puts repeater chains on the loads over the slew limit, and
+# eco/revb_after_route.tcl does the same for the nets that the round's global route detours
+# (eco/revb_detours.tcl). Round 1 on build/revb_fb9 took setup at SS from -104.9 to -8.7 ps
+# before the swaps and left 19 pins over the slew limit on detoured nets (runs/revb_eco.rst).
+REVB_ROUTE_ECO_ROUNDS ?= 2
 
 $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
-    flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl
+    flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl \
+    eco/revb_detours.tcl eco/revb_after_route.tcl
 	rm -f $(REVB_BUILD)/5_3_round*
 	set -o pipefail; input=$<; \
 	for round in $$(seq 1 $(REVB_ROUTE_ECO_ROUNDS)); do \
 	  EXTRACT_DB=$$input EXTRACT_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
 	    $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_extract.log || exit 1; \
 	  HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \
-	    ECO_EDITS=eco/revb_repair.tcl ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
+	    ECO_EDITS=eco/revb_repair.tcl ECO_AFTER_ROUTE=eco/revb_after_route.tcl ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
 	    ECO_OUT=$(REVB_BUILD)/5_3_round$${round}_grt.odb \
 	    $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_repair.log || exit 1; \
 	  [ -f $(REVB_BUILD)/5_3_round$${round}_grt.odb ] || break; \

@@ -330,4 +330,10 @@ if {$added + $resized + $moved + [llength $spaced_ports] == 0} {
 source flow/hub/routing_layers.tcl
 global_route -end_incremental
 
+# A stage built on this one may judge the new global route and edit again before it is
+# written (ECO_AFTER_ROUTE names the script; the base flow sets none).
+if {[info exists ::env(ECO_AFTER_ROUTE)] && $::env(ECO_AFTER_ROUTE) ne ""} {
+  source $::env(ECO_AFTER_ROUTE)
+}
+
 write_db $::env(ECO_OUT)
