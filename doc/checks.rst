@@ -24,6 +24,10 @@ command                        reads                          targets
                                clock gate model               reset
 ``make check-sram-pads``       the top's DRC markers, both    every M4.W.3 marker on a via pad
                                DEFs, the SRAMs' LEFs          over an SRAM supply pin
+``make flat-timing``           a top's and the slice's        setup and hold at least 0 by mode at
+                               sign-off runs: netlists, SPEF  SS and FF, the ports timed against
+                               by corner, and the top run's   the reference register of the top's
+                               constraints by mode and corner own run
 ============================== ============================== ====================================
 
 The databases and the report are chosen with ``CHECK_SLICE_DB``,
@@ -151,6 +155,12 @@ reset X check       ``west_reset_n`` held high               ``ing0_ready``
 CI placement        ``tests/checks/irt_slice_unmatched.sdc`` SDC warning for ``in_msg2``, unconstrained
                     (a port that does not exist, no output   endpoint
                     delays)
+SRAM pads           ``tests/checks/sram_pads``, one marker   the marker not on an SRAM supply pin
+                    away from every SRAM supply pin
+flat timing         ``tests/checks/flat_no_reference.sdc``   no reference pin for core_clk
+                    (port delays without a reference pin)
+flat timing         ``tests/checks/flat_two_references.sdc`` two reference pins for core_clk
+                    (two reference pins for core_clk)
 =================== ======================================== ===========================================
 
 The faults are written to ``build/checks`` from the floorplans, so the

@@ -64,6 +64,12 @@ clock tree is built. It applies to every port of an interface in both
 directions, ready signals included, as the maximum input or output delay. The
 minimum is 0 everywhere.
 
+Flat timing (``make flat-timing``) reads the slices' netlists, whose registers
+would join that mean and move every budget (425.1 ps against 467.7 ps at FF on
+build/hub_fb6). It sets ``port_reference(CLOCK)`` to the clock pin that the
+top's own sign-off run took as its reference for the same mode and corner, and
+the SDC then times the ports against that pin. Nothing else sets it.
+
 ===================================== ========== ======= ==============
 ports                                 clock      budget  func delay
 ===================================== ========== ======= ==============
