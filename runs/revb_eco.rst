@@ -177,6 +177,90 @@ The recorded run, ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -
 -j 3 --record`` (367b279), ends SIGNOFF OPEN: the same 28 checks pass, electrical and drc are open
 on their pending rows, and its figures are in runs/signoff.csv.
 
+Second repair round: repeater chains on detoured nets (35dfcff, build/revb_fb10)
+-------------------------------------------------------------------------------
+
+Diagnosis, on build/revb_fb9 with its sign-off run's SS parasitics: each of the 19 pins over the
+limit sits on a net that the router took far round the spine. Driver to load and routed length
+(from ``6_final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - driver to loads
+     - routed
+     - worst slew at SS
+   * - ``u_completion0.gen_queue[2].u_queue.write_data[17]``
+     - ``u_slice2/cpl_data0[17]``
+     - 68 um, 4 loads (2 of them round 1's hold cells)
+     - 462.9 um, 292.9 of them M7
+     - 812.6 ps
+   * - ``u_delivery0.gen_queue[2].u_queue.write_data[60]``
+     - ``u_slice2/dlv_data0[60]``
+     - 49 um, 4 hold cells of round 1
+     - 192.0 um
+     - 365.0 ps
+   * - ``fill_data[194]``
+     - ``_24074_`` (INVx8)
+     - 67 um
+     - 531.3 um, 454.3 of them M7
+     - 463.8 ps
+   * - ``revb_net39170``
+     - ``output25210`` (BUFx16f)
+     - 35 um, one repeater of round 1
+     - 346.2 um, 268.6 of them M7
+     - 319.1 ps
+
+The spine's horizontal layers are the full ones: in the band x = 240 to 280 um, the wires in the
+spine use 81% of M4's and 86% of M6's tracks on average, against 30% or less west of x = 100 um. A
+net that is routed again there, because a round put a cell on it, goes up a slice on M7, finds
+M6 free over it, and comes back. Such a wire sets the slew whatever drives it: the BUFx16f of
+``revb_net39170`` has 17 ps at its output and 319 ps at the load.
+
+The fix (eco/revb_detours.tcl, from round 2): each load over 180 ps at SS or FF on the round's
+extraction takes a chain of BUFx12f repeaters on the straight line from its net's driver, one
+every 20 um, so that a piece that is detoured again is short; loads within 10 um of each other
+share a chain. After the round's global route, eco/revb_after_route.tcl estimates every net
+that the round routed again from its global route, and puts the same chains on any pin over
+150 ps there (the estimate has no detailed wire, so it is held under the limit), then routes
+again, at most three passes. flow/hub/route_eco.tcl sources it through a new hook,
+``ECO_AFTER_ROUTE``, which the base leaves unset. ``REVB_ROUTE_ECO_ROUNDS`` is 2; round 1 is
+unchanged.
+
+The run: round 2's repair step on build/revb_fb9's round 1 and its extraction (the commands of
+``make build/revb_fb10/5_3_route_eco.odb``'s second round, by hand, 4 threads), then
+``flow/hub/eco_route.sh`` at 6 threads and ``make build/revb_fb10/6_final.gds revb-timing THREADS=6
+REVB_BUILD=build/revb_fb10``::
+
+   revb detours: 13 nets, 30 repeaters
+   route ECO: 4 repeaters on long wires, 0 input port nets spaced
+   route ECO: 43 hold cells, 0 endpoints still under 0 ps
+   route ECO: 77 cells added, 0 resized, 0 moved, 111 nets to route again
+   revb after route pass 1: 111 nets routed in this round, 23 pins over 150.0 ps
+   revb detours: 5 nets, 19 repeaters
+   revb after route pass 2: 130 nets routed in this round, 0 pins over 150.0 ps
+
+The 23 pins of the first pass were the completion queue 2's data nets from ``u_slice2``, which
+the round's hold cells had made the router take again (``write_data[34]``: loads 79 um away,
+219 um of guides). The detailed route was clean after 6 passes (1,161 violations after the
+first), in 44 minutes. Before the swaps setup read -8.4 ps at SS; the final stage's swaps (19
+cells to SLVT) gave::
+
+   timing revb: setup at SS WNS 5.0 ps, TNS 0.0 ps; hold at FF WNS 6.1 ps, TNS 0.0 ps
+   timing revb: delivery outputs       setup at SS    76.0 ps, hold at FF   148.2 ps
+   timing revb: delivery ready inputs  setup at SS    32.3 ps, hold at FF    59.6 ps
+   timing revb: R inputs               setup at SS     5.0 ps, hold at FF     7.4 ps
+   timing revb: R ready output         setup at SS   182.5 ps, hold at FF   120.9 ps
+   timing revb: slew violations 0, capacitance violations 0
+
+Against build/revb_fb9: slew pins 19 to 0, hold at FF +1.4 to +6.1 ps, delivery outputs +13.1 to
++76.0 ps; setup at SS +7.8 to +5.0 ps, now on the R inputs (+30.7 to +5.0 ps). On the same
+database: ``make check-revb-count`` 818 instances changed (674 added, 3 removed, 11 resized, 130
+moved), limit 1,500, PASS; ``make check-revb-pins`` PASS; ``make check-vt-share`` SLVT 6.5% of
+the top's cells, 7.3% over all levels, PASS.
+
 Pins beside the spine, with own guides (441eda8, dropped)
 --------------------------------------------------------
 
