@@ -22,19 +22,19 @@ irt_hub_revb,bench_hit_latency_cycles,9
 irt_hub_revb,bench_hit_msgs_per_cycle,2
 irt_hub_revb,bench_one_slice_msgs_per_cycle,1
 irt_hub_revb,bench_scrub_cycles,265
-irt_hub_revb,cell_area_um2,8204.18
+irt_hub_revb,cell_area_um2,8220.6
 irt_hub_revb,core_area_um2,159675
 irt_hub_revb,die_area_um2,159675
 irt_hub_revb,excepted_endpoints,575
 irt_hub_revb,exceptions,10
-irt_hub_revb,hold_slack_ns,0.001416
+irt_hub_revb,hold_slack_ns,0.002484
 irt_hub_revb,max_delays_ns,1
 irt_hub_revb,period_ns,1.111
-irt_hub_revb,power_mw,288.538
-irt_hub_revb,setup_slack_ns,0.009958
+irt_hub_revb,power_mw,288.541
+irt_hub_revb,setup_slack_ns,0.006742
 irt_hub_revb,synth_cells,25180
 irt_hub_revb,timed_endpoints,50499
-irt_hub_revb,wire_length_um,1.05289e+06
+irt_hub_revb,wire_length_um,1.05086e+06
 irt_slice,bench_cycles,10624
 irt_slice,bench_hit_latency_cycles,9
 irt_slice,bench_hit_msgs_per_cycle,2
