@@ -38,20 +38,19 @@ Status
      - ``signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record``
      - 4740434
    * - ``irt_hub_revb``
-     - not signed off (slew open, DRC ``tool:`` row)
-     - ``make revb`` and ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9``
-     - 367b279
+     - SIGNOFF OPEN (DRC ``tool:`` row), not signed off
+     - ``make revb`` and ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --record``
+     - 2b5a309
 
 The base top passes slack (setup +13.2 ps at SS, hold +2.3 ps), slew (worst
 179.5 ps at SS), clocks, LVS, routing, drop and its goals, and with the
 slice's release run on the present GDS it passes the levels check too. It
 keeps the DRC row that the sign-off command reads inside the slices' SRAM
-outlines. Revision B is routed clean, changes 729 instances and keeps every
-pin but the delivery pins. In the sign-off command's timing of build/revb_fb9
-(367b279) it meets setup (+10.0 ps at SS), hold (+1.4 ps) and every port
-budget of revision B, and misses the slew limit on 19 pins inside the top
-(worst 812.6 ps, on cells of its post-route repair). Its views are handed
-over from that database until it passes.
+outlines. Revision B is routed clean, changes 818 instances and keeps every
+pin but the delivery pins. In the sign-off command's run on build/revb_fb10
+(2b5a309) it meets setup (+6.7 ps at SS), hold (+2.5 ps), every port budget
+of revision B and the slew limit (worst 179.9 ps), and keeps the base's DRC
+row. Its views are handed over from that database.
 
 Outline and keep-out
 --------------------
@@ -203,9 +202,10 @@ run about 125 um over the bottom slice row to their registers. Those nets
 near the slew limit are routed with triple spacing on M6 and M7, and a
 weaker driver at the chip than ``BUFx2_ASAP7_75t_L`` needs them timed again.
 
-In revision B, our own timing of the repaired ECO (build/revb_fb9) meets the
-50% delivery budget with +13.1 ps on the outputs and +32.5 ps on the ready
-inputs at SS, and the 52% R budget with +30.7 ps. The ready inputs feed the
+In revision B, the sign-off command's run on build/revb_fb10 (2b5a309) meets
+the 50% delivery budget with +74.3 ps on the outputs at SS; our own timing of
+that database reads +76.0 ps on the outputs, +32.3 ps on the ready inputs and
++5.0 ps on the 52% R inputs. The ready inputs feed the
 enables of the delivery output registers' clock gates through four BUFx12f
 repeaters and a fifth halfway on the last piece, 229 ps for the 260 um from
 the east pins to the spine's centre.
@@ -389,7 +389,7 @@ cell derate of 0.90, as the hub's SDC does for the slices. With the chip's
 database (at e74088b, on the database of the slice flow of 0bb5800).
 ``make handoff-hub`` has written the views of the base top from
 ``build/hub_fb6`` (at b33b6b0), and ``make handoff-revb`` those of revision B
-from ``build/revb_fb9`` (at 367b279), each level's database named with
+from ``build/revb_fb10`` (at 2b5a309), each level's database named with
 ``HANDOFF_HUB_DB`` and ``HANDOFF_REVB_DB``. Neither top is signed off, so
 their views come from the best routed databases, as listed under Status.
 

@@ -168,11 +168,6 @@ an estimate), levels and mutants. Failed: electrical (19 pins at SS, worst 812.6
 run of revision B in runs/signoff.csv when it started). A first start of this run was killed
 by the kernel for memory beside the clean-clone route and the recorded run.
 
-.. image:: irt_hub_revb_route.png
-   :alt: routed revision B (build/revb_fb9): eight slices, the spine between them, the delivery buses now routed east along the spine
-
-The picture is drawn by ``make revb-picture REVB_DB=build/revb_fb9/6_final.odb``.
-
 The recorded run, ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9
 -j 3 --record`` (367b279), ends SIGNOFF OPEN: the same 28 checks pass, electrical and drc are open
 on their pending rows, and its figures are in runs/signoff.csv.
@@ -260,6 +255,50 @@ Against build/revb_fb9: slew pins 19 to 0, hold at FF +1.4 to +6.1 ps, delivery 
 database: ``make check-revb-count`` 818 instances changed (674 added, 3 removed, 11 resized, 130
 moved), limit 1,500, PASS; ``make check-revb-pins`` PASS; ``make check-vt-share`` SLVT 6.5% of
 the top's cells, 7.3% over all levels, PASS.
+
+Sign-off of build/revb_fb10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record
+--out build/signoff/irt_hub_revb_fb10`` (2b5a309, the electrical pending row removed before it
+started)::
+
+   PASS  electrical   19 of 19 items passed, 544 s
+   PASS  slack        33 of 33 items passed, 547 s
+   PASS  clocks       16 of 16 items passed, 899 s
+   PASS  frozen       11 of 11 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   SIGNOFF OPEN irt_hub_revb (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+
+Slack: setup +6.7 ps at SS (``axi_rvalid`` into the fill gate's enable), hold +2.5 ps in shift
+mode at FF and +6.1 ps in func_revb at FF, delivery outputs +74.3 ps at SS. Electrical: 0 pins
+over at every corner, worst ``revb_repeater39508/A`` 179.9 ps at SS. Clocks: port skew 26.3 ps
+at SS, clock slew 56.2 ps. Equivalence: 10,583 registers, 296 outputs and 3,672 macro inputs
+proved equal to the base's synthesized netlist. Drop 1.32% VDD and 1.10% VSS and power 288.5 mW
+(estimates, on the SRAMs' typical views). drc: the base's 5,488 M4.W.3 markers, the ``tool:``
+row (5,034 s). Its row in runs/signoff.csv replaces build/revb_fb9's.
+
+On the same database and run (2b5a309):
+
+- ``make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb10 FLAT_SDC=eco/irt_hub_revb.sdc
+  FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1``::
+
+     flat func_revb SS: setup WNS 6.7 ps TNS 0.0 ps, hold WNS 8.6 ps TNS 0.0 ps, PASS
+     flat func_revb FF: setup WNS 197.7 ps TNS 0.0 ps, hold WNS 6.5 ps TNS 0.0 ps, PASS
+     flat shift SS: setup WNS 611.5 ps TNS 0.0 ps, hold WNS 10.6 ps TNS 0.0 ps, PASS
+     flat shift FF: setup WNS 794.5 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps, PASS
+
+- ``SCAN_BUILD=build/scan/hub_revb_fb10 make scan-shift-hub SCAN_HUB_DB=build/revb_fb10/6_final.odb
+  SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb``: 41 chains, 57,491 flops, longest 1,467,
+  3,062 cycles, 0 failing, PASS.
+- ``make handoff-revb HANDOFF_REVB_DB=build/revb_fb10/6_final.odb
+  HANDOFF_REVB_GDS=build/revb_fb10/6_final.gds HANDOFF_HUB_SLICE_VIEWS=build/hub_fb6/slice``
+  wrote revision B's views again from this database.
+
+.. image:: irt_hub_revb_route.png
+   :alt: routed revision B (build/revb_fb10): eight slices, the spine between them, the delivery buses routed east along the spine
+
+The picture is drawn by ``make revb-picture REVB_DB=build/revb_fb10/6_final.odb``.
 
 Pins beside the spine, with own guides (441eda8, dropped)
 --------------------------------------------------------

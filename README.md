@@ -11,8 +11,9 @@ read unit and the register ring bridge.
 
 **Status: the slice is signed off (SIGNOFF PASS, also with `--release`). The base top is not
 signed off: its sign-off run ends SIGNOFF OPEN and its release run FAIL, in both on the DRC
-`tool:` row alone. Revision B is not signed off: since 367b279 it meets setup, hold and every
-port budget, and stays open on 19 slew pins and the DRC `tool:` row. Release 1.0 is made
+`tool:` row alone. Revision B is not signed off either: since its second post-route repair round
+(build/revb_fb10, 2b5a309) its recorded sign-off run also ends SIGNOFF OPEN on the DRC `tool:`
+row alone, with every other check passed. Release 1.0 is made
 from the best routed database of each level and is not a signed-off release. The figures
 below come from the runs that each names, on the commits given there.**
 
@@ -22,27 +23,27 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest 
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
 it) are estimates. Runs: S is `signoff run signoff/irt_slice.toml --release -j 6` (fb05ff4,
 SIGNOFF PASS); T is `signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record`
-(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb9 --release -j 4` (367b279, SIGNOFF FAIL), the best routed revision B; F is `make flat-timing` (911efa1) on
+(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record` (2b5a309, SIGNOFF OPEN), the best routed revision B; F is `make flat-timing` (911efa1) on
 the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | OPEN on electrical (19 slew pins) and the DRC `tool:` row, 28 pass (`--record -j 3`, 367b279); FAIL under the release bars on those two and record, which the release run met before the recorded row existed (B) |
-| setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +10.0 ps (B) |
-| hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +1.4 ps at FF (B) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met: R inputs at 52%; delivery outputs +13.1 ps and ready inputs +32.5 ps at 50% (own timing, build/revb_fb9) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 19 pins over in the top, worst 812.6 ps, on cells of the post-route repair round (B, pending row) |
+| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | OPEN, DRC `tool:` row only, 29 pass (B) |
+| setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +6.7 ps (B) |
+| hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 0 over, worst 179.9 ps (B) |
 | port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps (S) | 24.9 ps, 56.2 ps (T) | 26.3 ps, 56.2 ps (B) |
 | static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (S, estimate) | 1.32% VDD, 1.10% VSS (T, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
 | power at SS, workload | | 35.1 mW (S, estimate) | 288.3 mW with the slices (T, estimate) | 288.5 mW with the slices (B, estimate) |
-| SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | 6.6% (7.3% over all levels; `make check-vt-share` on build/revb_fb9) |
+| SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed | 528.5 x 302.1 um, 1.75 | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 | 159,675 um2 (T) | unchanged |
 | DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, as the base (B, `tool:` row) |
 | hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (T's bench) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
-| flat timing with the slices | at least 0 | | func SS +13.2 / +9.9 ps, func FF hold +6.3 ps, shift SS / FF hold +10.2 / +2.3 ps (F) | func_revb SS +10.0 / +9.0 ps, func_revb FF hold +4.8 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 911efa1) |
-| instances changed by the ECO | at most 1,500 | | | 729: 578 added, 3 removed, 18 resized, 130 moved (`make check-revb-count` on build/revb_fb9) |
+| flat timing with the slices | at least 0 | | func SS +13.2 / +9.9 ps, func FF hold +6.3 ps, shift SS / FF hold +10.2 / +2.3 ps (F) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
+| instances changed by the ECO | at most 1,500 | | | 818: 674 added, 3 removed, 11 resized, 130 moved (`make check-revb-count` on build/revb_fb10) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
 
 ## Commands
@@ -114,11 +115,10 @@ checkout, which has not run to the end.
   signoff 1.6d) lie on the slices' via pads on the SRAMs' M4 supply bars, inside the SRAM
   outlines that the slice's own run leaves out, and `make check-sram-pads` places 5,488 of
   5,488 on such a bar. Its release run (`--release`, c791567) fails on that row only, 29 pass.
-- Revision B is not signed off. One post-route repair round on the routed ECO (build/revb_fb9,
-  808360c) closed setup (+10.0 ps at SS), hold (+1.4 ps) and every port budget, but left 19
-  pins over the slew limit (worst 812.6 ps) on its own hold cells and repeaters and two slice
-  inputs that the resizer cannot buffer before; a second round read 24 pins and went back to
-  -73.6 ps on the ready path (runs/revb_eco.rst). Its DRC row is the base's `tool:` row.
+- Revision B is not signed off: its recorded run on build/revb_fb10 (2b5a309) is SIGNOFF OPEN on
+  the DRC `tool:` row alone, the base's row. Its second post-route repair round put repeater
+  chains on the nets that the router had taken round the spine's full horizontal tracks, which
+  took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst).
 - `make signoff` has not run to the end on a clean checkout. The run on a clean clone (started
   at f93aa84, resumed at 36006fd with the same flow files) built the slice to final and the top
   through its detailed route (clean, 81 minutes; setup +18.7 ps, hold -18.2 ps at FF before the

@@ -14,6 +14,11 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record --out build/signoff/irt_hub_revb_fb10` | 2b5a309 | irt_hub_revb | sign-off, OPEN on the drc `tool:` row alone, 29 pass; electrical 0 pins over (worst 179.9 ps); row in signoff.csv; drc 5,034 s | +6.7 | 0.0 | +2.5 | n/a | 5,488 M4.W.3 (`tool:` row) | 159,675 die |
+| `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb10 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1` | 2b5a309 | irt_hub_revb | flat timing with the slices: all four pass (func_revb FF hold +6.5 ps, shift FF hold +2.5 ps) | +6.7 | 0.0 | +2.5 | n/a | n/a | – |
+| `SCAN_BUILD=build/scan/hub_revb_fb10 make scan-shift-hub SCAN_HUB_DB=build/revb_fb10/6_final.odb SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb` | 2b5a309 | irt_hub_revb | scan shift: 41 chains, 57,491 flops, 0 failing, PASS | – | – | – | n/a | n/a | – |
+| `make build/revb_fb10/6_final.gds revb-timing THREADS=6 REVB_BUILD=build/revb_fb10` on round 2's route | 35dfcff | irt_hub_revb | final (own timing): 0 slew pins, every revision B port budget met; 818 instances changed | +5.0 | 0.0 | +6.1 | n/a | 0 | – |
+| round 2 of `flow/revb.mk`'s repair on build/revb_fb9's round 1, by hand (repair step 4 threads, `flow/hub/eco_route.sh` 6 threads), build/revb_fb10 | 35dfcff | irt_hub_revb | repair round 2: 49 chain repeaters, 4 long-wire repeaters, 43 hold cells; routed clean in 44 min (1,161 after pass 0); read before the swaps | -8.4 | – | – | n/a | 0 | – |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb9 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1`, ports against the top run's reference register | 911efa1 | irt_hub_revb | flat timing with the slices: all four pass (func_revb FF hold +4.8 ps, shift FF hold +2.5 ps) | +10.0 | 0.0 | +2.5 | n/a | n/a | – |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_fb6 FLAT_SLICE=build/signoff/irt_slice_release THREADS=1`, ports against the top run's reference register | 911efa1 | irt_hub | flat timing with the slices: all four pass (func FF hold +6.3 ps, shift FF hold +2.3 ps) | +13.2 | 0.0 | +2.3 | n/a | n/a | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 7db4837 | both | CI, 11 of 11 steps pass, about 17 minutes | – | – | – | – | – | – |
