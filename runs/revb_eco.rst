@@ -276,7 +276,11 @@ over at every corner, worst ``revb_repeater39508/A`` 179.9 ps at SS. Clocks: por
 at SS, clock slew 56.2 ps. Equivalence: 10,583 registers, 296 outputs and 3,672 macro inputs
 proved equal to the base's synthesized netlist. Drop 1.32% VDD and 1.10% VSS and power 288.5 mW
 (estimates, on the SRAMs' typical views). drc: the base's 5,488 M4.W.3 markers, the ``tool:``
-row (5,034 s). Its row in runs/signoff.csv replaces build/revb_fb9's.
+row (5,034 s). Its row in runs/signoff.csv replaces build/revb_fb9's. ``make check-sram-pads
+PADS_VIOLATIONS=build/signoff/irt_hub_revb_fb10/drc/violations.txt
+PADS_HUB_DEF=build/revb_fb10/6_final.def PADS_SLICE_DEF=build/irt_slice/6_final.def``::
+
+   M4.W.3: 5488 markers, 5488 on SRAM supply pins, 0 elsewhere  PASS
 
 On the same database and run (2b5a309):
 
