@@ -282,6 +282,15 @@ PADS_HUB_DEF=build/revb_fb10/6_final.def PADS_SLICE_DEF=build/irt_slice/6_final.
 
    M4.W.3: 5488 markers, 5488 on SRAM supply pins, 0 elsewhere  PASS
 
+The release run, ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10
+--release -j 4 --out build/signoff/irt_hub_revb_fb10_release`` (c47217d)::
+
+   FAIL  drc          3 of 4 items passed, 5627 s
+   SIGNOFF FAIL irt_hub_revb (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
+
+Under the release bars the ``tool:`` row counts as a failure; every other check, record among
+them, passes.
+
 On the same database and run (2b5a309):
 
 - ``make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb10 FLAT_SDC=eco/irt_hub_revb.sdc

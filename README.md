@@ -104,7 +104,12 @@ After release 1.0, revision B's best routed database became build/revb_fb9 (one 
 repair round, 367b279). Its release run, `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6
 -D revb=build/revb_fb9 --release -j 4` (367b279), ends SIGNOFF FAIL with 28 checks passed and
 electrical (19 slew pins), drc (the `tool:` row) and record failed; its views were written
-again from it (`make handoff-revb`). Release 1.0 and its tag stay as they were.
+again from it (`make handoff-revb`). Since then revision B's best routed database is
+build/revb_fb10 (a second repair round, 35dfcff). Its release run, `signoff run
+signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --release -j 4` (c47217d),
+ends SIGNOFF FAIL with 30 checks passed, record among them, and drc alone failed (the `tool:`
+row, which the release bars count), as the base's release run does; the hand-off views of
+revision B were written again from it. Release 1.0 and its tag stay as they were.
 
 The figures in the table above come from these runs, not from one `make signoff` on a clean
 checkout, which has not run to the end.

@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --release -j 4 --out build/signoff/irt_hub_revb_fb10_release` | c47217d | irt_hub_revb | sign-off, release bars, FAIL on drc only (the `tool:` row counts under `--release`); 30 pass, record among them; drc 5,627 s | +6.7 | 0.0 | +2.5 | n/a | 5,488 M4.W.3 (`tool:` row) | 159,675 die |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record --out build/signoff/irt_hub_revb_fb10` | 2b5a309 | irt_hub_revb | sign-off, OPEN on the drc `tool:` row alone, 29 pass; electrical 0 pins over (worst 179.9 ps); row in signoff.csv; drc 5,034 s | +6.7 | 0.0 | +2.5 | n/a | 5,488 M4.W.3 (`tool:` row) | 159,675 die |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb10 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1` | 2b5a309 | irt_hub_revb | flat timing with the slices: all four pass (func_revb FF hold +6.5 ps, shift FF hold +2.5 ps) | +6.7 | 0.0 | +2.5 | n/a | n/a | – |
 | `SCAN_BUILD=build/scan/hub_revb_fb10 make scan-shift-hub SCAN_HUB_DB=build/revb_fb10/6_final.odb SCAN_HUB_SLICE_DB=build/irt_slice/6_final.odb` | 2b5a309 | irt_hub_revb | scan shift: 41 chains, 57,491 flops, 0 failing, PASS | – | – | – | n/a | n/a | – |
