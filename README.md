@@ -61,8 +61,8 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 
-CI (`bash .ci/run`) passed on a clean clone of 7db4837 with an empty HOME: 11 of 11 steps in
-about 17 minutes at 6 threads, beside the clean-clone top run.
+CI (`bash .ci/run`) passed on a clean clone of 2af66b9 with an empty HOME: 11 of 11 steps in
+997 s at 6 threads, beside the clean-clone run's slice sign-off.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator,
@@ -124,12 +124,19 @@ checkout, which has not run to the end.
   the DRC `tool:` row alone, the base's row. Its second post-route repair round put repeater
   chains on the nets that the router had taken round the spine's full horizontal tracks, which
   took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst).
-- `make signoff` has not run to the end on a clean checkout. The run on a clean clone (started
-  at f93aa84, resumed at 36006fd with the same flow files) built the slice to final and the top
-  through its detailed route (clean, 81 minutes; setup +18.7 ps, hold -18.2 ps at FF before the
-  repair rounds), and failed in the top's first repair round: its route stopped on DRT-1231,
-  and both retries were killed by the kernel for memory, beside two revision B sign-off runs
-  that took about 16 GB each. It was started again at 7db4837 from the top's repair rounds and
-  was still running when this README was last written; the next run needs the machine to itself.
+- `make signoff` has not run to the end on a clean checkout. The run on a clean clone was
+  started again at 7db4837 from the top's repair rounds (11:25 UTC, `THREADS=8`) and
+  fast-forwarded to 2b5a309 during round 1; the build's files were then restamped in their
+  order, content unchanged, so that make did not rebuild the base for the two changes that
+  the base's flow does not read (the repair rounds' new hook and the SDC's flat-timing
+  reference, both unset there). Its top: round 1 (1,273 cells; its route stopped twice on
+  DRT-1231 and was clean on the third attempt), round 2 (68 cells), round 3 (2 cells), round 4
+  found nothing; the final database reads setup +27.4 ps at SS and hold +6.0 ps at FF on our
+  own extraction, and two pins of one clock net (`clknet_3_4_1_core_clk_free`, a BUFx12f
+  driving 11 leaf buffers over 275 um of M4 and M5) read 215.0 and 200.7 ps, which the
+  rounds leave because they hold the clock nets. That is a miss for the base flow to repair
+  before the tree is frozen. The run was in the slice's sign-off when this README was last
+  written; the top's sign-off, flat timing, the own checks and revision B follow, and need the
+  next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,6 +14,10 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 2af66b9 | both | CI, 11 of 11 steps pass, 997 s | – | – | – | – | – | – |
+| `make signoff THREADS=8` resumed on the clean clone at 7db4837 (11:25 UTC), fast-forwarded to 2b5a309 during round 1 with the build restamped, build under /var/cache | 2b5a309 | irt_hub | final and GDS (15:56 UTC); own extraction: two pins of the clock net `clknet_3_4_1_core_clk_free` over 200 ps (215.0, 200.7); then the slice's sign-off | +27.4 | 0.0 | +6.0 | n/a | 0 | – |
+| same, repair rounds 2 to 4 | 2b5a309 | irt_hub | round 2: 43 long-wire repeaters, 25 hold cells, route clean in 55 min; round 3: 2 cells, 55 min; round 4: nothing to repair; read at each round's start | +26.0, +27.3, +27.3 | 0.0 | +2.1, +6.0, +6.0 (FF) | n/a | 0 | – |
+| same, repair round 1 | 7db4837 | irt_hub | 1,186 hold cells, 57 long-wire repeaters, 43 port nets spaced; route stopped twice on DRT-1231 and was clean on the third attempt (65 min, peak 24.1 GB); read before the round | +18.7 | – | -18.2 (FF) | n/a | 0 | – |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --release -j 4 --out build/signoff/irt_hub_revb_fb10_release` | c47217d | irt_hub_revb | sign-off, release bars, FAIL on drc only (the `tool:` row counts under `--release`); 30 pass, record among them; drc 5,627 s | +6.7 | 0.0 | +2.5 | n/a | 5,488 M4.W.3 (`tool:` row) | 159,675 die |
 | `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record --out build/signoff/irt_hub_revb_fb10` | 2b5a309 | irt_hub_revb | sign-off, OPEN on the drc `tool:` row alone, 29 pass; electrical 0 pins over (worst 179.9 ps); row in signoff.csv; drc 5,034 s | +6.7 | 0.0 | +2.5 | n/a | 5,488 M4.W.3 (`tool:` row) | 159,675 die |
 | `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_fb10 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift" FLAT_SLICE=build/signoff/irt_slice THREADS=1` | 2b5a309 | irt_hub_revb | flat timing with the slices: all four pass (func_revb FF hold +6.5 ps, shift FF hold +2.5 ps) | +6.7 | 0.0 | +2.5 | n/a | n/a | – |
