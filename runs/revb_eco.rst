@@ -22,12 +22,15 @@ The stage
 - ``flow/hub/eco_route.sh`` with ``flow/hub/eco_route.tcl``, the base's ECO route, routes in
   detail. A stop on DRT-1231 is caught by the script, which removes the named pin's net wires and
   starts again from the global route, at most three times.
-- One round of the base's post-route repair (``flow/hub/route_eco.tcl``, make target
-  ``5_3_route_eco.odb``) under revision B's constraints, on the routed ECO's own extraction:
+- Two rounds of the base's post-route repair (``flow/hub/route_eco.tcl``, make target
+  ``5_3_route_eco.odb``) under revision B's constraints, each on its own extraction:
   ``eco/revb_repair.tcl`` first takes the base's port cells off the two ready inputs' repeated
   paths and adds one repeater halfway on each last piece; then come the base's repeaters on
   long wires, hold cells on the capture branch (6 ps margin at FF, TT and SS), repair_design,
-  legalization of the new cells alone and the ECO route. From 808360c.
+  legalization of the new cells alone and the ECO route. From 808360c. From round 2
+  (35dfcff), eco/revb_detours.tcl puts repeater chains on the loads over the slew limit before
+  the round's repairs, and on the nets that its global route detours after it (see the
+  second repair round below).
 - ``scripts/slew_eco.tcl``, the base's own post-route step, lists SLVT swaps for setup (5 ps
   margin) and slew (195 ps) on the repaired ECO's extraction under ``eco/irt_hub_revb.sdc``, and
   ``eco/revb_final.tcl`` applies them with the fill and writes 6_final.odb, .def, .v and .sdc.
@@ -87,11 +90,11 @@ Round 2 went back to -73.6 ps. ``eco/revb_repair.tcl`` takes any cell after the 
 and the path at SS read ``revb_ready_repeater39746`` 63.5 ps, then ``_35708_`` (AO21x1, LVT,
 five loads) 104.1 ps into ``u_delivery0.u_output_register.u_skid_gate``'s enable, whose clock
 arrives 609.8 ps after the edge against the registers' mean of about 800 ps. Round 3 was
-stopped in its route, and ``REVB_ROUTE_ECO_ROUNDS`` is 1. The database of the stage is round 1's:
+stopped in its route, and ``REVB_ROUTE_ECO_ROUNDS`` was set to 1 (2 since 35dfcff). The database of the stage is round 1's:
 make with one round copies the last round's database to ``5_3_route_eco.odb``, and that copy
 was made by hand from the run's round 1. After this run the script takes its own ``revb_ready_repeater*`` cells for repeaters, so that a
-later round leaves them in place; round 1 is unchanged by that, and no second round has run
-with it.
+later round leaves them in place; round 1 is unchanged by that. The second round of
+build/revb_fb10 below ran with it and kept both ready repeaters.
 
 The final stage and our own timing (``make build/revb_fb9/6_final.gds revb-timing THREADS=6
 REVB_BUILD=build/revb_fb9 REVB_BASE_DB=build/hub_fb6/6_final.odb
