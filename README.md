@@ -135,8 +135,11 @@ checkout, which has not run to the end.
   own extraction, and two pins of one clock net (`clknet_3_4_1_core_clk_free`, a BUFx12f
   driving 11 leaf buffers over 275 um of M4 and M5) read 215.0 and 200.7 ps, which the
   rounds leave because they hold the clock nets. That is a miss for the base flow to repair
-  before the tree is frozen. The run was in the slice's sign-off when this README was last
-  written; the top's sign-off, flat timing, the own checks and revision B follow, and need the
-  next session.
+  before the tree is frozen; a trial re-route of that net by the incremental global router,
+  with the clock layers set to M6-M7, kept it on M4 and M5 (211.3 ps estimated) and was not
+  pursued. The run's slice sign-off ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3
+  ps), and the top's sign-off, running when this README was last written, had passed slack and
+  failed electrical on that one pin (`clock_pad_784/A`, 209.9 ps at SS). Flat timing, the own
+  checks and revision B follow, and need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| same, `signoff run signoff/irt_hub.toml -j 8` inside it | 2b5a309 | irt_hub | sign-off, running at the last README update: slack passes, electrical fails on one pin (`clock_pad_784/A`, 209.9 ps at SS, 202.6 at TT, 200.2 at FF) | – | – | – | n/a | – | – |
+| same, `signoff run signoff/irt_slice.toml -j 8` inside it | 2b5a309 | irt_slice | sign-off, SIGNOFF PASS, 29 pass | +8.0 | 0.0 | +13.3 | n/a | 0 | 15,159 die |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 2af66b9 | both | CI, 11 of 11 steps pass, 997 s | – | – | – | – | – | – |
 | `make signoff THREADS=8` resumed on the clean clone at 7db4837 (11:25 UTC), fast-forwarded to 2b5a309 during round 1 with the build restamped, build under /var/cache | 2b5a309 | irt_hub | final and GDS (15:56 UTC); own extraction: two pins of the clock net `clknet_3_4_1_core_clk_free` over 200 ps (215.0, 200.7); then the slice's sign-off | +27.4 | 0.0 | +6.0 | n/a | 0 | – |
 | same, repair rounds 2 to 4 | 2b5a309 | irt_hub | round 2: 43 long-wire repeaters, 25 hold cells, route clean in 55 min; round 3: 2 cells, 55 min; round 4: nothing to repair; read at each round's start | +26.0, +27.3, +27.3 | 0.0 | +2.1, +6.0, +6.0 (FF) | n/a | 0 | – |
