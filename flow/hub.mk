@@ -68,7 +68,7 @@ $(HUB_BUILD)/3_place.odb: $(HUB_BUILD)/2_floorplan.odb $(HUB_SDC) flow/hub/place
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/place.tcl 2>&1 | tee $(HUB_BUILD)/logs/3_place.log
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: hub-cts hub-global-route hub-route hub-route-eco hub-final hub-gds
+.PHONY: hub-cts hub-global-route hub-route hub-route-eco hub-clock-eco hub-final hub-gds
 
 hub-cts: $(HUB_BUILD)/4_cts.odb
 
@@ -77,6 +77,8 @@ hub-global-route: $(HUB_BUILD)/5_2_grt_repaired.odb
 hub-route: $(HUB_BUILD)/5_route.odb
 
 hub-route-eco: $(HUB_BUILD)/5_3_route_eco.odb
+
+hub-clock-eco: $(HUB_BUILD)/5_4_clock_eco.odb
 
 hub-final: $(HUB_BUILD)/6_final.odb
 
@@ -111,31 +113,54 @@ $(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
 HUB_ROUTE_ECO ?= 1
 HUB_ROUTE_ECO_ROUNDS ?= 6
 
+# $(call hub_eco_rounds,INPUT,FILE_PREFIX,ROUNDS,ROUND_PREFIX,EDITS): the rounds of
+# flow/hub/route_eco.tcl, with EDITS as its ECO_EDITS script, written as FILE_PREFIX<round>.
+define hub_eco_rounds
+	rm -f $(HUB_BUILD)/$(2)*
+	set -o pipefail; input=$(1); \
+	for round in $$(seq 1 $(3)); do \
+	  EXTRACT_DB=$$input EXTRACT_SPEF=$(HUB_BUILD)/$(2)$$round.spef \
+	    $(HUB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(HUB_BUILD)/logs/$(2)$${round}_extract.log || exit 1; \
+	  $(HUB_ENV) ECO_ROUND=$(4)$$round ECO_EDITS=$(5) ECO_IN=$$input ECO_SPEF=$(HUB_BUILD)/$(2)$$round.spef \
+	    ECO_OUT=$(HUB_BUILD)/$(2)$${round}_grt.odb \
+	    $(HUB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/$(2)$${round}_repair.log || exit 1; \
+	  [ -f $(HUB_BUILD)/$(2)$${round}_grt.odb ] || break; \
+	  flow/hub/eco_route.sh $(HUB_BUILD)/$(2)$${round}_grt.odb $(HUB_BUILD)/$(2)$$round.odb \
+	    $(2)$$round $(THREADS) || exit 1; \
+	  input=$(HUB_BUILD)/$(2)$$round.odb; \
+	done; cp $$input $@
+endef
+
 ifeq ($(HUB_ROUTE_ECO),0)
 $(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb
 	cp $< $@
 else
 $(HUB_BUILD)/5_3_route_eco.odb: $(HUB_BUILD)/5_route.odb $(HUB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh
-	rm -f $(HUB_BUILD)/5_3_round*
-	set -o pipefail; input=$<; \
-	for round in $$(seq 1 $(HUB_ROUTE_ECO_ROUNDS)); do \
-	  EXTRACT_DB=$$input EXTRACT_SPEF=$(HUB_BUILD)/5_3_round$$round.spef \
-	    $(HUB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_round$${round}_extract.log || exit 1; \
-	  $(HUB_ENV) ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$(HUB_BUILD)/5_3_round$$round.spef \
-	    ECO_OUT=$(HUB_BUILD)/5_3_round$${round}_grt.odb \
-	    $(HUB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_round$${round}_repair.log || exit 1; \
-	  [ -f $(HUB_BUILD)/5_3_round$${round}_grt.odb ] || break; \
-	  flow/hub/eco_route.sh $(HUB_BUILD)/5_3_round$${round}_grt.odb $(HUB_BUILD)/5_3_round$$round.odb \
-	    5_3_round$$round $(THREADS) || exit 1; \
-	  input=$(HUB_BUILD)/5_3_round$$round.odb; \
-	done; cp $$input $@
+	$(call hub_eco_rounds,$<,5_3_round,$(HUB_ROUTE_ECO_ROUNDS),,)
 endif
 
-$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_3_route_eco.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
-	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_3_route_eco.odb ECO_SDC=$(HUB_SDC) \
-	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(HUB_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_3_slew_eco.rpt \
-	  $(HUB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_3_slew_eco.log
+# CLOCK-NET REPAIR
+# The data rounds hold the tree. Clock nets over the slew bars are split after them, in rounds of
+# their own that also repair hold and slew on each round's extraction as the data rounds do
+# (flow/hub/clock_eco.tcl as their edits), until a round finds nothing to repair. The tree is
+# final after this stage: revision B freezes it. HUB_CLOCK_ECO=0 passes the database on.
+HUB_CLOCK_ECO ?= 1
+HUB_CLOCK_ECO_ROUNDS ?= 3
+
+ifeq ($(HUB_CLOCK_ECO),0)
+$(HUB_BUILD)/5_4_clock_eco.odb: $(HUB_BUILD)/5_3_route_eco.odb
+	cp $< $@
+else
+$(HUB_BUILD)/5_4_clock_eco.odb: $(HUB_BUILD)/5_3_route_eco.odb $(HUB_SDC) flow/hub/clock_eco.tcl flow/hub/route_eco.tcl \
+    flow/hub/routing_layers.tcl flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh
+	$(call hub_eco_rounds,$<,5_4_clock,$(HUB_CLOCK_ECO_ROUNDS),clock,flow/hub/clock_eco.tcl)
+endif
+
+$(HUB_BUILD)/6_final.odb: $(HUB_BUILD)/5_4_clock_eco.odb $(HUB_SDC) flow/hub/final.tcl flow/hub/liberty.tcl scripts/slew_eco.tcl
+	set -o pipefail; $(HUB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(HUB_BUILD)/5_4_clock_eco.odb ECO_SDC=$(HUB_SDC) \
+	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(HUB_BUILD)/5_4_slew_eco.txt ECO_REPORT=$(HUB_BUILD)/reports/5_4_slew_eco.rpt \
+	  $(HUB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_4_slew_eco.log
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/final.tcl 2>&1 | tee $(HUB_BUILD)/logs/6_final.log
 
 # CONGESTION DIAGNOSIS

@@ -2,13 +2,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(HUB_BUILD)
 file mkdir $build/reports
 
-read_db $build/5_3_route_eco.odb
+read_db $build/5_4_clock_eco.odb
 source flow/hub/liberty.tcl
 
 # SLEW ECO
 # The list from scripts/slew_eco.tcl, made on this database's extracted parasitics: each driver
 # of a pin within 5 ps of the 200 ps slew limit takes its SLVT twin.
-set swaps [open $build/5_3_slew_eco.txt]
+set swaps [open $build/5_4_slew_eco.txt]
 foreach line [split [string trim [read $swaps]] "\n"] {
   if {$line eq ""} {
     continue
