@@ -263,6 +263,20 @@ register that the tree builder hangs more than 40 um from its leaf buffer
 gets a copy of that buffer beside it, since such a leaf breaks the clock
 slew limit.
 
+The global router keeps the clock layers (M4 to M7) for the tree's upper
+nets only; a leaf net, which drives registers, takes the signal layers, and
+in a crowded part of the spine it can run on M2 and M3 with detours. An
+upper net whose loads lie to one side of its driver can also end up with a
+long trunk. Both show only on the routed database, so after the post-route
+repair rounds a clock-net repair stage (``flow/hub/clock_eco.tcl``, in
+rounds of the same repair script) splits each clock net whose register
+clock pins read over 57 ps, or whose other loads read over 180 ps, at the
+worst corner of its extraction: the half of its loads farther from the
+driver moves to a repeater of the driver's master at that half's centre.
+The repeater's delay takes roughly the place of the wire delay that it
+removes, and the same round repairs hold on the result. The tree is final
+after this stage, which is the one that revision B freezes.
+
 ``ring_clk`` serves only the ring bridge at the east end, with a small local
 tree. The two asynchronous FIFOs sit there too, with their core sides on
 ``core_clk``.

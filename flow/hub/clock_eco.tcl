@@ -10,12 +10,15 @@
 # to one side of its driver takes a long trunk (275 um of M4 and M5 to ten buffers, 209.9 ps at
 # SS against the electrical bar of 200).
 #
-# Such a net is split in two: its loads are halved along the longer side of their box, and the
-# half farther from the driver moves to a repeater of the driver's master (a BUFx12f where the
-# driver is a clock gate), placed at that half's centre and driven from the net itself. The
-# repeater's delay roughly takes the place of the wire delay that it removes, so the moved
-# loads keep their arrival to within a few ps; the data rounds that follow repair hold on the
-# new extraction.
+# Loads of such a net move to repeaters of the driver's master (a BUFx12f where the driver is a
+# clock gate), driven from the net itself and placed at the centre of the loads they take. On a
+# leaf, every register over clock_near_limit from the leaf buffer moves, in groups within
+# clock_group_limit of each other: a leaf buffer can stand 30 um from all of its registers, and
+# halving such a leaf left the half that stayed on the same detoured wire (95.2 ps after the
+# route). On an upper net, and on a leaf whose registers all lie near it, the loads are halved
+# along the longer side of their box and the half farther from the driver moves. The
+# repeater's delay roughly takes the place of the wire delay that it removes; the same round
+# repairs hold on the result, and the next round judges it on its own extraction.
 #
 # A net is split where, on the round's parasitics, a register's clock pin reads over
 # clock_sink_limit (the worst corner, SS, reads about 3 ps over TT, where the bar of 60 ps is
@@ -23,6 +26,8 @@
 set clock_sink_limit 57.0
 set clock_load_limit 180.0
 set clock_split_master BUFx12f_ASAP7_75t_L
+set clock_near_limit 10.0
+set clock_group_limit 20.0
 
 proc clock_pin_slew {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -77,76 +82,133 @@ foreach net [$block getNets] {
   }
 }
 
-set clock_split_count 0
-foreach entry $clock_splits {
-  lassign $entry net driver loads worst over
-  set name [$net getName]
-  if {[llength $loads] < 2} {
-    puts [format "clock ECO: %s left, one load at %.1f ps" $name $worst]
-    continue
+proc clock_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $group {
+    incr sum_x [lindex $place 1]
+    incr sum_y [lindex $place 2]
   }
-  set places {}
-  foreach iterm $loads {
-    lappend places [list $iterm {*}[[$iterm getInst] getLocation]]
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# The loads that leave the net, in groups, one repeater a group.
+proc clock_far_groups {places driver_x driver_y leaf} {
+  set near_limit [ord::microns_to_dbu $::clock_near_limit]
+  set group_limit [ord::microns_to_dbu $::clock_group_limit]
+  if {$leaf} {
+    # A leaf's registers farther than clock_near_limit from its buffer move, in groups of
+    # registers within clock_group_limit of the farthest one left.
+    set far {}
+    foreach place $places {
+      lassign $place iterm x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $near_limit} {
+        lappend far [list {*}$place $distance]
+      }
+    }
+    set far [lsort -integer -decreasing -index 3 $far]
+    set groups {}
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach place $far {
+        lassign $place iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_limit} {
+          lappend group $place
+        } else {
+          lappend rest $place
+        }
+      }
+      lappend groups $group
+      set far $rest
+    }
+    if {[llength $groups] > 0} {
+      return $groups
+    }
+  }
+  # An upper net, or a leaf whose registers all lie near its buffer: the loads are halved along
+  # the longer side of their box, and the half farther from the driver moves.
+  if {[llength $places] < 2} {
+    return {}
   }
   set xs [lmap place $places {lindex $place 1}]
   set ys [lmap place $places {lindex $place 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $places]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $places]
   set half [expr {[llength $sorted] / 2}]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set groups {}
+  set best {}
+  set best_distance -1
   foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach place $group {
-      incr sum_x [lindex $place 1]
-      incr sum_y [lindex $place 2]
+    lassign [clock_centre $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $best_distance} {
+      set best $group
+      set best_distance $distance
     }
-    set centre_x [expr {$sum_x / [llength $group]}]
-    set centre_y [expr {$sum_y / [llength $group]}]
-    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-    lappend groups [list $distance $centre_x $centre_y $group]
   }
-  lassign [lindex [lsort -real -index 0 $groups] end] distance centre_x centre_y far
+  return [list $best]
+}
+
+set clock_repeaters 0
+set clock_index 0
+foreach entry $clock_splits {
+  lassign $entry net driver loads worst over
+  set name [$net getName]
+  set places {}
+  set leaf 1
+  foreach iterm $loads {
+    lappend places [list $iterm {*}[[$iterm getInst] getLocation]]
+    if {![clock_is_sink $iterm]} {
+      set leaf 0
+    }
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set groups [clock_far_groups $places $driver_x $driver_y $leaf]
+  if {[llength $groups] == 0} {
+    puts [format "clock ECO: %s left, one load near its driver at %.1f ps" $name $worst]
+    continue
+  }
 
   set driver_master [[$driver getInst] getMaster]
   set master [expr {[string match BUF* [$driver_master getName]] ? $driver_master : [$db findMaster $clock_split_master]}]
-  set repeater_name clock_split_$clock_split_count
-  while {[$block findInst $repeater_name] ne "NULL"} {
-    incr clock_split_count
-    set repeater_name clock_split_$clock_split_count
-  }
-  # The round holds the tree's nets and cells dont_touch, which bars any change of connection.
-  set held {}
-  foreach place $far {
-    set inst [[lindex $place 0] getInst]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
+  foreach group $groups {
+    lassign [clock_centre $group] centre_x centre_y
+    while {[$block findInst clock_split_$clock_index] ne "NULL"} {
+      incr clock_index
     }
+    set repeater_name clock_split_$clock_index
+    # The round holds the tree's nets and cells dont_touch, which bars any change of connection.
+    set held {}
+    foreach place $group {
+      set inst [[lindex $place 0] getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    $net setDoNotTouch 0
+    set repeater [odb::dbInst_create $block $master $repeater_name]
+    $repeater setLocation $centre_x $centre_y
+    $repeater setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${repeater_name}_clock]
+    $far_net setSigType CLOCK
+    foreach place $group {
+      set iterm [lindex $place 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    foreach object [list $net $far_net $repeater {*}$held] {
+      $object setDoNotTouch 1
+    }
+    puts [format "clock ECO: %s (%s, %s, %d loads, %d over, worst %.1f ps): %d loads to %s %s at (%.1f, %.1f) um" \
+      $name [expr {$leaf ? "leaf" : "upper"}] [$driver_master getName] [llength $loads] $over $worst [llength $group] \
+      $repeater_name [$master getName] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+    incr clock_repeaters
   }
-  $net setDoNotTouch 0
-  set repeater [odb::dbInst_create $block $master $repeater_name]
-  $repeater setLocation $centre_x $centre_y
-  $repeater setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block ${repeater_name}_clock]
-  $far_net setSigType CLOCK
-  foreach place $far {
-    set iterm [lindex $place 0]
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $far_net
-  foreach object [list $net $far_net $repeater {*}$held] {
-    $object setDoNotTouch 1
-  }
-  puts [format "clock ECO: %s (%s, %d loads, %d over, worst %.1f ps): %d loads to %s %s at (%.1f, %.1f) um" \
-    $name [$driver_master getName] [llength $loads] $over $worst [llength $far] $repeater_name [$master getName] \
-    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
-  incr clock_split_count
 }
-puts "clock ECO: [llength $clock_splits] clock nets over the limits, $clock_split_count split"
+puts "clock ECO: [llength $clock_splits] clock nets over the limits, $clock_repeaters repeaters"
