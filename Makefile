@@ -33,6 +33,8 @@ signoff-function:
 # timing, and last the hand-off views of every level. The floorplan targets are held on the
 # placed databases, since the slice's 54% is a floorplan figure (the routed slice, with its
 # tree and repair buffers, holds 62.9%).
+# The recipe calls $(MAKE), so `make -n signoff` runs it, sign-off runs included: list the
+# build's steps with `make -n hub-gds` and the like instead.
 signoff: slice-gds slice-views hub-gds
 	status=0; \
 	signoff run signoff/irt_slice.toml -j $(THREADS) --out $(BUILD)/signoff/irt_slice || status=1; \

@@ -1,6 +1,63 @@
 irt_hub routing
 ===============
 
+Clock-net slew on the clean build (1aebf64, 14c1772)
+----------------------------------------------------
+
+The clean-clone ``make signoff`` (``THREADS=8``) built a top whose placement differs from
+build/hub_fb6's (the same synthesis and floorplan; global placement differs between builds).
+Its top sign-off run at 2b5a309, stopped at the session's end before the drc check, read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst clock_pad_784/A 0.2099 ns (at most 0.2)
+           fail slew/func/TT: 1 pins over; worst clock_pad_784/A 0.2026 ns (at most 0.2)
+           fail slew/func/FF: 1 pins over; worst clock_pad_784/A 0.2002 ns (at most 0.2)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 90.562 ps (at most 60), u_completion1.u_output_register.out_data[17]$_DFF_P_/CLK; 20 of 10583 pins over
+
+(the shift-mode lines repeat the same pins). Every other check that had run passed, slack
+among them.
+
+Diagnosis, on the final database with the sign-off run's SPEF and an OpenROAD session a
+corner:
+
+- ``clock_pad_784/A`` is a load of ``clknet_3_4_1_core_clk_free``, an upper net of the free
+  registers' tree: a BUFx12f at (364, 176) um driving five pads 15 to 50 um west of it and five
+  buffers 30 to 110 um east (x 394 to 471 um). Routed, the net is 275.4 um (176.3 um of M4,
+  98.2 um of M5); the east loads read 157.5 to 209.9 ps at SS.
+- The 20 register pins are the sinks of four leaf nets of ``u_completion1.u_output_register``
+  (``main_clk`` and ``skid_clk``, two leaves each). Their leaf buffers stand at x 186 to 195 um,
+  30 um east of every register that they drive (x 148 to 165 um). The global router keeps the
+  clock layers (M4 to M7) for the tree's upper nets only, and gave these leaves guides on M1 to
+  M3 (``clknet_2_1``: 25 M2 and 21 M3 guides against 8 on M4 and M5). Routed, one leaf of seven
+  registers is 86.2 um (55.6 um of M3, 18.1 um of M2); its registers read 83.1 to 90.6 ps at TT.
+  The routed wire was already so in the detailed route (``5_route.odb``), before any repair round.
+
+The repair rounds hold every clock net, so neither miss was theirs to repair, and the tree is
+frozen in revision B: the fix belongs to the base flow. A new stage, ``5_4_clock_eco.odb``, runs
+rounds of ``flow/hub/route_eco.tcl`` after the data rounds with ``flow/hub/clock_eco.tcl`` as
+their edits. A clock net is taken where a register clock pin reads over 57 ps, or another load
+over 180 ps, at the worst corner of the round's extraction; its far loads move to repeaters of
+the driver's master.
+
+Attempt 1 (1aebf64): each net was halved along the longer side of its loads' box and the far
+half moved to one repeater. Round 1 took five nets (the four leaves and the upper net), added 5
+repeaters and 41 hold cells, and routed clean in 43 min. Round 2's extraction still found three
+leaves over: the half that stayed on each leaf buffer kept the same detoured wire to registers
+30 um away (``clknet_2_0`` of ``skid_clk``: 75.2 um, 33.5 um of M2 and 33.2 um of M3, 95.2 ps).
+The run was stopped in round 2's route.
+
+Attempt 2 (14c1772): on a leaf, every register more than 10 um from the leaf buffer moves, in
+groups within 20 um of each other, to a repeater at the group's centre; halving stays for upper
+nets. On the same database, round 1 takes the same five nets with six repeaters (three leaves
+move whole, one leaf in two groups, one register of the fifth leaf) and 36 hold cells.
+
+A ``make -n signoff``, meant to list the steps, ran the sign-off commands of both levels on
+the database before the stage, since make runs a recipe line that calls ``$(MAKE)`` even under
+``-n``; those runs' folders were emptied by later runs and no figure of them is used.
+
 Spacing on the R port nets, repair rounds in make (05e94b7)
 -----------------------------------------------------------
 
