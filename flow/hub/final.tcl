@@ -27,7 +27,35 @@ close $swaps
 # voltage has its own fillers, because a gap takes the implant of its row.
 set fillers {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 filler_placement $fillers
+
+# SUPPLY PINS
+# global_connect passes over dont_touch cells, and the clock-net repair holds its repeaters so,
+# which left their supply pins on no net (sign-off's grid check and drop analysis at 14c1772).
+# Every held cell is released for the connection and held again, and no supply pin may be left
+# unconnected.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "final: [llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
+puts "final: [llength $held] dont_touch cells connected to the supplies with the rest"
 check_placement -verbose
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
