@@ -14,7 +14,13 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
-| same, `signoff run signoff/irt_hub.toml -j 8` inside it | 2b5a309 | irt_hub | sign-off, running at the last README update: slack passes, electrical fails on one pin (`clock_pad_784/A`, 209.9 ps at SS, 202.6 at TT, 200.2 at FF) | – | – | – | n/a | – | – |
+| `make signoff THREADS=8` resumed on the clean clone at 1983fac (21:01 UTC), from the final stage | 1983fac | irt_hub | final and GDS; own extraction: 0 pins over 195 ps; then both sign-off runs (see the README for their state) | +27.5 | 0.0 | +6.0 (FF) | n/a | 0 | – |
+| same, resumed at 14c1772 (18:47 UTC), `signoff run signoff/irt_hub.toml -j 8` inside it | 14c1772 | irt_hub | sign-off, stopped after 721 s: electrical and clocks pass (no slew pin over 200 ps, clock slew within 60 ps), slack passes; grid FAIL and ir ERROR on the six repeaters' supply pins, on no net (`global_connect` passes over dont_touch cells; fixed in the final stage at 1983fac) | – | – | – | n/a | – | – |
+| same, `signoff run signoff/irt_slice.toml -j 8` inside it | 14c1772 | irt_slice | sign-off, SIGNOFF PASS, 29 pass | – | – | – | n/a | 0 | 15,159 die |
+| same, clock-net repair rounds clock1 to clock3 (`flow/hub/clock_eco.tcl`) | 14c1772 | irt_hub | clock1: five clock nets (leaves up to 93.5 ps, upper net 215.0 ps at SS), 6 repeaters, 36 hold cells, route clean in 40 min; clock2: no clock net over, 4 hold cells, 38 min; clock3: nothing; read at each round's start | +27.3, +27.5, +27.5 | 0.0 | +6.0, +4.7, +6.0 (FF) | n/a | 0 | – |
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 1aebf64 | both | CI, 11 of 11 steps pass, 994 s | – | – | – | – | – | – |
+| `make signoff THREADS=8` resumed on the clean clone at 1aebf64 (17:22 UTC), clock-net repair by halving | 1aebf64 | irt_hub | clock1: five nets halved, 5 repeaters, 41 hold cells, route clean in 43 min; clock2 found three leaves still over (95.2 ps on the half that stayed); stopped by hand in clock2's route | +27.3 | 0.0 | +6.0, -1.0 (FF) | n/a | 0 | – |
+| same, `signoff run signoff/irt_hub.toml -j 8` inside it | 2b5a309 | irt_hub | sign-off, stopped at the session's end after 737 s: slack passes; electrical fails on one pin (`clock_pad_784/A`, 209.9 ps at SS, 202.6 at TT, 200.2 at FF) and clocks on 20 register clock pins at TT (worst 90.6 ps, at most 60) | – | – | – | n/a | – | – |
 | same, `signoff run signoff/irt_slice.toml -j 8` inside it | 2b5a309 | irt_slice | sign-off, SIGNOFF PASS, 29 pass | +8.0 | 0.0 | +13.3 | n/a | 0 | 15,159 die |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 2af66b9 | both | CI, 11 of 11 steps pass, 997 s | – | – | – | – | – | – |
 | `make signoff THREADS=8` resumed on the clean clone at 7db4837 (11:25 UTC), fast-forwarded to 2b5a309 during round 1 with the build restamped, build under /var/cache | 2b5a309 | irt_hub | final and GDS (15:56 UTC); own extraction: two pins of the clock net `clknet_3_4_1_core_clk_free` over 200 ps (215.0, 200.7); then the slice's sign-off | +27.4 | 0.0 | +6.0 | n/a | 0 | – |
