@@ -61,8 +61,8 @@ the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 
-CI (`bash .ci/run`) passed on a clean clone of 2af66b9 with an empty HOME: 11 of 11 steps in
-997 s at 6 threads, beside the clean-clone run's slice sign-off.
+CI (`bash .ci/run`) passed on a clean clone of 1aebf64 with an empty HOME: 11 of 11 steps in
+994 s at 6 threads, beside the clean-clone run's clock-net repair.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator,
@@ -124,22 +124,21 @@ checkout, which has not run to the end.
   the DRC `tool:` row alone, the base's row. Its second post-route repair round put repeater
   chains on the nets that the router had taken round the spine's full horizontal tracks, which
   took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst).
-- `make signoff` has not run to the end on a clean checkout. The run on a clean clone was
-  started again at 7db4837 from the top's repair rounds (11:25 UTC, `THREADS=8`) and
-  fast-forwarded to 2b5a309 during round 1; the build's files were then restamped in their
-  order, content unchanged, so that make did not rebuild the base for the two changes that
-  the base's flow does not read (the repair rounds' new hook and the SDC's flat-timing
-  reference, both unset there). Its top: round 1 (1,273 cells; its route stopped twice on
-  DRT-1231 and was clean on the third attempt), round 2 (68 cells), round 3 (2 cells), round 4
-  found nothing; the final database reads setup +27.4 ps at SS and hold +6.0 ps at FF on our
-  own extraction, and two pins of one clock net (`clknet_3_4_1_core_clk_free`, a BUFx12f
-  driving 11 leaf buffers over 275 um of M4 and M5) read 215.0 and 200.7 ps, which the
-  rounds leave because they hold the clock nets. That is a miss for the base flow to repair
-  before the tree is frozen; a trial re-route of that net by the incremental global router,
-  with the clock layers set to M6-M7, kept it on M4 and M5 (211.3 ps estimated) and was not
-  pursued. The run's slice sign-off ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3
-  ps), and the top's sign-off, running when this README was last written, had passed slack and
-  failed electrical on that one pin (`clock_pad_784/A`, 209.9 ps at SS). Flat timing, the own
-  checks and revision B follow, and need the next session.
+- `make signoff` has not run to the end on a clean checkout. The run on a clean clone
+  (`THREADS=8`, build under /var/cache) was started again at 7db4837 from the top's repair
+  rounds and fast-forwarded to 2b5a309 during round 1 (the build's files restamped in their
+  order, content unchanged, for two changes that the base's flow does not read). Its top then
+  failed electrical on one pin of an upper clock net (`clock_pad_784/A`, 209.9 ps at SS) and
+  clocks on 20 register clock pins at TT (90.6 ps, at most 60): the global router gives a leaf
+  clock net the signal layers, and the leaves of one bank of completion output registers ran
+  30 um to their registers on detoured M2 and M3. The base flow now has a clock-net repair stage
+  after the data rounds (`flow/hub/clock_eco.tcl`, 14c1772), and the final stage connects the
+  supply pins of the stage's repeaters (1983fac). Resumed at those commits, the clean run's top
+  read, in a sign-off run stopped after 721 s, electrical, clocks and slack passed; its grid
+  check then failed on the repeaters' supply pins, which 1983fac fixes
+  (runs/hub_route.rst). The run was resumed at 1983fac from the final stage at 21:01 UTC; its
+  slice sign-off passed at 14c1772 (29 pass) and the state of its top sign-off is given in the
+  run table (runs/README.md). Revision B, flat timing of revision B and the hand-off views
+  follow in the same run and need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
