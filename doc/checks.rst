@@ -266,3 +266,18 @@ SRAMs' VDD and VSS pins, through both levels' placements, and fails on any
 marker that is not an edge of such a pad, on no marker, or on an input it
 cannot read. Its planted fault (``tests/checks/sram_pads``) has one marker
 on a pin and one moved 0.1 um off it.
+
+Stage guards
+~~~~~~~~~~~~
+
+Some faults stop the flow at the stage that makes them, rather than waiting
+for sign-off:
+
+- The top's final stage (``flow/hub/final.tcl``) stops with an error when
+  any cell's supply pin is on no net after ``global_connect``. That command
+  passes over dont_touch cells, which the clock-net repair's repeaters are.
+  On the clean build's clock-net repair database, with the repeaters left
+  dont_touch, the guard stopped on their 12 supply pins (1983fac); with them
+  released for the connection, it passed.
+- The clock-net repair (``flow/hub/clock_eco.tcl``) stops when a load of a
+  clock net has no timing pin, rather than skipping the net.
