@@ -280,4 +280,5 @@ for sign-off:
   dont_touch, the guard stopped on their 12 supply pins (1983fac); with them
   released for the connection, it passed.
 - The clock-net repair (``flow/hub/clock_eco.tcl``) stops when a load of a
-  clock net has no timing pin, rather than skipping the net.
+  clock net has no timing pin, rather than skipping the net. No input has
+  yet been made to exercise this stop, so it has not been seen to fail.
