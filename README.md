@@ -136,9 +136,13 @@ checkout, which has not run to the end.
   supply pins of the stage's repeaters (1983fac). Resumed at those commits, the clean run's top
   read, in a sign-off run stopped after 721 s, electrical, clocks and slack passed; its grid
   check then failed on the repeaters' supply pins, which 1983fac fixes
-  (runs/hub_route.rst). The run was resumed at 1983fac from the final stage at 21:01 UTC; its
-  slice sign-off passed at 14c1772 (29 pass) and the state of its top sign-off is given in the
-  run table (runs/README.md). Revision B, flat timing of revision B and the hand-off views
-  follow in the same run and need the next session.
+  (runs/hub_route.rst). The run was resumed at 1983fac from the final stage at 21:01 UTC
+  (final: setup +27.5 ps at SS, hold +6.0 ps at FF on our own extraction). Its slice sign-off
+  ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3 ps). Its top sign-off, running when
+  this README was last written (22:01 UTC), had passed every check but drc, which was still
+  running: electrical, clocks, slack, grid and ir among them. `make handoff-slice handoff-hub`
+  wrote the clean run's views of both from the same databases. Flat timing and the own checks
+  follow the top's run in `make signoff`, then revision B, its sign-off and the revision's
+  views, which need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| same run at 1983fac, `signoff run signoff/irt_hub.toml -j 8` inside it | 1983fac | irt_hub | sign-off, running at the last README update (22:01 UTC): 27 checks passed (electrical, clocks, slack, grid, ir, lvs, routing among them), drc running | – | – | – | n/a | – | – |
+| `make handoff-slice handoff-hub THREADS=4` in the clean clone, beside its sign-off runs | 1983fac | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 1983fac | both | CI, 11 of 11 steps pass, 980 s | – | – | – | – | – | – |
 | same run at 1983fac, `signoff run signoff/irt_slice.toml -j 8` inside it | 1983fac | irt_slice | sign-off, SIGNOFF PASS, 29 pass; port skew 27.4 ps, clock slew 45.0 ps, drop 0.28% (estimate), 35.1 mW (estimate) | +8.0 | 0.0 | +13.3 | n/a | 0 | 15,159 die |
 | `make signoff THREADS=8` resumed on the clean clone at 1983fac (21:01 UTC), from the final stage | 1983fac | irt_hub | final and GDS; own extraction: 0 pins over 195 ps; then both sign-off runs (see the README for their state) | +27.5 | 0.0 | +6.0 (FF) | n/a | 0 | – |
