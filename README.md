@@ -138,11 +138,12 @@ checkout, which has not run to the end.
   check then failed on the repeaters' supply pins, which 1983fac fixes
   (runs/hub_route.rst). The run was resumed at 1983fac from the final stage at 21:01 UTC
   (final: setup +27.5 ps at SS, hold +6.0 ps at FF on our own extraction). Its slice sign-off
-  ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3 ps). Its top sign-off, running when
-  this README was last written (22:01 UTC), had passed every check but drc, which was still
-  running: electrical, clocks, slack, grid and ir among them. `make handoff-slice handoff-hub`
-  wrote the clean run's views of both from the same databases. Flat timing and the own checks
-  follow the top's run in `make signoff`, then revision B, its sign-off and the revision's
-  views, which need the next session.
+  ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3 ps), and its top sign-off SIGNOFF OPEN
+  with 29 checks passed and the DRC `tool:` row alone open (5,436 M4.W.3 markers): setup
+  +26.5 ps at SS, hold +3.0 ps (shift at FF; +6.0 ps in func at FF), worst slew 179.7 ps, port
+  skew 40.7 ps, clock slew 44.6 ps at TT, drop 1.32% / 1.10% and 288.4 mW (both estimates).
+  `make handoff-slice handoff-hub` wrote the clean run's views of both from the same databases.
+  Flat timing and the own checks follow in `make signoff`, then revision B, its sign-off and the
+  revision's views, which need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,7 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
-| same run at 1983fac, `signoff run signoff/irt_hub.toml -j 8` inside it | 1983fac | irt_hub | sign-off, running at the last README update (22:01 UTC): 27 checks passed (electrical, clocks, slack, grid, ir, lvs, routing among them), drc running | – | – | – | n/a | – | – |
+| same run at 1983fac, `signoff run signoff/irt_hub.toml -j 8` inside it | 1983fac | irt_hub | sign-off, SIGNOFF OPEN, 29 pass, open on the DRC `tool:` row alone (5,436 M4.W.3 markers); worst slew 179.7 ps, port skew 40.7 ps, clock slew 44.6 ps at TT, drop 1.32% (estimate), 288.4 mW (estimate); drc took 3,012 s | +26.5 | 0.0 | +3.0 (shift FF; func FF +6.0) | n/a | 5,436 (`tool:` row) | 159,675 die |
 | `make handoff-slice handoff-hub THREADS=4` in the clean clone, beside its sign-off runs | 1983fac | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 1983fac | both | CI, 11 of 11 steps pass, 980 s | – | – | – | – | – | – |
 | same run at 1983fac, `signoff run signoff/irt_slice.toml -j 8` inside it | 1983fac | irt_slice | sign-off, SIGNOFF PASS, 29 pass; port skew 27.4 ps, clock slew 45.0 ps, drop 0.28% (estimate), 35.1 mW (estimate) | +8.0 | 0.0 | +13.3 | n/a | 0 | 15,159 die |
