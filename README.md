@@ -9,40 +9,44 @@ read unit and the register ring bridge.
 
 ![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the slice is signed off (SIGNOFF PASS, also with `--release`). The base top is not
-signed off: its sign-off run ends SIGNOFF OPEN and its release run FAIL, in both on the DRC
-`tool:` row alone. Revision B is not signed off either: since its second post-route repair round
-(build/revb_fb10, 2b5a309) its recorded sign-off run also ends SIGNOFF OPEN on the DRC `tool:`
-row alone, with every other check passed. Release 1.0 is made
-from the best routed database of each level and is not a signed-off release. The figures
-below come from the runs that each names, on the commits given there.**
+**Status: one `make signoff` on a clean clone (`THREADS=8`, resumed at commits up to 1983fac,
+see Open) signed off the slice (SIGNOFF PASS, 29 pass) and took the base top to SIGNOFF OPEN
+with 29 checks passed and the DRC `tool:` row alone open; flat timing, scan shift and every own
+check passed in the same run. The base top is therefore not signed off. Revision B is not signed
+off either: its recorded sign-off run (build/revb_fb10 on build/hub_fb6's base, 2b5a309) also
+ends SIGNOFF OPEN on the DRC `tool:` row alone, and it has not yet been built on the clean run's
+base. Release 1.0 is made from the best routed database of each level and is not a signed-off
+release. The figures below come from the runs that each names, on the commits given there.**
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest on the kit's
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
-it) are estimates. Runs: S is `signoff run signoff/irt_slice.toml --release -j 6` (fb05ff4,
-SIGNOFF PASS); T is `signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record`
-(4740434, SIGNOFF OPEN); B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record` (2b5a309, SIGNOFF OPEN), the best routed revision B; F is `make flat-timing` (911efa1) on
-the sign-off run of build/hub_fb6 at fb05ff4 and the slice's release run.
+it) are estimates. Runs: C is the clean-clone `make signoff THREADS=8` at 1983fac, with its
+`signoff run signoff/irt_slice.toml -j 8` (SIGNOFF PASS), `signoff run signoff/irt_hub.toml -j 8`
+(SIGNOFF OPEN), `make flat-timing` and the own checks; B is `signoff run
+signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record` (2b5a309,
+SIGNOFF OPEN), the best routed revision B, built on build/hub_fb6 (the base top of the earlier
+runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, setup +13.2 ps).
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (S) | OPEN, DRC `tool:` row only (T) | OPEN, DRC `tool:` row only, 29 pass (B) |
-| setup at SS | at least 0 | +14.7 ps (S) | +13.2 ps (T) | +6.7 ps (B) |
-| hold, worst corner | at least 0 | +12.2 ps at FF (S) | +2.3 ps, shift at FF (T) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (S) | met at SS, TT and FF (T) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 191.7 ps (S) | 0 over, worst 179.5 ps (T) | 0 over, worst 179.9 ps (B) |
-| port skew, clock slew | 55.6 ps, 60 ps | 26.5 ps, 45.0 ps (S) | 24.9 ps, 56.2 ps (T) | 26.3 ps, 56.2 ps (B) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (S, estimate) | 1.32% VDD, 1.10% VSS (T, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
-| power at SS, workload | | 35.1 mW (S, estimate) | 288.3 mW with the slices (T, estimate) | 288.5 mW with the slices (B, estimate) |
-| SLVT share | at most 25% of cells | 7.3% | 6.6% (7.3% over all levels; `make check-vt-share` on build/hub_fb6) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
-| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed | 528.5 x 302.1 um, 1.75 | unchanged |
-| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 | 159,675 um2 (T) | unchanged |
-| DRC, LVS | clean | clean (S) | LVS clean; 5,488 M4.W.3 markers, all on SRAM supply bars (T, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, as the base (B, `tool:` row) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (T's bench) | unchanged function (equivalence, B) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (B) |
+| setup at SS | at least 0 | +8.0 ps (C) | +26.5 ps (C) | +6.7 ps (B) |
+| hold, worst corner | at least 0 | +13.3 ps at FF (C) | +3.0 ps, shift at FF; +6.0 ps in func at FF (C) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (C) | met at SS, TT and FF (C) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 189.9 ps (C) | 0 over, worst 179.7 ps (C) | 0 over, worst 179.9 ps (B) |
+| port skew, clock slew | 55.6 ps, 60 ps | 27.4 ps, 45.0 ps (C) | 40.7 ps, 44.6 ps (C) | 26.3 ps, 56.2 ps (B) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (C, estimate) | 1.32% VDD, 1.10% VSS (C, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
+| power at SS, workload | | 35.1 mW (C, estimate) | 288.4 mW with the slices (C, estimate) | 288.5 mW with the slices (B, estimate) |
+| SLVT share | at most 25% of cells | 7.3% (C) | 6.5% (7.2% over all levels) (C) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
+| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed (C) | 528.5 x 302.1 um, 1.75 (C) | unchanged |
+| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (C) | 159,675 um2 (C) | unchanged |
+| DRC, LVS | clean | clean (C) | LVS clean; 5,436 M4.W.3 markers, all on SRAM supply bars (C, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, all on SRAM supply bars (B, `tool:` row) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (C's bench) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
-| flat timing with the slices | at least 0 | | func SS +13.2 / +9.9 ps, func FF hold +6.3 ps, shift SS / FF hold +10.2 / +2.3 ps (F) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
+| flat timing with the slices | at least 0 | | func SS +8.0 / hold +12.2 ps, func FF hold +6.1 ps, shift SS / FF hold +11.0 / +3.0 ps (C) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
+| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (build/revb_fb10) |
 | instances changed by the ECO | at most 1,500 | | | 818: 674 added, 3 removed, 11 resized, 130 moved (`make check-revb-count` on build/revb_fb10) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
 
@@ -116,15 +120,17 @@ checkout, which has not run to the end.
 
 ## Open
 
-- Base top: SIGNOFF OPEN on the DRC `tool:` row alone. The M4.W.3 markers (5,488, again with
-  signoff 1.6d) lie on the slices' via pads on the SRAMs' M4 supply bars, inside the SRAM
-  outlines that the slice's own run leaves out, and `make check-sram-pads` places 5,488 of
-  5,488 on such a bar. Its release run (`--release`, c791567) fails on that row only, 29 pass.
+- Base top: SIGNOFF OPEN on the DRC `tool:` row alone. The M4.W.3 markers lie on the slices'
+  via pads on the SRAMs' M4 supply bars, inside the SRAM outlines that the slice's own run
+  leaves out. Tried again with signoff 1.6d in the clean-clone run at 1983fac: 5,436 markers,
+  and `make check-sram-pads` places 5,436 of 5,436 on such a bar (on build/hub_fb6: 5,488 of
+  5,488). Its release run on build/hub_fb6 (`--release`, c791567) fails on that row only, 29 pass.
 - Revision B is not signed off: its recorded run on build/revb_fb10 (2b5a309) is SIGNOFF OPEN on
   the DRC `tool:` row alone, the base's row. Its second post-route repair round put repeater
   chains on the nets that the router had taken round the spine's full horizontal tracks, which
-  took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst).
-- `make signoff` has not run to the end on a clean checkout. The run on a clean clone
+  took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst). It is
+  built on build/hub_fb6, not on the clean run's base.
+- `make signoff` has run on a clean clone through the base levels, not yet to the end. The run
   (`THREADS=8`, build under /var/cache) was started again at 7db4837 from the top's repair
   rounds and fast-forwarded to 2b5a309 during round 1 (the build's files restamped in their
   order, content unchanged, for two changes that the base's flow does not read). Its top then
@@ -133,17 +139,13 @@ checkout, which has not run to the end.
   clock net the signal layers, and the leaves of one bank of completion output registers ran
   30 um to their registers on detoured M2 and M3. The base flow now has a clock-net repair stage
   after the data rounds (`flow/hub/clock_eco.tcl`, 14c1772), and the final stage connects the
-  supply pins of the stage's repeaters (1983fac). Resumed at those commits, the clean run's top
-  read, in a sign-off run stopped after 721 s, electrical, clocks and slack passed; its grid
-  check then failed on the repeaters' supply pins, which 1983fac fixes
-  (runs/hub_route.rst). The run was resumed at 1983fac from the final stage at 21:01 UTC
-  (final: setup +27.5 ps at SS, hold +6.0 ps at FF on our own extraction). Its slice sign-off
-  ended SIGNOFF PASS (29 pass; setup +8.0 ps, hold +13.3 ps), and its top sign-off SIGNOFF OPEN
-  with 29 checks passed and the DRC `tool:` row alone open (5,436 M4.W.3 markers): setup
-  +26.5 ps at SS, hold +3.0 ps (shift at FF; +6.0 ps in func at FF), worst slew 179.7 ps, port
-  skew 40.7 ps, clock slew 44.6 ps at TT, drop 1.32% / 1.10% and 288.4 mW (both estimates).
-  `make handoff-slice handoff-hub` wrote the clean run's views of both from the same databases.
-  Flat timing and the own checks follow in `make signoff`, then revision B, its sign-off and the
-  revision's views, which need the next session.
+  supply pins of the stage's repeaters (1983fac); make resumed from each changed stage
+  (runs/hub_route.rst). At 1983fac (resumed from the final stage at 21:01 UTC) the slice's
+  sign-off ended SIGNOFF PASS and the top's SIGNOFF OPEN on the `tool:` row alone (column C
+  above), and flat timing in both modes at SS and FF, scan shift through every chain of both
+  routed databases, the floorplan, SLVT-share, reset X, bench-figure and SRAM-pad checks all
+  passed. `make handoff-slice handoff-hub` wrote the clean run's base views beside it. The run
+  then went on to revision B (its ECO route was running at 22:37 UTC); revision B on this base,
+  its sign-off, checks and views need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
