@@ -7,7 +7,7 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-![routed top: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
+![routed top of the clean-clone make signoff at 1983fac: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: one `make signoff` on a clean clone (`THREADS=8`, resumed at commits up to 1983fac,
 see Open) signed off the slice (SIGNOFF PASS, 29 pass) and took the base top to SIGNOFF OPEN

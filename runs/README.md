@@ -324,4 +324,4 @@ RTL freeze: commit 8212071 (bench at b774a23). Every RTL change after it needs a
 report, a review finding or a failing test.
 
 Pictures: `irt_slice_place.png` (placed slice), `irt_slice_route.png` (routed slice),
-`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top).
+`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top, written by the final stage of the clean-clone `make signoff` at 1983fac).
