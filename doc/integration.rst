@@ -30,21 +30,24 @@ Status
      - run
      - commit
    * - ``irt_slice``
-     - SIGNOFF PASS, also with the release bars
-     - ``signoff run signoff/irt_slice.toml --release -j 1``
-     - e34a8e8
+     - SIGNOFF PASS
+     - ``signoff run signoff/irt_slice.toml -j 8`` in the clean-clone ``make signoff``
+       (earlier: ``--release -j 1`` at e34a8e8, SIGNOFF PASS)
+     - 1983fac
    * - ``irt_hub`` (base)
      - SIGNOFF OPEN (DRC ``tool:`` row), not signed off
-     - ``signoff run signoff/irt_hub.toml -D hub=build/hub_fb6 -j 8 --record``
-     - 4740434
+     - ``signoff run signoff/irt_hub.toml -j 8`` in the clean-clone ``make signoff``
+       (earlier: on build/hub_fb6 with ``--record`` at 4740434, also OPEN on that row)
+     - 1983fac
    * - ``irt_hub_revb``
      - SIGNOFF OPEN (DRC ``tool:`` row), not signed off
      - ``make revb`` and ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --record``
      - 2b5a309
 
-The base top passes slack (setup +13.2 ps at SS, hold +2.3 ps), slew (worst
-179.5 ps at SS), clocks, LVS, routing, drop and its goals, and with the
-slice's release run on the present GDS it passes the levels check too. It
+In the clean-clone run the base top passes slack (setup +26.5 ps at SS,
+hold +3.0 ps), slew (worst 179.7 ps at SS), clocks, LVS, routing, drop and
+its goals, and with the same run's slice sign-off it passes the levels check
+too. It
 keeps the DRC row that the sign-off command reads inside the slices' SRAM
 outlines. Revision B is routed clean, changes 818 instances and keeps every
 pin but the delivery pins. In the sign-off command's run on build/revb_fb10
@@ -388,7 +391,9 @@ cell derate of 0.90, as the hub's SDC does for the slices. With the chip's
 ``make handoff-slice`` has written every view of the slice from its routed
 database (at e74088b, on the database of the slice flow of 0bb5800).
 ``make handoff-hub`` has written the views of the base top from
-``build/hub_fb6`` (at b33b6b0), and ``make handoff-revb`` those of revision B
+``build/hub_fb6`` (at b33b6b0), and again from the clean-clone run's top at
+1983fac with that run's slice (``make handoff-slice handoff-hub`` in the same
+checkout), and ``make handoff-revb`` those of revision B
 from ``build/revb_fb10`` (at 2b5a309), each level's database named with
 ``HANDOFF_HUB_DB`` and ``HANDOFF_REVB_DB``. Neither top is signed off, so
 their views come from the best routed databases, as listed under Status.
