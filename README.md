@@ -115,8 +115,9 @@ ends SIGNOFF FAIL with 30 checks passed, record among them, and drc alone failed
 row, which the release bars count), as the base's release run does; the hand-off views of
 revision B were written again from it. Release 1.0 and its tag stay as they were.
 
-The figures in the table above come from these runs, not from one `make signoff` on a clean
-checkout, which has not run to the end.
+The release's databases are those of these runs. The slice and base-top figures in the table
+above come since from the clean-clone `make signoff` at 1983fac (run C), whose databases were
+built after release 1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
