@@ -146,7 +146,9 @@ built after release 1.0 and are not its databases; revision B's come from run B.
   above), and flat timing in both modes at SS and FF, scan shift through every chain of both
   routed databases, the floorplan, SLVT-share, reset X, bench-figure and SRAM-pad checks all
   passed. `make handoff-slice handoff-hub` wrote the clean run's base views beside it. The run
-  then went on to revision B (its ECO route was running at 22:37 UTC); revision B on this base,
-  its sign-off, checks and views need the next session.
+  then went on to revision B on this base: its ECO routed clean in 79 min, and its first repair
+  round (setup -112.8 ps at SS before the round, 90 cells added) was routing when this README
+  was last written (00:02 UTC). Revision B's repair rounds, sign-off, checks and views on this
+  base need the next session.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -15,7 +15,7 @@ from a record or from the message of a commit.
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 449cdd2 | both | CI, 11 of 11 steps pass, 963 s | – | – | – | – | – | – |
-| same run at 1983fac, revision B (`make revb signoff-revb`) on the clean base | 1983fac | irt_hub_revb | ECO detailed route, running at the last README update (22:37 UTC) | – | – | – | n/a | – | – |
+| same run at 1983fac, revision B (`make revb signoff-revb`) on the clean base | 1983fac | irt_hub_revb | ECO: 132 delivery pins east, 398 repeaters, 136 port cells moved; ECO detailed route clean in 79 min (peak 23.1 GB); repair round 1 read setup -112.8 ps at SS, hold +4.5 ps at FF, added 86 long-wire repeaters, 2 port repeaters and 2 hold cells, and its route was running when the session stopped (00:02 UTC) | -112.8 (round 1, before) | 0.0 | +4.5 (FF) | n/a | 0 (ECO route) | – |
 | same run at 1983fac, own checks and flat timing after the sign-off runs | 1983fac | both | flat timing func SS setup +8.0 / hold +12.2 ps, func FF hold +6.1 ps, shift SS / FF hold +11.0 / +3.0 ps, all PASS; floorplan PASS; SLVT 7.3% slice, 6.5% top, 7.2% all; reset X 0 of 489 samples on 10 outputs; scan shift slice 4 chains (5,866 flops), top 41 chains (57,491 flops), 0 failing; bench figures 9 and 265 cycles PASS; SRAM pads 5,436 of 5,436 PASS | +8.0 (flat) | 0.0 | +3.0 (flat shift FF) | n/a | – | – |
 | same run at 1983fac, `signoff run signoff/irt_hub.toml -j 8` inside it | 1983fac | irt_hub | sign-off, SIGNOFF OPEN, 29 pass, open on the DRC `tool:` row alone (5,436 M4.W.3 markers); worst slew 179.7 ps, port skew 40.7 ps, clock slew 44.6 ps at TT, drop 1.32% (estimate), 288.4 mW (estimate); drc took 3,012 s | +26.5 | 0.0 | +3.0 (shift FF; func FF +6.0) | n/a | 5,436 (`tool:` row) | 159,675 die |
 | `make handoff-slice handoff-hub THREADS=4` in the clean clone, beside its sign-off runs | 1983fac | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
