@@ -14,8 +14,8 @@ see Open) signed off the slice (SIGNOFF PASS, 29 pass) and took the base top to 
 with 29 checks passed and the DRC `tool:` row alone open; flat timing, scan shift and every own
 check passed in the same run. The base top is therefore not signed off. Revision B is not signed
 off either: its recorded sign-off run (build/revb_fb10 on build/hub_fb6's base, 2b5a309) also
-ends SIGNOFF OPEN on the DRC `tool:` row alone, and it has not yet been built on the clean run's
-base. Release 1.0 is made from the best routed database of each level and is not a signed-off
+ends SIGNOFF OPEN on the DRC `tool:` row alone; its build on the clean run's base was in its first
+repair round when this session stopped. Release 1.0 is made from the best routed database of each level and is not a signed-off
 release. The figures below come from the runs that each names, on the commits given there.**
 
 ## Targets and results
