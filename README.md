@@ -65,8 +65,8 @@ runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, se
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 
-CI (`bash .ci/run`) passed on a clean clone of 449cdd2 with an empty HOME: 11 of 11 steps in
-963 s at 6 threads, beside the clean-clone run's revision B route.
+CI (`bash .ci/run`) passed on a clean clone of 418312d with an empty HOME: 11 of 11 steps in
+1,245 s at 6 threads, beside the clean-clone run's revision B repair round.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator,
