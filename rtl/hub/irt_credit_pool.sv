@@ -7,6 +7,8 @@ module irt_credit_pool (
   input  logic [7:0] request1,
   input  logic       backlog0,
   input  logic       backlog1,
+  input  logic [7:0] backlog_request0,
+  input  logic [7:0] backlog_request1,
   input  logic [7:0] credit_return,
   output logic       grant0,
   output logic       grant1
@@ -18,6 +20,8 @@ module irt_credit_pool (
   logic [7:0][COUNT_W-1:0] count_q;
   logic [7:0]              take0;
   logic [7:0]              take1;
+  logic [7:0]              behind0;
+  logic [7:0]              behind1;
   logic                    head1_older;
   logic                    head0_valid;
   logic                    head1_valid;
@@ -33,16 +37,24 @@ module irt_credit_pool (
   // first. The older head needs one credit. The younger goes in the same cycle
   // only if it is stream 1 and a second credit is left. Equal ages count stream 0
   // as the older.
+  // A head also waits while the other stream's skid entry, behind that stream's
+  // own head, holds an older message for the same slice: that message cannot
+  // move in this cycle, and a device's messages keep arrival order across both
+  // streams. Stream 1's entry is older than stream 0's head when both of stream
+  // 1's held messages are; stream 0's entry is older than stream 1's head when
+  // no stream-1 message is older than that entry.
   assign head1_older = head_older_q != 2'd0;
+  assign behind0 = (head_older_q == 2'd2) ? backlog_request1 : 8'b0;
+  assign behind1 = (backlog_older_q == 2'd0) ? backlog_request0 : 8'b0;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       if (request0[s] & request1[s]) begin
-        take0[s] = ~head1_older & (count_q[s] != '0);
-        take1[s] = head1_older ? (count_q[s] != '0) : (count_q[s] > COUNT_W'(1));
+        take0[s] = ~head1_older & (count_q[s] != '0) & ~behind0[s];
+        take1[s] = ~behind1[s] & (head1_older ? (count_q[s] != '0) : (count_q[s] > COUNT_W'(1)));
       end else begin
-        take0[s] = request0[s] & (count_q[s] != '0);
-        take1[s] = request1[s] & (count_q[s] != '0);
+        take0[s] = request0[s] & (count_q[s] != '0) & ~behind0[s];
+        take1[s] = request1[s] & (count_q[s] != '0) & ~behind1[s];
       end
     end
   end

@@ -55,6 +55,7 @@ module irt_hub (
 
   // RESETS
   logic                                  core_open;
+  logic                                  ring_open;
   logic                                  ring_reset_n;
   logic [7:0]                            slice_reset_n;
   logic                                  west_reset_n;
@@ -67,6 +68,8 @@ module irt_hub (
   logic [7:0]                            request1;
   logic                                  backlog0;
   logic                                  backlog1;
+  logic [7:0]                            backlog_request0;
+  logic [7:0]                            backlog_request1;
   logic                                  grant0;
   logic                                  grant1;
   logic [7:0]                            steer0_valid;
@@ -141,6 +144,7 @@ module irt_hub (
     .ring_rst_n     (ring_rst_n),
     .test_mode      (test_mode),
     .core_open      (core_open),
+    .ring_open      (ring_open),
     .ring_reset_n   (ring_reset_n),
     .slice_reset_n  (slice_reset_n),
     .west_reset_n   (west_reset_n),
@@ -159,6 +163,7 @@ module irt_hub (
     .ing_msg          (ing0_msg),
     .head_request     (request0),
     .head_backlog     (backlog0),
+    .backlog_request  (backlog_request0),
     .head_grant       (grant0),
     .steer_valid      (steer0_valid),
     .steer_msg        (steer0_msg)
@@ -174,6 +179,7 @@ module irt_hub (
     .ing_msg          (ing1_msg),
     .head_request     (request1),
     .head_backlog     (backlog1),
+    .backlog_request  (backlog_request1),
     .head_grant       (grant1),
     .steer_valid      (steer1_valid),
     .steer_msg        (steer1_msg)
@@ -182,16 +188,18 @@ module irt_hub (
   assign accept0 = ing0_valid & ing0_ready;
 
   irt_credit_pool u_credit_pool (
-    .clk           (core_clk),
-    .rst_n         (west_reset_n),
-    .accept0       (accept0),
-    .request0      (request0),
-    .request1      (request1),
-    .backlog0      (backlog0),
-    .backlog1      (backlog1),
-    .credit_return (credit_return),
-    .grant0        (grant0),
-    .grant1        (grant1)
+    .clk              (core_clk),
+    .rst_n            (west_reset_n),
+    .accept0          (accept0),
+    .request0         (request0),
+    .request1         (request1),
+    .backlog0         (backlog0),
+    .backlog1         (backlog1),
+    .backlog_request0 (backlog_request0),
+    .backlog_request1 (backlog_request1),
+    .credit_return    (credit_return),
+    .grant0           (grant0),
+    .grant1           (grant1)
   );
 
   // SPINE STAGES
@@ -303,6 +311,7 @@ module irt_hub (
   irt_ring_stop u_ring_stop (
     .clk             (ring_clk),
     .rst_n           (ring_reset_n),
+    .port_open       (ring_open),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),

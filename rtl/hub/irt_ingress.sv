@@ -9,6 +9,7 @@ module irt_ingress (
   input  logic [irt_pkg::MSG_W-1:0] ing_msg,
   output logic [7:0]                head_request,
   output logic                      head_backlog,
+  output logic [7:0]                backlog_request,
   input  logic                      head_grant,
   output logic [7:0]                steer_valid,
   output logic [irt_pkg::MSG_W-1:0] steer_msg
@@ -19,7 +20,9 @@ module irt_ingress (
   logic [irt_pkg::MSG_W-1:0] held_msg;
   // Only the slice bits of the hash are used here, the slice folds its own device index.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [irt_pkg::MSG_W-1:0] skid_msg;
   logic [9:0]                hash;
+  logic [9:0]                skid_hash;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]                slice_select;
   logic [7:0]                steer_valid_q;
@@ -40,7 +43,8 @@ module irt_ingress (
     .in_data   (ing_msg),
     .out_valid (held_valid),
     .out_ready (head_grant),
-    .out_data  (held_msg)
+    .out_data  (held_msg),
+    .skid_data (skid_msg)
   );
 
   assign ing_ready = register_ready & port_open;
@@ -52,6 +56,10 @@ module irt_ingress (
   assign hash = irt_pkg::requester_hash(held_msg[63:48]);
   assign slice_select = 8'b0000_0001 << hash[2:0];
   assign head_request = held_valid ? slice_select : 8'b0;
+
+  // The credit check compares the skid entry's slice with the other stream's head.
+  assign skid_hash = irt_pkg::requester_hash(skid_msg[63:48]);
+  assign backlog_request = head_backlog ? (8'b0000_0001 << skid_hash[2:0]) : 8'b0;
 
   // STEER REGISTER
   irt_clock_gate u_steer_gate (

@@ -6,6 +6,7 @@ module irt_reset_tree (
   input  logic       ring_rst_n,
   input  logic       test_mode,
   output logic       core_open,
+  output logic       ring_open,
   output logic       ring_reset_n,
   output logic [7:0] slice_reset_n,
   output logic       west_reset_n,
@@ -20,6 +21,8 @@ module irt_reset_tree (
   localparam logic [7:0] SLICE_EAST = 8'b1100_1100;
 
   logic              core_synced;
+  logic              ring_synced;
+  logic              ring_q;
   logic              trunk_q;
   logic [1:0]        branch_q;
   logic [LEAVES-1:0] leaf_q;
@@ -36,7 +39,7 @@ module irt_reset_tree (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .test_mode (test_mode),
-    .rst_n     (ring_reset_n)
+    .rst_n     (ring_synced)
   );
 
   // CORE TREE
@@ -64,6 +67,18 @@ module irt_reset_tree (
       leaf_q[l] <= branch_q[UNIT_EAST[l]];
     end
   end
+
+  // RING RESET
+  // The ring side's logic takes its reset one register after the synchronizer, so that it is
+  // asserted on a ring_clk edge, as the core tree's is on a core_clk edge. The port gate takes
+  // the synchronizer output itself.
+  (* keep *)
+  always_ff @(posedge ring_clk) begin
+    ring_q <= ring_synced;
+  end
+
+  assign ring_open = ring_synced;
+  assign ring_reset_n = ring_q;
 
   assign core_open = core_synced;
   for (genvar s = 0; s < 8; s++) begin : gen_slice

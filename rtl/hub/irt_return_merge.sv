@@ -22,6 +22,10 @@ module irt_return_merge #(
   logic                  take;
   logic [WIDTH-1:0]      pick_data;
   logic                  register_valid;
+  // The skid entry is looked at only by the ingress streams' credit check.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0]      skid_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // RETURN QUEUES
   for (genvar s = 0; s < 8; s++) begin : gen_queue
@@ -76,7 +80,8 @@ module irt_return_merge #(
     .in_data   (pick_data),
     .out_valid (register_valid),
     .out_ready (out_ready & port_open),
-    .out_data  (out_data)
+    .out_data  (out_data),
+    .skid_data (skid_entry)
   );
 
   assign out_valid = register_valid & port_open;

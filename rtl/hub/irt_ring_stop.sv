@@ -2,6 +2,7 @@
 module irt_ring_stop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_open,
   input  logic        scan_en,
 
   input  logic        ring_in_valid,
@@ -64,25 +65,32 @@ module irt_ring_stop (
   logic        out_last_q;
   logic [31:0] out_word_q;
   logic [31:0] out_next_q;
+  // The skid entry is looked at only by the ingress streams' credit check.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] skid_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // INPUT SKID
-  // rst_n also gates the ports, because it falls asynchronously and the
-  // registers behind the ports take it only at the next edge.
+  // rst_n is asserted on a clock edge. port_open falls with the reset pin and
+  // gates both handshakes of the ports until then; what the registers take in
+  // those cycles is cleared by rst_n and never reaches the request FIFO, whose
+  // write side takes the same rst_n.
   irt_skid_register #(
     .WIDTH (32)
   ) u_input_register (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (ring_in_valid & rst_n),
+    .in_valid  (ring_in_valid & port_open),
     .in_ready  (input_ready),
     .in_data   (ring_in_data),
     .out_valid (word_valid),
     .out_ready (word_take),
-    .out_data  (word)
+    .out_data  (word),
+    .skid_data (skid_entry)
   );
 
-  assign ring_in_ready = input_ready & rst_n;
+  assign ring_in_ready = input_ready & port_open;
 
   // PACKET ASSEMBLY
   // Word 0 waits in the header register, and the packet is handled as a
@@ -189,7 +197,7 @@ module irt_ring_stop (
   // OUTPUT
   // A packet is loaded whole and its two words leave back to back, answers
   // first.
-  assign output_ready = ring_out_ready & rst_n;
+  assign output_ready = ring_out_ready & port_open;
   assign output_free = ~out_valid_q | (output_ready & out_last_q);
   assign load_answer = output_free & answer_valid_q;
   assign load_forward = output_free & ~answer_valid_q & packet_valid & ~for_hub;
@@ -219,7 +227,7 @@ module irt_ring_stop (
     end
   end
 
-  assign ring_out_valid = out_valid_q & rst_n;
+  assign ring_out_valid = out_valid_q & port_open;
   assign ring_out_data = out_word_q;
 
 endmodule

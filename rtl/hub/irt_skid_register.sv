@@ -10,7 +10,8 @@ module irt_skid_register #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] skid_data          // the entry behind out_data, valid while in_ready is low
 );
 
   logic             ready_q;
@@ -73,5 +74,6 @@ module irt_skid_register #(
   assign in_ready = ready_q;
   assign out_valid = main_valid_q;
   assign out_data = main_q;
+  assign skid_data = skid_q;
 
 endmodule

@@ -39,7 +39,10 @@ module irt_output_queue #(
   logic             send;
   logic [WIDTH-1:0] send_data;
 
-  assign can_send = credits != '0;
+  // A credit captured from the top counts in the cycle after its capture, before it is added,
+  // so the loop to the top's return queue and back takes 4 cycles and 4 credits keep one
+  // message a cycle moving.
+  assign can_send = (credits != '0) || credit_captured;
   assign queue_empty = count == '0;
   assign bypass = can_send && queue_empty;
   assign pop = can_send && !queue_empty;
