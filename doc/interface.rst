@@ -455,11 +455,14 @@ A packet for stop 5 is answered with error status when:
 * its address has bit 15 set or falls outside the register map,
 * it writes a read-only register, or writes COMMAND with an op that is not
   listed,
-* the core is in reset when it arrives, or a core reset loses it.
+* the stop takes it up while the core is in reset or in the first 8
+  ``ring_clk`` cycles after the core leaves reset, or a core reset loses it.
 
-Such a packet changes nothing. The hub handles one request for stop 5 at a
-time and answers requests in arrival order, so a read after a write to the
-same register returns the written value.
+Such a packet changes nothing, except that a request that a core reset loses
+after it reached the core may already have taken effect. The hub handles one
+request for stop 5 at a time and takes up the next when the previous answer
+starts on ``ring_out``. It answers requests in arrival order, so a read after
+a write to the same register returns the written value.
 
 Register map
 ~~~~~~~~~~~~
@@ -638,7 +641,9 @@ follows, or the order is free.
      - ``core_rst_n`` is ARESETn (DR-7). The memory side drops the reads,
        and IDs are reused after the reset without an old beat returning.
    * - ``core_rst_n`` against a ring request for the hub
-     - The request is answered with error status while the ring is up.
+     - The request is answered with error status while the ring is up. A
+       request lost after it reached the core may already have taken
+       effect.
    * - ``ring_rst_n`` against a request in the core
      - The request takes effect and its response is dropped.
 
