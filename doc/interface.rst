@@ -428,7 +428,8 @@ Register ring
 -------------
 
 The hub is stop 5 on the chip's register ring, on ``ring_clk``. Each
-direction carries packets of two 32-bit words, word 0 first. The hub sends
+direction carries packets of two 32-bit words, word 0 first. An upstream
+stop may leave idle cycles between the two words. The hub sends
 the two words of a packet one after the other on ``ring_out``, with no word
 of another packet between them.
 

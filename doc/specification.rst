@@ -373,7 +373,8 @@ Register ring
 
 The hub is one stop on the chip's register ring, on ``ring_clk``. Each
 direction is a valid/ready stream of 32-bit words. Every packet has two words,
-and the hub never splits a packet.
+and the hub never splits a packet. An upstream stop may leave idle cycles
+between the two words.
 
 Request packet:
 
