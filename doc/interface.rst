@@ -521,10 +521,13 @@ its arrival in the slice to the end of its part of the walk.
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Cached leaves are protected by SEC-DED. A single-bit error found by a lookup
-is corrected and counted in ECC_COUNT[15:0]. A double-bit error drops the
-line and is counted in ECC_COUNT[31:16]. In both cases the message reads the
-leaf again unless another copy hits cleanly, so no error changes a result.
+Cached leaves are protected by SEC-DED. A lookup checks every valid line of
+its set, whatever its tag. It drops each line with a double-bit error and
+corrects the lowest way with a single-bit error, and counts each in ECC_COUNT
+(corrections in [15:0], double-bit errors in [31:16]). Another single-bit line
+of the set is corrected by a later lookup. A message whose own line has an
+error reads the leaf again unless another copy hits cleanly, so no error
+changes a result.
 
 When ERROR_INJECT[0] is set, the slice's next install flips the bit at
 [7:2] (and the bit at [13:8] when [1] is set) in each word it writes, then

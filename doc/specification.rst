@@ -345,11 +345,13 @@ the pending queue meet in one cycle. The RTL follows these rules:
 SEC-DED
 -------
 
-A hit needs a clean word in the hitting way. A single-bit error in a valid
-line found by a lookup is corrected in stage 7 and the corrected word is
-written back in the next stage-5 slot. A double-bit error clears the line's
-valid bit. In both cases the message takes the miss path unless another way
-hits cleanly. ``ECC_COUNT`` counts both kinds.
+A hit needs a clean word in the hitting way. A lookup checks every valid line
+of its set, whatever its tag. It drops each line with a double-bit error and
+corrects the lowest way with a single-bit error, and counts each in
+``ECC_COUNT``. The correction is made in stage 7 and the corrected word is
+written back in the next stage-5 slot. Another single-bit line of the set is
+corrected by a later lookup. A message whose own line has an error takes the
+miss path unless another way hits cleanly.
 
 The error-injection register corrupts one bit (or two) of every word of the
 next install, so that the bench can reach both cases.
