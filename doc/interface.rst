@@ -484,7 +484,8 @@ reg          name           mode meaning
 0x101        SCRUB_STATUS   R    [4:0] commands in the walk (0 to 16)
 0x102        SCRUB_LENGTH   R    [15:0] cycles of the last completed command
 0x103        ERROR_INJECT   RW   [0] armed, [1] double, [7:2] first bit,
-                                 [13:8] second bit. [0] clears after use.
+                                 [13:8] second bit. [0] clears after the
+                                 slice's next install that writes a word.
 0x104        ECC_COUNT      RW   [15:0] corrected, [31:16] double-bit errors,
                                  each saturating. A write clears both.
 ============ ============== ==== ============================================
@@ -529,9 +530,10 @@ of the set is corrected by a later lookup. A message whose own line has an
 error reads the leaf again unless another copy hits cleanly, so no error
 changes a result.
 
-When ERROR_INJECT[0] is set, the slice's next install flips the bit at
-[7:2] (and the bit at [13:8] when [1] is set) in each word it writes, then
-clears [0]. Bit numbers count in the 64-bit cache word, where bit 0 is the
+When ERROR_INJECT[0] is set, the slice's next install that writes a word
+flips the bit at [7:2] (and the bit at [13:8] when [1] is set) in each word
+it writes, then clears [0]. With [1] set and equal bit numbers, one bit is
+flipped. Bit numbers count in the 64-bit cache word, where bit 0 is the
 overall parity and bits 1 to 63 are Hamming positions 1 to 63.
 
 Resets

@@ -354,7 +354,8 @@ corrected by a later lookup. A message whose own line has an error takes the
 miss path unless another way hits cleanly.
 
 The error-injection register corrupts one bit (or two) of every word of the
-next install, so that the bench can reach both cases.
+slice's next install that writes a word, so that the bench can reach both
+cases.
 
 Order rules
 -----------
@@ -411,7 +412,8 @@ address      name           mode meaning
 0x101        SCRUB_STATUS   R    [4:0] commands in the walk
 0x102        SCRUB_LENGTH   R    [15:0] cycles of the last completed command
 0x103        ERROR_INJECT   RW   [0] armed, [1] double, [7:2] first bit,
-                                 [13:8] second bit; clears [0] after use
+                                 [13:8] second bit. [0] clears after the
+                                 slice's next install that writes a word.
 0x104        ECC_COUNT      RW   [15:0] corrected, [31:16] double-bit errors;
                                  saturating; a write clears both
 ============ ============== ==== ============================================
