@@ -473,8 +473,9 @@ Software brings the hub up as follows:
 * write all 1,024 device table entries (128 in each of the eight slices)
   after power-up and before ingress traffic, with enable = 0 for unused
   slots, because the device table has no reset,
-* after changing a leaf table in host memory, write an invalidate for the
-  device, because cached leaves do not follow memory,
+* after changing a leaf, or an entry's ``leaf_base`` or requester, write an
+  invalidate for the device, because cached leaves follow neither host memory
+  nor table writes,
 * hot-remove a device before it is detached.
 
 Throughput condition
@@ -497,5 +498,5 @@ What the chip must keep
 * ``scan_en`` and ``test_mode`` low in functional operation, and both reset
   pins high while the 41 chains shift at 10 ns from the east edge.
 * The keep-out, the bump plan, and the port drivers and loads above.
-* Device table writes after power-up, and an invalidate after each leaf
-  table change.
+* Device table writes after power-up, and an invalidate after each change
+  of a leaf, or of an entry's ``leaf_base`` or requester.

@@ -385,9 +385,9 @@ index ``D`` and event ``E`` the set is ``{E[7:2] ^ G, E[1:0]}``, with
 MSI-X numbering (events 0 to 7 on each device) the 1,024 leaves of 128
 devices fill the 1,024 lines of a slice, so a warm cache hits on all
 messages. Only present leaves with zero reserved bits at or below
-``max_event`` are installed. Cached leaves do not follow later writes to host
-memory, so software that changes a leaf must invalidate the device (see
-Commands).
+``max_event`` are installed. Cached leaves follow neither host memory nor
+table writes, so software invalidates the device after changing a leaf, or an
+entry's ``leaf_base`` or requester (see Commands).
 
 The device table has no reset. After power-up, software writes each entry
 that a requester can fold onto before it lets traffic in, with enable = 0
