@@ -419,8 +419,9 @@ The hub is an AXI4 master with the read channels only. Its reads are single
   all outstanding reads while ``core_rst_n`` is low, so that no beat of a
   read issued before a reset arrives after it.
 
-A later miss in a sector whose read is outstanding and not stale joins that
-read and issues no read of its own. The hub can still read one sector more
+A later miss of the same device in a sector whose read is outstanding and not
+stale joins that read and issues no read of its own. Devices that share a
+leaf table each read it. The hub can still read one sector more
 than once (after an eviction, a stale read or an error beat, for example),
 so the testbench checks results rather than the number of reads.
 
@@ -610,7 +611,7 @@ follows, or the order is free.
        cycle and reads the installed ways. A
        message of the sector already in stage 6 or 7 takes its word from the
        beat, so no miss waits on a read that has already returned.
-   * - Two misses in one sector
+   * - Two misses of one device in one sector
      - If the sector's read is outstanding and not stale, the later miss
        joins it and issues no read of its own.
    * - An error beat against messages of its sector

@@ -230,12 +230,12 @@ Miss path
 ---------
 
 A miss is written into the pending queue as ``need read``. The miss handler
-takes one such entry a cycle. If a read of the same sector is outstanding and
-not stale, the entry joins it. Otherwise, when its own entry number has no
-read outstanding and the AR credit allows, it issues a read of the sector with
-ARID ``{slice, entry}``. The entry number is not reused for a read until that
-read's beat returns. The miss handler idles in a cycle with a beat, so that no
-entry joins a read whose beat is passing.
+takes one such entry a cycle. If a read of the same device and sector is
+outstanding and not stale, the entry joins it. Otherwise, when its own entry
+number has no read outstanding and the AR credit allows, it issues a read of
+the sector with ARID ``{slice, entry}``. The entry number is not reused for a
+read until that read's beat returns. The miss handler idles in a cycle with a
+beat, so that no entry joins a read whose beat is passing.
 
 In the top, each slice's reads wait in an AR queue of two, and a round-robin
 arbiter takes one a cycle into the AR output register, which holds it until
