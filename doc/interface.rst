@@ -300,7 +300,8 @@ code name         cause
 5    READ_ERROR   the leaf's read returned SLVERR or DECERR, or RLAST low
 ==== ============ ==========================================================
 
-A message with no error gets a delivery. The result of a message from
+A message with REMOVED, DISABLED, FOREIGN or LIMIT reads no leaf. A message
+with no error gets a delivery. The result of a message from
 ``ing0`` leaves on ``dlv0`` or ``cpl0``, and that of a message from ``ing1``
 on ``dlv1`` or ``cpl1``.
 

@@ -102,7 +102,8 @@ code name         cause
 5    READ_ERROR   the leaf read returned SLVERR or DECERR, or no RLAST
 ==== ============ ==========================================================
 
-Codes 0 and 7 are not used.
+Codes 0 and 7 are not used. A message with REMOVED, DISABLED, FOREIGN or LIMIT
+reads no leaf.
 
 Device table entry (128 x 64 SRAM per slice, one entry per device):
 
