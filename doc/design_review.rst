@@ -78,8 +78,10 @@ First review
        walk.
      - No installs during a walk. Requests reach the slices on a broadcast
        bus in 3 cycles. A later command joins the walk and ends one pass
-       after joining. The 280 cycles count from arrival in the core domain,
-       with 266 planned.
+       after joining. The 280 cycles count from the command's last word at
+       ``ring_in``, or from the previous answer's first word on
+       ``ring_out`` if that is later, with 279 planned, 13 of them in the
+       ring stop and the crossing into ``core_clk``.
      - ``+test=hotremove`` on the last slice with every pending entry
        waiting on a read (16 at the planned depth, 8 at the chosen one),
        one more miss held at the input and a second command during the

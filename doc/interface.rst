@@ -516,8 +516,9 @@ when the command takes effect in the slice.
   in its input queue, and a stream whose next message is for that slice
   can stall at ingress.
 
-Each command completes within 280 ``core_clk`` cycles of its arrival in the
-core domain. The plan needs about 270. SCRUB_STATUS shows the commands still
+Each command completes within 280 ``core_clk`` cycles of its last word at
+``ring_in``, or of the previous answer's first word on ``ring_out`` if that is
+later. The design needs at most 279. SCRUB_STATUS shows the commands still
 in the walk, and SCRUB_LENGTH the length of the last completed command from
 its arrival in the slice to the end of its part of the walk.
 
@@ -636,8 +637,8 @@ follows, or the order is free.
        leaf they found.
    * - Two commands on one slice
      - The second joins the walk in progress and completes once the walk
-       has covered all 256 sets after it joined. Each completes within 280
-       cycles of its arrival. Commands on different slices do not meet.
+       has covered all 256 sets after it joined. Each keeps the 280-cycle
+       bound of Commands. Commands on different slices do not meet.
    * - An ECC write-back against an install in the same slot
      - The write-back is dropped. The line is corrected again on its next
        lookup, and counted again, or cleared by the next walk.

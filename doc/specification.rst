@@ -298,7 +298,7 @@ every line whose tag names a device with a command in the walk, and of every
 line whose word is not clean, so that no line with a damaged tag survives. The
 walk sees a set's lines two cycles after it reads them. A command that joins a
 walk in progress completes once the walk has covered all 256 sets after it
-joined, so each command completes within 266 cycles of its arrival in the
+joined, so each command completes within 263 cycles of its arrival in the
 slice, and the walk ends when its last command completes. Up to 16 commands
 can be in a slice's walk, which is more than the register ring can deliver in
 256 cycles. During a walk the slice looks nothing up, and beats update waiting
@@ -313,9 +313,10 @@ is marked on the read, not read from the enable bit.
 The command's ring write is answered when the command takes effect. Its
 completion is seen in ``SCRUB_STATUS``, and the slice records the length of
 each command, from its arrival at the slice to the end of its part of the
-walk, in ``SCRUB_LENGTH``. The request bus takes 3 cycles from the ring
-bridge's FIFO to the slice, so the bound of 280 cycles from the command's
-arrival in the core domain is met with the planned 266 + 3 cycles.
+walk, in ``SCRUB_LENGTH``. The bound of 280 ``core_clk`` cycles counts from
+the command's last word at ``ring_in``, or from the previous answer's first
+word on ``ring_out`` if that is later, and is met with one cycle to spare
+(Sizes and margins).
 
 Same-cycle rules
 ~~~~~~~~~~~~~~~~
@@ -538,5 +539,12 @@ Sizes and margins
 * Slice output queues: 6 entries for deliveries and 4 for completions per
   stream. Three messages can be in stages 5 to 7, so a queue needs four
   entries beyond its occupancy to issue every cycle.
-* Hot-remove: 3 (request bus) + 2 (issue and table read) + 3 (to stage 7) +
-  256 (walk) + 2 (last set's compare) = 266 cycles, against 280.
+* Hot-remove in 280 ``core_clk`` cycles, counted from the point given in
+  Hot-remove and invalidate. The ring stop writes the request into the request
+  FIFO one ``ring_clk`` cycle after that point, which is 9 ``core_clk`` cycles
+  with ``ring_clk`` at 100 MHz and ``core_clk`` at 900 MHz. The bridge pops it
+  within 4 ``core_clk`` cycles of the write, counting up to one cycle to the
+  next edge, one more when the first synchronizer flip-flop misses that edge,
+  and two through the synchronizer to the pop. The budget is 9 (ring stop) +
+  4 (crossing) + 3 (request bus) + 2 (issue and table read) + 3 (to stage 7) +
+  256 (walk) + 2 (last set's compare) = 279 cycles, against 280.
