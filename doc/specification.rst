@@ -365,9 +365,12 @@ Order rules
 * A device's messages on one stream leave in arrival order on that stream's
   delivery or completion bus. Results and completions of one device on one
   stream are in arrival order relative to each other only within each bus.
-* Messages of one device on both streams keep arrival order inside the slice.
-  The two buses stall independently, so their relative order at the pins is
-  not guaranteed.
+* Messages of one device on both streams keep arrival order inside the hub.
+  When the heads of both streams are for one slice, the credit check at the
+  steer sends them in age order. A head also waits while the other stream's
+  skid entry (the second accepted message, held behind that stream's head)
+  holds an older message for the same slice. The two buses stall
+  independently, so their relative order at the pins is not guaranteed.
 * When both streams carry a message in the same cycle, stream 0's is older.
 
 Delivering by slice or by device instead would load each bus with a random
