@@ -536,9 +536,14 @@ Sizes and margins
 * Input queue 8 entries: the credit loop from the steer register to the slice
   and back takes 6 cycles, so 8 credits sustain one message a cycle into one
   slice.
-* Return queues of 4 entries per slice and bus at the merges: the credit loop
-  takes 4 cycles and each queue drains at one per cycle when its slice has the
-  bus.
+* Return queues of 4 entries per slice and bus at the merges, with 4 credits
+  in the slice's output queue. The credit loop takes 4 cycles. The slice loads
+  its output register at edge 0, the top writes the return queue at edge 1
+  and can pop it at edge 2, and the slice captures the registered credit pulse
+  at edge 3. The output queue counts a captured credit in the next cycle,
+  before adding it to its count, so the slice can send again at edge 4. Four
+  credits therefore keep one message a cycle moving from one slice, and each
+  queue drains at one per cycle when its slice has the bus.
 * Slice output queues: 6 entries for deliveries and 4 for completions per
   stream. Three messages can be in stages 5 to 7, so a queue needs four
   entries beyond its occupancy to issue every cycle.
