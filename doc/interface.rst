@@ -567,7 +567,7 @@ in the first cycle after a reset ends waits until the port's ready rises.
    * - ``ring_in_ready``, ``ring_out_valid``
      - unchanged, with packets for other stops passing and requests for
        stop 5 answered with error status
-     - low while the ring stop is in reset
+     - low from the pin's fall until the ring stop leaves reset
 
 A core reset clears the cache, the pending queues, the removal bits, the
 held low halves and the registers at 0x101 to 0x104. The device tables are

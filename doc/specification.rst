@@ -433,24 +433,33 @@ Clocks, resets and test
 ``ring_clk`` (10 ns), asynchronous to it. Two asynchronous FIFOs with Gray
 pointers cross between them.
 
-Each reset pin is synchronized in its own domain at the east end and asserts
-asynchronously. ``test_mode`` bypasses both synchronizers with the pins. The
-logic takes synchronous resets, because ASAP7 scan flip-flops have none. The
-core reset reaches every core register, top and slices alike, from the leaves
-of one pipelined tree of equal depth, so every part leaves reset in the same
-cycle. The tree has three registers after the synchronizer: a trunk, a
-branch for each half of the spine, and a leaf; each slice's leaf is its own
-reset register, so its ``core_rst_n`` pin is one register earlier than the
-top's leaves.
+Each reset pin is synchronized in its own domain at the east end, and the
+synchronizer's output falls with the pin. ``test_mode`` bypasses both
+synchronizers with the pins. The logic takes synchronous resets, because ASAP7
+scan flip-flops have none. The core reset reaches every core register, top and
+slices alike, from the leaves of one pipelined tree of equal depth, so every
+part leaves reset in the same cycle. The tree has three registers after the
+synchronizer (a trunk, a branch for each half of the spine, and a leaf). Each
+slice's leaf is its own reset register, so its ``core_rst_n`` pin is one
+register earlier than the top's leaves.
+
+The ring synchronizer's output is registered once more on ``ring_clk``
+(``u_reset_tree.ring_q``). That register resets the ring stop and the ring
+sides of both crossing FIFOs (the request FIFO's write side and the response
+FIFO's read side), so the ring side's logic is reset on a ``ring_clk`` edge,
+as the core tree resets the core logic on a ``core_clk`` edge. The
+synchronizer's output itself only gates both handshakes of each ring port, so
+that ``ring_in_ready`` and ``ring_out_valid`` fall with the pin and the stop
+takes in and sends out nothing before its own reset.
 
 ``core_rst_n`` alone:
 
-* every message port closes: ``ing*_ready``, ``dlv*_valid``, ``cpl*_valid``,
+* Every message port closes. ``ing*_ready``, ``dlv*_valid``, ``cpl*_valid``,
   ``axi_arvalid`` and ``axi_rready`` are low from the pin's fall until the
-  core leaves reset;
+  core leaves reset.
 * ``core_rst_n`` is also the AXI ARESETn, so the memory side drops
-  outstanding reads with it and no old beat returns under a reused ARID;
-* the ring stop keeps passing packets for other stops. A request for the hub
+  outstanding reads with it and no old beat returns under a reused ARID.
+* The ring stop keeps passing packets for other stops. A request for the hub
   that the stop takes up while the core is in reset or in the first 8
   ``ring_clk`` cycles after the core leaves reset, or that the core reset
   loses, is answered with an error. A request lost after it reached the core
@@ -459,10 +468,11 @@ top's leaves.
 
 ``ring_rst_n`` alone:
 
-* ``ring_in_ready`` and ``ring_out_valid`` are low while the ring stop is in
-  reset; message traffic continues;
-* each asynchronous FIFO is reset as a whole: either reset holds both of its
-  sides until both resets have ended, so no pointer survives on one side; a
+* ``ring_in_ready`` and ``ring_out_valid`` are low from the pin's fall until
+  the ring stop leaves reset, one ``ring_clk`` edge after the synchronizer
+  releases. Message traffic continues.
+* Each asynchronous FIFO is reset as a whole. Either reset holds both of its
+  sides until both resets have ended, so no pointer survives on one side. A
   response that the core finishes during the ring reset is dropped.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
