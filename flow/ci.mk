@@ -94,7 +94,7 @@ CI_SLICE_DB = $(SLICE_BUILD)/ci_global_place.odb
 CI_HUB_DB = $(HUB_BUILD)/ci_global_place.odb
 CI_SIGNOFF = signoff run -j $(THREADS)
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step prints its time, whether it passes or not.
 define ci_step

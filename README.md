@@ -54,7 +54,7 @@ runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, se
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off with mutants, both levels through global placement with checks, early sign-off, the own checks (`bash .ci/run` installs what it needs and calls it) |
+| `make ci` | the test command: function sign-off with mutants and coverage, both levels through global placement with checks, early sign-off, the own checks (`bash .ci/run` installs what it needs and calls it) |
 | `bash tb/run_bench.sh` | the 12 testbench runs in Verilator, with their figures |
 | `make model` | reference-model self-test and the two Murphi models (Debian package `rumur`) |
 | `make slice-gds slice-views` | the slice from RTL to GDS and its views for the top |
