@@ -317,6 +317,12 @@ module irt_hub_tb;
   longint results_by_bus [4] = '{0, 0, 0, 0};
   logic [15:0] next_tag = 16'd1;
 
+  // table versions that each result allows, by arrival
+  int seen_versions [longint][$];
+  record_t seen_record [longint];
+  string seen_result [longint];
+  bit table_order_checked = 1'b0;
+
   // DIRECTED CASE STATE
   typedef struct {
     bit stream;
@@ -403,10 +409,14 @@ module irt_hub_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit outcome_allowed(record_t record, bit delivered, logic [47:0] payload, logic [2:0] status);
+  typedef int index_list_t [$];
+
+  // Table versions of the message's slot under which its result is allowed.
+  function automatic index_list_t allowed_versions(record_t record, bit delivered, logic [47:0] payload, logic [2:0] status);
+    index_list_t allowed;
     int h;
     h = int'(requester_hash(record.requester));
-    if (!table_history.exists(h)) return 1'b0;
+    if (!table_history.exists(h)) return allowed;
     for (int i = 0; i < table_history[h].size(); i++) begin
       table_version_t version;
       logic [2:0] code;
@@ -414,17 +424,20 @@ module irt_hub_tb;
       version = table_history[h][i];
       if (version.sent > cycle) continue;
       if (i + 1 < table_history[h].size() && table_history[h][i + 1].answered <= record.accepted) continue;
-      if (version.unknown) return 1'b1;
+      if (version.unknown) begin
+        allowed.push_back(i);
+        continue;
+      end
       code = table_status(version, record.requester, record.event_id);
       if (code != 3'd0) begin
-        if (!delivered && status == code) return 1'b1;
+        if (!delivered && status == code) allowed.push_back(i);
         continue;
       end
       address = longint'({version.entry[63:27], record.event_id[9:0], 3'b000});
-      if (leaf_outcome_allowed(address, record.floor, delivered, payload, status)) return 1'b1;
-      if (!delivered && status == STATUS_READ_ERROR && read_error_allowed(address >> 5, record.accepted)) return 1'b1;
+      if (leaf_outcome_allowed(address, record.floor, delivered, payload, status)) allowed.push_back(i);
+      else if (!delivered && status == STATUS_READ_ERROR && read_error_allowed(address >> 5, record.accepted)) allowed.push_back(i);
     end
-    return 1'b0;
+    return allowed;
   endfunction
 
   function automatic string expected_text(record_t record);
@@ -478,6 +491,7 @@ module irt_hub_tb;
     int h;
     int key;
     string bus;
+    index_list_t versions;
     tag = delivered ? word[63:48] : word[15:0];
     bus = $sformatf("%s%0d", delivered ? "dlv" : "cpl", stream);
     results++;
@@ -494,9 +508,14 @@ module irt_hub_tb;
     h = int'(requester_hash(record.requester));
     if (int'(record.stream) != stream) mismatch($sformatf("%s shows the result of %s", bus, record_text(record)));
     if (!delivered && word[31:16] != record.requester) mismatch($sformatf("%s requester %h for %s", bus, word[31:16], record_text(record)));
-    if (!outcome_allowed(record, delivered, word[47:0], word[34:32])) begin
+    versions = allowed_versions(record, delivered, word[47:0], word[34:32]);
+    if (versions.size() == 0) begin
       if (delivered) mismatch($sformatf("%s delivery %h for %s, expected %s", bus, word, record_text(record), expected_text(record)));
       else mismatch($sformatf("%s status %0d for %s, expected %s", bus, word[34:32], record_text(record), expected_text(record)));
+    end else begin
+      seen_versions[record.seq] = versions;
+      seen_record[record.seq] = record;
+      seen_result[record.seq] = $sformatf("%s in cycle %0d", delivered ? $sformatf("delivery on %s", bus) : $sformatf("status %0d on %s", word[34:32], bus), cycle);
     end
     key = ((stream * 2) + int'(delivered)) * 1024 + h;
     if (last_seq.exists(key) && last_seq[key] > record.seq) mismatch($sformatf("%s order: %s left after a younger message of its device", bus, record_text(record)));
@@ -511,6 +530,42 @@ module irt_hub_tb;
     result_delivered[int'(tag)] = delivered;
     outstanding.delete(int'(tag));
     tag_busy.delete(int'(tag));
+  endtask
+
+  // TABLE ORDER
+  // A device's messages reach its slice in arrival order over both streams, so the table versions
+  // that their results show never go back with arrival. The four buses stall independently and
+  // the pins keep no order across streams, so the rule is checked on the results when the run
+  // ends. Each result takes the earliest version it allows that is not older than the version
+  // taken by the device's previous message.
+  task automatic check_table_order();
+    int taken [int];
+    longint taken_by [int];
+    table_order_checked = 1'b1;
+    foreach (seen_versions[seq]) begin
+      record_t record;
+      index_list_t versions;
+      int h;
+      int pick;
+      int floor;
+      record = seen_record[seq];
+      versions = seen_versions[seq];
+      h = int'(requester_hash(record.requester));
+      floor = taken.exists(h) ? taken[h] : 0;
+      pick = -1;
+      foreach (versions[k]) begin
+        if (versions[k] >= floor && (pick < 0 || versions[k] < pick)) pick = versions[k];
+      end
+      if (pick < 0) begin
+        mismatch($sformatf("table order: %s (%s) shows table version %0d of its slot, older than version %0d shown by the older %s (%s)",
+                           record_text(record), seen_result[seq], versions[versions.size() - 1], floor,
+                           record_text(seen_record[taken_by[h]]), seen_result[taken_by[h]]));
+      end else begin
+        if (!taken.exists(h) || pick > taken[h]) taken_by[h] = seq;
+        taken[h] = pick;
+      end
+    end
+    $display("NOTE table order: %0d results of %0d slots checked across both streams", seen_versions.size(), taken.size());
   endtask
 
   // STREAM DRIVERS
@@ -1218,6 +1273,7 @@ module irt_hub_tb;
   endtask
 
   task automatic finish_run(string reason);
+    if (!table_order_checked) check_table_order();
     $display("NOTE %s: %0d messages accepted, %0d results, %0d reads, %0d beats, %0d ring packets passed, %0d dropped by resets",
              test_name, accepted_total, results, ar_total, beats_total, pass_total, dropped_by_reset);
     $display("FIGURE cycles %0d", cycle);
@@ -1499,6 +1555,110 @@ module irt_hub_tb;
     end
   endtask
 
+  // MESSAGES BEHIND A HELD STREAM
+  function automatic bit was_accepted(logic [15:0] tag);
+    return outstanding.exists(int'(tag)) || result_cycle.exists(int'(tag));
+  endfunction
+
+  function automatic string result_text(logic [15:0] tag);
+    if (!result_cycle.exists(int'(tag))) return "no result";
+    if (result_delivered[int'(tag)]) return $sformatf("delivered in cycle %0d", result_cycle[int'(tag)]);
+    return $sformatf("status %0d in cycle %0d", result_word[int'(tag)][34:32], result_cycle[int'(tag)]);
+  endfunction
+
+  // Slice 4 is kept busy by the walk of another device's invalidate (form 0) or by eight misses
+  // of W whose reads memory holds (form 1). Stream 1 uses up slice 4's credits and holds one more
+  // message of W at its head, so message A of X (slice 1) waits in stream 1's skid entry while
+  // X's younger message B arrives on stream 0. X is hot-removed before slice 4 frees.
+  task automatic held_stream_order(int form);
+    int w;
+    int v;
+    int x;
+    int slots [$];
+    int warmed [$];
+    logic [15:0] older;
+    logic [15:0] younger;
+    logic [15:0] tag;
+    int fed;
+    int waited;
+    w = slot(4, 20 + form);
+    v = slot(4, 30 + form);
+    x = slot(1, 40 + form);
+    slots = {w, v, x};
+    map_devices(slots, 127);
+    warmed = {w, x};
+    warm(warmed, 8);
+
+    // slice 4 busy
+    if (form == 0) begin
+      send_command(v, COMMAND_INVALIDATE);
+    end else begin
+      for (int m = 0; m < PQ_DEPTH; m++) begin
+        plan_latency(sector_of(w, 64 + 4 * m), 900);
+        void'(send(1, w, 64 + 4 * m));
+      end
+      waited = 0;
+      while (reads_waiting(4) < PQ_DEPTH && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (reads_waiting(4) != PQ_DEPTH) mismatch($sformatf("held stream, form %0d: %0d reads of slice 4 held, expected %0d", form, reads_waiting(4), PQ_DEPTH));
+    end
+
+    // credits of slice 4 used up, one more message of W held at stream 1's head
+    fed = 0;
+    do begin
+      tag = send(1, w, fed % 8);
+      fed++;
+      waited = 0;
+      while (!was_accepted(tag) && waited < 20) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(4);
+    end while (!(dut.request1[4] && !dut.grant1 && !dut.backlog1) && fed < 24);
+    if (!(dut.request1[4] && !dut.grant1)) mismatch($sformatf("held stream, form %0d: stream 1's head never waited for slice 4 after %0d messages", form, fed));
+
+    // A behind the held head on stream 1, then the younger B on stream 0
+    older = send(1, x, 3);
+    waited = 0;
+    while (!was_accepted(older) && waited < 20) begin
+      wait_cycles(1);
+      waited++;
+    end
+    younger = send(0, x, 3);
+    waited = 0;
+    while (!was_accepted(younger) && waited < 20) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!was_accepted(older) || !was_accepted(younger) || !dut.backlog1)
+      mismatch($sformatf("held stream, form %0d: A accepted %0b, B accepted %0b, stream 1's skid entry full %0b; the case is not reached",
+                         form, was_accepted(older), was_accepted(younger), dut.backlog1));
+    wait_cycles(20);
+    send_command(x, COMMAND_REMOVE);
+    if (result_cycle.exists(int'(older))) mismatch($sformatf("held stream, form %0d: A left before the hot-remove was answered; the case is not reached", form));
+
+    // slice 4 frees, then A and B reach slice 1
+    drain(3000);
+    $display("NOTE order: held stream, form %0d, %0d messages of W on stream 1, A accepted in cycle %0d and %s, B accepted in cycle %0d and %s",
+             form, fed, accept_cycle_of[int'(older)], result_text(older), accept_cycle_of[int'(younger)], result_text(younger));
+    if (result_cycle.exists(int'(older)) && result_cycle.exists(int'(younger))) begin
+      bit older_removed;
+      bit younger_removed;
+      older_removed = !result_delivered[int'(older)] && result_word[int'(older)][34:32] == STATUS_REMOVED;
+      younger_removed = !result_delivered[int'(younger)] && result_word[int'(younger)][34:32] == STATUS_REMOVED;
+      if (older_removed && !younger_removed)
+        mismatch($sformatf("held stream, form %0d: A of slot %0d (stream 1, accepted in cycle %0d) got REMOVED in cycle %0d, the younger B (stream 0, accepted in cycle %0d) was %s",
+                           form, x, accept_cycle_of[int'(older)], result_cycle[int'(older)], accept_cycle_of[int'(younger)], result_text(younger)));
+      else if (older_removed != younger_removed || (!older_removed && !(result_delivered[int'(older)] && result_delivered[int'(younger)])))
+        mismatch($sformatf("held stream, form %0d: A %s and B %s, expected both delivered or both REMOVED", form, result_text(older), result_text(younger)));
+    end
+    wait_walk(1, 100);
+    wait_walk(4, 100);
+    write_entry(x, make_entry(x, owner(x), 127, 1'b1));
+  endtask
+
   // TEST: ORDER
   task automatic test_order();
     int x;
@@ -1566,6 +1726,11 @@ module irt_hub_tb;
     wait_cycles(50);
     cpl_hold = 2'b00;
     drain(2000);
+
+    // a device's messages on both streams, stream 1 held for a busy slice
+    latency_low = 4;
+    latency_high = 12;
+    for (int form = 0; form < 2; form++) held_stream_order(form);
   endtask
 
   // TEST: HOT-REMOVE
