@@ -2781,17 +2781,41 @@ module irt_hub_tb;
       if (rate < worst) worst = rate;
       if (rate < 0.95) mismatch($sformatf("slice %0d alone sustains %.3f messages per cycle on two streams, expected one", s, rate));
     end
-    $display("FIGURE one_slice_msgs_per_cycle %.3f", worst);
-    for (int stream = 0; stream < 2; stream++) begin
-      generator_on = stream == 0 ? 2'b01 : 2'b10;
-      wait_cycles(64);
-      start_count = accepted_total;
-      start_cycle = cycle;
-      wait_cycles(400);
-      $display("NOTE one_slice: stream %0d alone sustains %.3f messages per cycle", stream, real'(accepted_total - start_count) / real'(cycle - start_cycle));
-      generator_on = 2'b00;
-      drain(3000);
+
+    // each stream alone into each slice, deliveries and then LIMIT completions
+    // Events above max_event 7 complete with LIMIT and read nothing. A single stream meets no
+    // queueing, so its deliveries keep the hit latency limit as well.
+    latency_worst = 0;
+    latency_samples = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int limit = 0; limit < 2; limit++) begin
+          string traffic;
+          traffic = "deliveries";
+          if (limit) traffic = "LIMIT completions";
+          generator_keys.delete();
+          foreach (slots[i]) if (slots[i] % 8 == s) for (int e = 0; e < 8; e++) generator_keys.push_back('{slots[i], 8 * limit + e, owner_variant(slots[i])});
+          expect_hits = limit == 0;
+          time_hits = limit == 0;
+          generator_on = 2'b01 << stream;
+          wait_cycles(40);
+          start_count = accepted_total;
+          start_cycle = cycle;
+          wait_cycles(400);
+          rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+          generator_on = 2'b00;
+          drain(3000);
+          time_hits = 1'b0;
+          if (rate < worst) worst = rate;
+          if (rate < 0.99) mismatch($sformatf("slice %0d alone sustains %.3f messages per cycle from stream %0d alone with %s, expected one",
+                                             s, rate, stream, traffic));
+        end
+      end
     end
+    $display("FIGURE one_slice_msgs_per_cycle %.3f", worst);
+    $display("NOTE one_slice: worst hit latency of a single stream %0d cycles over %0d deliveries", latency_worst, latency_samples);
+    if (latency_samples == 0) mismatch("no hit latency was measured on a single stream");
+    if (latency_worst > 10) mismatch($sformatf("worst hit latency of a single stream into one slice %0d cycles exceeds 10", latency_worst));
     forbid_reads = 1'b0;
     expect_hits = 1'b0;
 
