@@ -944,8 +944,54 @@ module irt_hub_tb;
     end
   endtask
 
+  // RING-SIDE RESET
+  // The registers of the ring stop and the ring sides of both crossing FIFOs must see their reset
+  // change on a ring_clk rising edge only, wherever the pin falls. A ring-side FIFO pointer must
+  // not move at an edge if that reset was low at any time in the cycle before it.
+  realtime ring_edge_time = 0.0;
+  bit [2:0] ring_side_low = 3'b000;
+  bit [2:0] ring_side_low_last = 3'b000;
+  logic [1:0] request_pointer_last = 2'd0;
+  logic [1:0] response_pointer_last = 2'd0;
+  string ring_side_names [3] = '{"u_ring_stop.rst_n", "u_ring_bridge.u_request_fifo.write_rst_n", "u_ring_bridge.u_response_fifo.read_rst_n"};
+  int ring_side_changes [3] = '{0, 0, 0};
+  int ring_pointer_moves = 0;
+
+  task automatic ring_side_reset_moved(int index, logic value);
+    ring_side_changes[index]++;
+    if (!value) ring_side_low[index] = 1'b1;
+    if ($realtime - ring_edge_time > 0.0005)
+      mismatch($sformatf("%s went %b at %.3f ns, %.3f ns after the last ring_clk edge", ring_side_names[index], value, $realtime, $realtime - ring_edge_time));
+  endtask
+
+  always @(dut.u_ring_stop.rst_n) ring_side_reset_moved(0, dut.u_ring_stop.rst_n);
+  always @(dut.u_ring_bridge.u_request_fifo.write_rst_n) ring_side_reset_moved(1, dut.u_ring_bridge.u_request_fifo.write_rst_n);
+  always @(dut.u_ring_bridge.u_response_fifo.read_rst_n) ring_side_reset_moved(2, dut.u_ring_bridge.u_response_fifo.read_rst_n);
+
+  // This runs at each ring_clk edge before the design's registers take it. The pointers it reads
+  // are those written at the previous edge.
+  task automatic check_ring_pointers();
+    logic [1:0] request_pointer;
+    logic [1:0] response_pointer;
+    request_pointer = dut.u_ring_bridge.u_request_fifo.write_binary;
+    response_pointer = dut.u_ring_bridge.u_response_fifo.read_binary;
+    if (ring_side_low_last[1] && request_pointer != request_pointer_last && request_pointer != 2'd0)
+      mismatch($sformatf("request FIFO write pointer moved from %0d to %0d at the ring_clk edge of %.3f ns with write_rst_n low in the cycle before it",
+                         request_pointer_last, request_pointer, ring_edge_time));
+    if (ring_side_low_last[2] && response_pointer != response_pointer_last && response_pointer != 2'd0)
+      mismatch($sformatf("response FIFO read pointer moved from %0d to %0d at the ring_clk edge of %.3f ns with read_rst_n low in the cycle before it",
+                         response_pointer_last, response_pointer, ring_edge_time));
+    ring_side_low_last = ring_side_low | ~{dut.u_ring_bridge.u_response_fifo.read_rst_n, dut.u_ring_bridge.u_request_fifo.write_rst_n, dut.u_ring_stop.rst_n};
+    ring_side_low = 3'b000;
+    if (request_pointer != request_pointer_last || response_pointer != response_pointer_last) ring_pointer_moves++;
+    request_pointer_last = request_pointer;
+    response_pointer_last = response_pointer;
+  endtask
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    check_ring_pointers();
+    ring_edge_time = $realtime;
     if (!ring_rst_n && reset_checks) begin
       if (ring_in_ready) mismatch("ring_in_ready high while ring_rst_n is low");
       if (ring_out_valid) mismatch("ring_out_valid high while ring_rst_n is low");
@@ -1274,6 +1320,8 @@ module irt_hub_tb;
 
   task automatic finish_run(string reason);
     if (!table_order_checked) check_table_order();
+    for (int i = 0; i < 3; i++) if (ring_side_changes[i] == 0) mismatch($sformatf("%s never changed, so its edge check did not run", ring_side_names[i]));
+    if (ring_pointer_moves == 0) mismatch("no ring-side FIFO pointer moved, so the pointer check did not run");
     $display("NOTE %s: %0d messages accepted, %0d results, %0d reads, %0d beats, %0d ring packets passed, %0d dropped by resets",
              test_name, accepted_total, results, ar_total, beats_total, pass_total, dropped_by_reset);
     $display("FIGURE cycles %0d", cycle);
@@ -2617,6 +2665,86 @@ module irt_hub_tb;
       tag0 = send(gap % 2, slots[gap % 8], gap);
       wait_result(tag0, 400);
     end
+
+    // ring reset between ring_clk edges while the stop offers a write to the request FIFO
+    drain(2000);
+    for (int offset = 0; offset < 7; offset++) begin
+      ring_reset_in_offer(0, slots[3], 0.6 + 1.45 * real'(offset));
+      ring_reset_in_offer(1, slots[5], 0.6 + 1.45 * real'(offset));
+    end
+  endtask
+
+  // The pin falls at `delay` ns into the ring_clk cycle in which the stop offers the request to
+  // the request FIFO, never on an edge. Form 0 writes a table entry's high half, form 1 a
+  // hot-remove. The write must take effect whole or not at all, and its answer is dropped.
+  task automatic ring_reset_in_offer(int form, int h, real delay);
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] stored;
+    logic [31:0] data;
+    logic [15:0] tag;
+    int id;
+    int waited;
+    bit taken;
+    string request_name;
+    request_name = "table write";
+    if (form == 1) request_name = "hot-remove";
+    previous = entry_now(h);
+    written = make_entry(h, owner(h), 20 + int'(delay), 1'b1);
+    if (form == 0) begin
+      register_write(table_address(h, 1'b0), written[31:0]);
+      id = ring_post(KIND_WRITE, table_address(h, 1'b1), written[63:32]);
+    end else begin
+      written = previous;
+      written[0] = 1'b0;
+      id = ring_post(KIND_WRITE, slice_register(h & 7, REG_COMMAND), {22'd0, COMMAND_REMOVE, 1'b0, h[9:3]});
+    end
+
+    // the offer cycle
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+      waited++;
+    end while (!dut.request_valid && waited < 100);
+    if (!dut.request_valid) begin
+      mismatch($sformatf("ring reset, form %0d: the stop never offered request %0d to the request FIFO", form, id));
+      return;
+    end
+    #(delay - 0.1);
+    ring_reset_fall();
+    #0.2;
+    if (ring_in_ready) mismatch("ring_in_ready high after ring_rst_n fell between ring_clk edges");
+    if (ring_out_valid) mismatch("ring_out_valid high after ring_rst_n fell between ring_clk edges");
+    repeat (4) @(posedge ring_clk);
+    #0.5;
+    ring_rst_n = 1'b1;
+    ring_hold = 1'b0;
+
+    // read back
+    // The first read goes to another address, so that an answer of the lost write would match no
+    // request.
+    if (form == 1) wait_walk(h & 7, 100);
+    register_read(table_address(h, 1'b0), data);
+    stored[31:0] = data;
+    register_read(table_address(h, 1'b1), data);
+    stored[63:32] = data;
+    taken = stored == written;
+    if (!taken && stored != previous)
+      mismatch($sformatf("ring reset %.2f ns into the offer cycle, form %0d: entry of slot %0d reads %h, neither %h before nor %h written", delay, form, h, stored, previous, written));
+    if (taken) $display("NOTE resets: ring reset %.2f ns into the offer cycle of a %s: taken whole", delay, request_name);
+    else $display("NOTE resets: ring reset %.2f ns into the offer cycle of a %s: not taken", delay, request_name);
+
+    // a message sees the entry that was read back
+    if (taken) begin
+      push_table(h, written, form == 1, 1'b0);
+      answer_table(h);
+      leaf_floor[h] = cycle;
+    end
+    tag = send(form, h, 21);
+    wait_result(tag, 400);
+    if (form == 1 && taken) expect_status(tag, STATUS_REMOVED, "hot-remove taken under a ring reset");
+    write_entry(h, make_entry(h, owner(h), 63, 1'b1));
   endtask
 
   // TEST: BACKPRESSURE
