@@ -790,6 +790,8 @@ module irt_hub_tb;
   endtask
 
   // CORE CLOCK PROCESS
+  longint command_pop_cycle = 0;
+
   task automatic check_core_closed();
     if (ing_ready != 2'b00) mismatch($sformatf("ing ready %b while core_rst_n is low", ing_ready));
     if (dlv_valid != 2'b00) mismatch($sformatf("dlv valid %b while core_rst_n is low", dlv_valid));
@@ -817,6 +819,7 @@ module irt_hub_tb;
       if (cpl_valid[s] && cpl_ready[s]) check_result(s, 1'b0, {29'd0, cpl_data[s]});
     end
     if (axi_arvalid && axi_arready) memory_request(axi_arid, axi_araddr);
+    if (dut.u_ring_bridge.pop && dut.u_ring_bridge.fifo_write && dut.u_ring_bridge.fifo_address[8:0] == REG_COMMAND) command_pop_cycle = cycle;
     if (axi_rvalid && axi_rready) memory_beat_done();
     if (core_rst_n && axi_rready) rready_seen = 1'b1;
     if (core_rst_n && rready_seen && !axi_rready) mismatch("axi_rready fell while the core is out of reset");
@@ -879,6 +882,9 @@ module irt_hub_tb;
   bit ring_hold = 1'b0;
   int pass_total = 0;
   bit ring_capture = 1'b0;
+  longint ring_rx_header_cycle = 0;
+  longint last_answer_cycle = 0;
+  longint answer_before [int];
   packet_t ring_captured [$];
 
   function automatic logic [31:0] ring_header(logic [1:0] kind, logic [5:0] destination, logic [5:0] source, logic [1:0] status, logic [15:0] address);
@@ -890,6 +896,7 @@ module irt_hub_tb;
     int found;
     if (!ring_rx_second) begin
       ring_rx_header = word;
+      ring_rx_header_cycle = cycle;
       ring_rx_second = 1'b1;
       return;
     end
@@ -916,6 +923,8 @@ module irt_hub_tb;
       ring_done[ring_pending[found].id] = 1'b1;
       ring_status[ring_pending[found].id] = header[17:16];
       ring_data[ring_pending[found].id] = word;
+      answer_before[ring_pending[found].id] = last_answer_cycle;
+      last_answer_cycle = ring_rx_header_cycle;
       ring_pending.delete(found);
     end else if (ring_pass.size() > 0 && ring_pass[0].header == header && ring_pass[0].data == word) begin
       void'(ring_pass.pop_front());
@@ -1132,6 +1141,12 @@ module irt_hub_tb;
 
   longint command_word_cycle = 0;
 
+  // Ring-side start of each command and the cycle the bridge popped it, by slice in sending order.
+  // The start is the command's last word at ring_in, or the previous answer's first word on
+  // ring_out if that is later.
+  longint command_start [int][$];
+  longint command_pop [int][$];
+
   task automatic send_command(int h, logic [1:0] op);
     logic [63:0] entry;
     logic [31:0] ignored;
@@ -1146,6 +1161,14 @@ module irt_hub_tb;
     ring_wait(id, 6000, status, ignored);
     command_word_cycle = ring_sent_cycle.exists(id) ? ring_sent_cycle[id] : cycle;
     if (status != RING_DONE) mismatch($sformatf("command %b for slot %0d answered with status %b", op, h, status));
+    else begin
+      longint start;
+      start = command_word_cycle;
+      if (answer_before.exists(id) && answer_before[id] > start) start = answer_before[id];
+      if (command_pop_cycle < start) mismatch($sformatf("command %b for slot %0d: no pop from the request FIFO seen after cycle %0d", op, h, start));
+      command_start[h & 7].push_back(start);
+      command_pop[h & 7].push_back(command_pop_cycle);
+    end
     if (op == COMMAND_REMOVE) answer_table(h);
     leaf_floor[h] = cycle;
   endtask
@@ -1153,14 +1176,26 @@ module irt_hub_tb;
   int scrub_worst = 0;
   int scrub_samples = 0;
 
-  task automatic note_scrub_length(int slice, string what);
+  // The command that the length belongs to is the last one sent to the slice, or the one
+  // `back` commands before it. Its completion is its arrival in the slice, 3 cycles after the
+  // pop, plus SCRUB_LENGTH, and the bound counts from its ring-side start.
+  task automatic note_scrub_length(int slice, string what, int back = 0);
     logic [31:0] length;
+    int index;
+    int cycles;
     register_read(slice_register(slice, REG_SCRUB_LENGTH), length);
+    index = command_start.exists(slice) ? command_start[slice].size() - 1 - back : -1;
+    if (index < 0) begin
+      mismatch($sformatf("%s: no command of slice %0d to measure SCRUB_LENGTH against", what, slice));
+      return;
+    end
+    cycles = int'(command_pop[slice][index] - command_start[slice][index]) + 3 + int'(length[15:0]);
     scrub_samples++;
-    if (int'(length[15:0]) + 3 > scrub_worst) scrub_worst = int'(length[15:0]) + 3;
-    $display("NOTE %s: SCRUB_LENGTH of slice %0d reads %0d", what, slice, length[15:0]);
+    if (cycles > scrub_worst) scrub_worst = cycles;
+    $display("NOTE %s: SCRUB_LENGTH of slice %0d reads %0d, %0d cycles from ring_in to the pop, %0d in all",
+             what, slice, length[15:0], command_pop[slice][index] - command_start[slice][index], cycles);
     if (length[31:16] != 16'd0) mismatch($sformatf("SCRUB_LENGTH bits [31:16] read %h", length[31:16]));
-    if (int'(length[15:0]) + 3 > 280) mismatch($sformatf("%s: SCRUB_LENGTH %0d plus 3 exceeds 280 cycles", what, length[15:0]));
+    if (cycles > 280) mismatch($sformatf("%s: command completes %0d cycles after its start at ring_in, more than 280", what, cycles));
     if (length[15:0] > 16'd266) mismatch($sformatf("%s: SCRUB_LENGTH %0d exceeds the 266 cycles from arrival in the slice", what, length[15:0]));
     if (length[15:0] < 16'd256) mismatch($sformatf("%s: SCRUB_LENGTH %0d is shorter than a walk over 256 sets", what, length[15:0]));
   endtask
@@ -1847,7 +1882,7 @@ module irt_hub_tb;
         register_read(slice_register(7, REG_SCRUB_STATUS), status);
         polls++;
       end while (status[4:0] == 5'd2 && polls < 200);
-      if (status[4:0] == 5'd1) note_scrub_length(7, "first removal");
+      if (status[4:0] == 5'd1) note_scrub_length(7, "first removal", 1);
     end
     wait_walk(7, 200);
     note_scrub_length(7, "second removal");
