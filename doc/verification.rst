@@ -10,6 +10,21 @@ so each delivery and completion is checked in full, together with the order
 rules per device, stream and bus. Stalled outputs must hold their word, ports
 must close during a reset, and no read may reuse an ARID before its beat.
 
+The order rules per stream and bus cannot see a message pass an older one of
+its device on the other stream, and the pins keep no order across streams.
+When a run ends, the testbench therefore takes each device's results in
+arrival order over both streams and checks that the table versions they show
+never go back. Each result takes the earliest version that it allows and that
+is not older than the one taken by the device's previous message.
+
+The ring stop and the ring sides of both crossing FIFOs must see their reset
+change on a ``ring_clk`` rising edge only, wherever ``ring_rst_n`` falls. The
+testbench watches ``u_ring_stop.rst_n``,
+``u_ring_bridge.u_request_fifo.write_rst_n`` and
+``u_ring_bridge.u_response_fifo.read_rst_n`` through hierarchical references.
+The request FIFO's write pointer and the response FIFO's read pointer must not
+move at an edge if their reset was low at any time in the cycle before it.
+
 The slice is tested where it stands in this testbench. Its sign-off counts
 the same runs against the copies of ``irt_slice`` inside the hub.
 
@@ -37,12 +52,14 @@ misses         refetch after a partial eviction, the fill race with the
                above the limit kept by the read of pending entry 4
 order          one device on both streams with one delivery bus stalled, a
                hit behind the other stream's miss, a pair accepted in one
-               cycle, completions and deliveries of one device per bus
+               cycle, completions and deliveries of one device per bus, and
+               a device's messages on both streams while stream 1 waits for
+               a busy slice (see below)
 hotremove      slice 7 with a read outstanding for every pending entry, one
                more miss and delivery stalled, a second removal during the
                walk, a re-enable before the stale beats, the walk seen from
-               the pins (``FIGURE scrub_cycles``), and the re-enable form of
-               DR-3
+               the pins (``FIGURE scrub_cycles``, see below), and the
+               re-enable form of DR-3
 invalidate     a read in flight with a late stale beat, held payloads and
                held errors behind a long miss in every slice, leaves
                changed under cached lines, an invalidate while the device
@@ -61,21 +78,60 @@ ecc            single and double errors, tag errors before a hot-remove and
                slice with an exact ECC_COUNT
 resets         each reset alone in mid-traffic with reads and a ring access
                in flight, the state a core reset clears, both resets
-               together, and a second core reset 2 to 29 cycles after the
-               first one ends
+               together, a second core reset 2 to 29 cycles after the
+               first one ends, and ``ring_rst_n`` falling between
+               ``ring_clk`` edges while a request is offered (see below)
 backpressure   random ready on every output with ring traffic, completions
                and deliveries stalled on one slice and stream at a time,
                both completion queues of one slice filled, bursts of held
                entries leaving beside hits, deliveries stalled while misses
                and hits share the output queues
 one_slice      each slice alone at one message per cycle over both streams,
-               one stream alone, one device with misses
+               and from each stream alone with deliveries and with LIMIT
+               completions (``FIGURE one_slice_msgs_per_cycle``, the worst
+               of all), the hit latency of a single stream, one device with
+               misses
 directed       the ``directed_basic`` case, table read-back and held low
                halves, the register map and error answers, passing packets,
                a command on every slice with SCRUB_LENGTH between 256 and
                266, and sixteen commands through slice 0's command FIFO
                with SCRUB_LENGTH after each and a walk after the last
 ============== ===============================================================
+
+Stream order, single streams, ring reset and walk bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases cover the order at the steer, the rate of one stream into one
+slice, a ring reset between ``ring_clk`` edges and the walk bound.
+
+* Held stream (order). Device W is in slice 4 and device X in slice 1, with
+  X's leaves cached. Slice 4 is kept busy, once by the walk of another
+  device's invalidate and once by eight misses of W whose reads memory holds
+  for 900 cycles. Messages of W on stream 1 use up slice 4's eight credits,
+  and one more waits at the stream's head. Message A of X is accepted behind
+  it on stream 1, and two cycles later X's message B on stream 0. X is then
+  hot-removed, and its answer must come before A leaves. A and B must both
+  be delivered or both get REMOVED.
+* Single stream (one_slice). Each slice gets traffic from one stream alone
+  for 400 cycles, first hits and then events above ``max_event`` that
+  complete with LIMIT, with every output ready. Each window must accept at
+  least 0.99 messages per cycle, and the deliveries must keep the 10-cycle
+  hit latency.
+* Ring reset in the offer cycle (resets). A table entry's high half or a
+  hot-remove is written over the ring, and ``ring_rst_n`` falls 0.6 to
+  9.3 ns (seven steps) into the ``ring_clk`` cycle in which the stop offers
+  it to the request FIFO. ``ring_in_ready`` and ``ring_out_valid`` must be
+  low 0.2 ns later. After the reset the entry is read back from another
+  address first, so that an answer of the lost write would match no
+  request. It must equal the old entry or the written one, and a message of
+  the device must then get the result of that entry.
+* Walk bound (hotremove, directed). ``FIGURE scrub_cycles`` counts from the
+  command's last word at ``ring_in``, or from the previous answer's first
+  word on ``ring_out`` if that is later, to the end of the command's part of
+  the walk. The end is its arrival in the slice, 3 cycles after the bridge
+  pops it from the request FIFO, plus ``SCRUB_LENGTH``. Each command whose
+  length is read must complete within 280 cycles (interface description,
+  section Commands).
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +203,14 @@ slice mutants, control logic    19 of 20       ``h6_slice``
 =============================== ============== ============
 
 The longest run stays well inside the 100 us watchdog (90,000 cycles).
+
+The ``h6_hub`` run measured ``scrub_cycles`` from the command's pop from the
+request FIFO, and ``one_slice_msgs_per_cycle`` on two streams only. With the
+start at ``ring_in`` and the single-stream windows, the testbench gives
+``scrub_cycles`` 277 on the RTL of commit 2c15f9f (12 cycles from ``ring_in``
+to the pop, 3 on the request bus and a ``SCRUB_LENGTH`` of 262), and
+``one_slice_msgs_per_cycle`` stays 1.000. No sign-off run has measured them
+yet.
 
 No coverage exclusion is needed. The lines and branches left uncovered are
 the restart round of the crossing FIFOs, the ``test_mode`` bypass of the
