@@ -94,7 +94,7 @@ one_slice      each slice alone at one message per cycle over both streams,
 directed       the ``directed_basic`` case, table read-back and held low
                halves, the register map and error answers, passing packets,
                a command on every slice with SCRUB_LENGTH between 256 and
-               266, and sixteen commands through slice 0's command FIFO
+               263, and sixteen commands through slice 0's command FIFO
                with SCRUB_LENGTH after each and a walk after the last
 ============== ===============================================================
 

@@ -1196,7 +1196,7 @@ module irt_hub_tb;
              what, slice, length[15:0], command_pop[slice][index] - command_start[slice][index], cycles);
     if (length[31:16] != 16'd0) mismatch($sformatf("SCRUB_LENGTH bits [31:16] read %h", length[31:16]));
     if (cycles > 280) mismatch($sformatf("%s: command completes %0d cycles after its start at ring_in, more than 280", what, cycles));
-    if (length[15:0] > 16'd266) mismatch($sformatf("%s: SCRUB_LENGTH %0d exceeds the 266 cycles from arrival in the slice", what, length[15:0]));
+    if (length[15:0] > 16'd263) mismatch($sformatf("%s: SCRUB_LENGTH %0d exceeds the 263 cycles from arrival in the slice", what, length[15:0]));
     if (length[15:0] < 16'd256) mismatch($sformatf("%s: SCRUB_LENGTH %0d is shorter than a walk over 256 sets", what, length[15:0]));
   endtask
 
