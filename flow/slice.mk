@@ -78,10 +78,25 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/slice/grt
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/route.tcl
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/route.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_2_route.log
 
+# ROUTE ECO
+# Slew and hold repaired on the routed database's extracted parasitics, then the changed nets
+# routed again by the top's ECO route, which takes up a pin that loses its access point
+# (DRT-1231) in a second attempt. A run with nothing to repair writes the database unchanged
+# and routes nothing.
+$(SLICE_BUILD)/5_3_route_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/route_eco.tcl \
+    flow/hub/extract.tcl flow/hub/eco_route.sh flow/hub/eco_route.tcl
+	rm -f $(SLICE_BUILD)/5_3_route_eco_grt.odb
+	set -o pipefail; EXTRACT_DB=$< EXTRACT_SPEF=$(SLICE_BUILD)/5_3_route_eco_before.spef \
+	  $(SLICE_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_3_extract.log
+	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/route_eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_3_route_eco.log
+	if [ -f $(SLICE_BUILD)/5_3_route_eco_grt.odb ]; then \
+	  ROUTE_LAYERS=M2-M5 flow/hub/eco_route.sh $(SLICE_BUILD)/5_3_route_eco_grt.odb $@ 5_3_eco $(THREADS); \
+	fi
+
 # FILL AND FINAL REPORTS
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v &: \
-    $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/slice/final.tcl scripts/slew_eco.tcl
-	set -o pipefail; ECO_LIBERTY=flow/slice/liberty.tcl ECO_DB=$(SLICE_BUILD)/5_2_route.odb ECO_SDC=$(SLICE_SDC) \
+    $(SLICE_BUILD)/5_3_route_eco.odb $(SLICE_SDC) flow/slice/final.tcl scripts/slew_eco.tcl
+	set -o pipefail; ECO_LIBERTY=flow/slice/liberty.tcl ECO_DB=$(SLICE_BUILD)/5_3_route_eco.odb ECO_SDC=$(SLICE_SDC) \
 	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(SLICE_BUILD)/5_3_slew_eco.txt ECO_REPORT=$(SLICE_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(SLICE_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/5_3_slew_eco.log
 	set -o pipefail; $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/6_final.log

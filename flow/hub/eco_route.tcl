@@ -48,8 +48,13 @@ if {[info exists ::env(ROUTE_RIPUP)] && [file exists $::env(ROUTE_RIPUP)]} {
 
 # DETAILED ROUTE
 # A violation that the router cannot clear keeps it going to its 64th pass (one M4 short
-# held revision B's trial for over 40 minutes), so it stops at the 20th.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# held revision B's trial for over 40 minutes), so it stops at the 20th. The slice's ECO
+# routes on its own layers, M2 to M5 (ROUTE_LAYERS).
+set layers M2-M7
+if {[info exists ::env(ROUTE_LAYERS)]} {
+  set layers $::env(ROUTE_LAYERS)
+}
+set_routing_layers -signal $layers -clock $layers
 file delete $::env(ROUTE_DRC)
 detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1 -droute_end_iter 20
 if {![file exists $::env(ROUTE_DRC)]} {

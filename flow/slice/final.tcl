@@ -1,7 +1,7 @@
 source [file dirname [info script]]/liberty.tcl
 
 # DESIGN
-read_db $::env(SLICE_BUILD)/5_2_route.odb
+read_db $::env(SLICE_BUILD)/5_3_route_eco.odb
 set reports $::env(SLICE_BUILD)/reports
 
 # SETUP AND SLEW ECO

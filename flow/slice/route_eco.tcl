@@ -1,0 +1,192 @@
+source [file dirname [info script]]/liberty.tcl
+
+# DESIGN
+read_db $::env(SLICE_BUILD)/5_2_route.odb
+set block [ord::get_db_block]
+set reports $::env(SLICE_BUILD)/reports
+
+# PARASITICS
+# Extracted from the routed wires in a session of their own (flow/hub/extract.tcl), because
+# extraction drops the router's patches from the database in memory. The flow keeps the test
+# controls free, so the shift paths between scan flip-flops are timed with the functional ones.
+set clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set spef $::env(SLICE_BUILD)/5_3_route_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(SLICE_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+foreach corner {slow fast} {
+  puts [format "route ECO before at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+    [total_negative_slack -corner $corner -min]]
+}
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/5_3_route_eco_before_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_route_eco_before_electrical.rpt
+
+# STATE BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The tree is finished, so no clock net is touched.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+
+# The global router takes the slice's layers and adjustment before it starts, or its guides for
+# the changed nets leave M2 to M5.
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# On the extracted parasitics of the routed nets, where the placement estimate missed some
+# loads: a NAND2x1 read 229 ps on its five loads at SS, and BUFx10 and BUFx6f drivers over
+# 200 ps on long nets, all already SLVT, so the final stage's swap could not help them. The
+# nets that this step splits are estimated from the layer values.
+source $platform/setRC.tcl
+set_dont_use $::env(SLICE_DONT_USE)
+repair_design -slew_margin 5 -cap_margin 5
+
+# HOLD ON THE CAPTURE BRANCH
+# The global route's hold repair can leave a scan path short where the two registers sit on
+# leaves of different insertion delay (valid_bits.lines[767] to lines[765] read -15.3 ps at FF
+# after both passes). A miss within the margin gets delay cells on the endpoint's own branch of
+# its net, so the driver's other loads keep their timing. An endpoint takes at most six cells,
+# and none where its setup slack at SS would fall under the floor.
+set delay_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
+set hold_margin 6.0
+set setup_floor 5.0
+set hold_cells 0
+set hold_skipped {}
+
+proc hold_misses {margin} {
+  set pins [dict create]
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+proc pin_slack {pin kind} {
+  set slack [get_property $pin $kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set misses [hold_misses $hold_margin]
+  puts "route ECO hold round $round: [llength $misses] endpoints under $hold_margin ps"
+  if {[llength $misses] == 0} {
+    break
+  }
+  set added 0
+  foreach pin $misses {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      lappend hold_skipped "$name (a port)"
+      continue
+    }
+    set need [expr {$hold_margin - [pin_slack $pin slack_min]}]
+    set room [expr {[pin_slack $pin slack_max] - $setup_floor}]
+    # HB1 gives about 12 ps at FF and 25 ps at SS, HB2 about 20 and 40.
+    set master [expr {$need > 12.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+    set cost [expr {$master eq "HB2xp67_ASAP7_75t_L" ? 40.0 : 25.0}]
+    if {$room < $cost} {
+      lappend hold_skipped [format "%s (hold %.1f ps, setup room %.1f ps)" $name [pin_slack $pin slack_min] $room]
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set cell_name hold_branch_$hold_cells
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+      -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    incr hold_cells
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+set_dont_use [get_lib_cells [lmap master $delay_masters {string cat */ $master}]]
+puts "route ECO: $hold_cells hold cells, [llength [hold_misses 0.0]] endpoints still under 0 ps (estimate)"
+foreach entry $hold_skipped {
+  puts "route ECO: hold left $entry"
+}
+
+# LEGALIZE THE NEW AND RESIZED CELLS
+# Every other cell is locked, and each changed cell keeps a site of room on both sides so that
+# its neighbours' pins stay reachable.
+set locked {}
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set unchanged [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {!$unchanged} {
+    lappend padded [string map {[ \\[ ] \\]} $name]
+  }
+}
+if {[llength $padded] == 0} {
+  puts "route ECO: nothing to repair"
+  write_db $::env(SLICE_BUILD)/5_3_route_eco.odb
+  exit 0
+}
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set added 0
+set resized 0
+set moved 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets to route again"
+
+# The detailed route of these nets runs in a session of its own (flow/hub/eco_route.sh).
+global_route -end_incremental
+write_db $::env(SLICE_BUILD)/5_3_route_eco_grt.odb
