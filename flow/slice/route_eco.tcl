@@ -42,17 +42,72 @@ foreach net [$block getNets] {
   }
 }
 
-# The global router takes the slice's layers and adjustment before it starts, or its guides for
-# the changed nets leave M2 to M5.
+# The global router works on the slice's layers with the adjustment of its own stage.
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
 
+# LONG WIRES
+# Over the limit on the routed database, the wire sets the slew, not its driver: BUFx10 and
+# BUFx6f SLVT drivers read up to 208 ps at FF on their far loads, which repair_design on the
+# same parasitics left. Each input within 10 ps of the limit at SS or FF takes a repeater of its
+# own, halfway between its driver and itself.
+set slew_report $reports/5_3_route_eco_long_wires.rpt
+set_max_transition 190 [current_design]
+file delete $slew_report
+foreach corner {slow fast} {
+  report_check_types -max_slew -violators -corner $corner >> $slew_report
+}
+set_max_transition 200 [current_design]
+set file [open $slew_report]
+set long_loads [dict create]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_property $pin direction] eq "input"} {
+    dict set long_loads $name $pin
+  }
+}
+close $file
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set repeaters 0
+dict for {load_name load} $long_loads {
+  set net [get_nets -of_objects $load]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+    puts "route ECO: [get_full_name $net] is a clock net, left"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "route ECO: no single driver on [get_full_name $net], left"
+    continue
+  }
+  lassign [pin_xy $driver] x y
+  lassign [pin_xy $load] load_x load_y
+  set x [ord::dbu_to_microns [expr {($x + $load_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]
+  set cell_name long_wire_$repeaters
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] \
+    -load_pins $load -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+  incr repeaters
+}
+puts "route ECO: $repeaters repeaters on long wires"
+
 # SLEW AND CAPACITANCE
-# On the extracted parasitics of the routed nets, where the placement estimate missed some
-# loads: a NAND2x1 read 229 ps on its five loads at SS, and BUFx10 and BUFx6f drivers over
-# 200 ps on long nets, all already SLVT, so the final stage's swap could not help them. The
-# nets that this step splits are estimated from the layer values.
+# Drivers too weak for their loads, such as a NAND2x1 that read 229 ps on its five loads at SS,
+# already SLVT, so the final stage's swap could not help it. The nets that this step and the
+# repeaters split are estimated from the layer values.
 source $platform/setRC.tcl
 set_dont_use $::env(SLICE_DONT_USE)
 repair_design -slew_margin 5 -cap_margin 5
