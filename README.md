@@ -9,14 +9,17 @@ read unit and the register ring bridge.
 
 ![routed top of the clean-clone make signoff at 1983fac: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: one `make signoff` on a clean clone (`THREADS=8`, resumed at commits up to 1983fac,
-see Open) signed off the slice (SIGNOFF PASS, 29 pass) and took the base top to SIGNOFF OPEN
-with 29 checks passed and the DRC `tool:` row alone open; flat timing, scan shift and every own
-check passed in the same run. The base top is therefore not signed off. Revision B is not signed
-off either: its recorded sign-off run (build/revb_fb10 on build/hub_fb6's base, 2b5a309) also
-ends SIGNOFF OPEN on the DRC `tool:` row alone; its build on the clean run's base was in its first
-repair round when this session stopped. Release 1.0 is made from the best routed database of each level and is not a signed-off
-release. The figures below come from the runs that each names, on the commits given there.**
+**Status: the RTL changed at 2c15f9f, which mends three faults of the function (see RTL
+freeze). A `make signoff THREADS=12` on a clean clone, with an empty build under /var/cache, was
+started at 2c15f9f at 07:07 UTC on 2026-12-26. Its slice routed clean and its own sign-off run
+without the function checks read one hold miss at FF and slew over 200 ps, so the slice flow
+gained a route ECO stage (965b560, aa1762f), and the run was started again from that stage at
+aa1762f (10:18 UTC). No level of 2c15f9f's RTL has a full sign-off run yet. The layout figures
+in the table below are of the RTL before 2c15f9f: the slice and base-top columns come from the
+clean-clone `make signoff` at 1983fac (run C), where the slice ended SIGNOFF PASS and the base
+top SIGNOFF OPEN on the DRC `tool:` row alone, and revision B's from build/revb_fb10 on
+build/hub_fb6's base (run B, SIGNOFF OPEN on the same row). Release 1.0 is made from the best
+routed database of each level of the older RTL and is not a signed-off release.**
 
 ## Targets and results
 
@@ -83,14 +86,16 @@ are in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8212071. Its last changes each answered a report:
-the valid-bit lookup registered in stage 5 and the slice's reset registered
-at its entry (slice setup -26.9 ps at SS, runs/slice_route.rst), `slice_id`
-registered at entry (-2.2 ps at the slice's global route), and the AR skid
-register (-51.0 ps from `axi_arready` at the top's global route,
-runs/hub_route.rst). What the sign-off runs of that RTL still fail is in the
-layout: clock balance, slew repair and the supply grid. From here an RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 2c15f9f. Its last change mends three faults, each with a
+testbench case that fails on the RTL before it and passes on 2c15f9f:
+
+| fault | mend | testbench case |
+|---|---|---|
+| a device's messages on the two streams could pass each other at the steer | the credit check also holds a head while the other stream's skid entry holds an older message for the same slice | `order`: stream 1 held at a busy slice, both forms; table versions in arrival order over both streams in every run |
+| one stream into one slice moved 0.8 messages a cycle | the slice's output queue counts a captured credit in the next cycle, so the return credit loop takes 4 cycles | `one_slice`: each stream alone into each slice, deliveries and LIMIT completions, at least 0.99 a cycle |
+| the ring reset reached the request FIFO's write side between `ring_clk` edges | the ring stop and the FIFOs' ring sides take the reset through one more `ring_clk` register (`u_reset_tree.ring_q`); the synchronizer output gates only the ring ports | `resets`: `ring_rst_n` dropped 0.6 to 9.3 ns into the cycle of a table write or hot-remove; every run checks that the ring-side resets change only on a `ring_clk` edge |
+
+From here an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Release 1.0
 
