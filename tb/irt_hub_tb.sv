@@ -1649,6 +1649,15 @@ module irt_hub_tb;
     return $sformatf("status %0d in cycle %0d", result_word[int'(tag)][34:32], result_cycle[int'(tag)]);
   endfunction
 
+  task automatic wait_accepted(logic [15:0] tag, int limit);
+    int waited;
+    waited = 0;
+    while (!was_accepted(tag) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
   // Slice 4 is kept busy by the walk of another device's invalidate (form 0) or by eight misses
   // of W whose reads memory holds (form 1). Stream 1 uses up slice 4's credits and holds one more
   // message of W at its head, so message A of X (slice 1) waits in stream 1's skid entry while
@@ -1688,36 +1697,28 @@ module irt_hub_tb;
       if (reads_waiting(4) != PQ_DEPTH) mismatch($sformatf("held stream, form %0d: %0d reads of slice 4 held, expected %0d", form, reads_waiting(4), PQ_DEPTH));
     end
 
-    // credits of slice 4 used up, one more message of W held at stream 1's head
+    // W held at stream 1's head, A behind it in the skid entry
+    // Each message of W is followed by an A. While W still finds a credit of slice 4, that A
+    // follows it to slice 1 and the pair is sent again. Once W waits at the head, A stays in
+    // the skid entry and ing1_ready is low.
     fed = 0;
     do begin
       tag = send(1, w, fed % 8);
       fed++;
-      waited = 0;
-      while (!was_accepted(tag) && waited < 20) begin
-        wait_cycles(1);
-        waited++;
-      end
+      wait_accepted(tag, 20);
+      wait_cycles(2);
+      older = send(1, x, 3);
+      wait_accepted(older, 20);
       wait_cycles(4);
-    end while (!(dut.request1[4] && !dut.grant1 && !dut.backlog1) && fed < 24);
-    if (!(dut.request1[4] && !dut.grant1)) mismatch($sformatf("held stream, form %0d: stream 1's head never waited for slice 4 after %0d messages", form, fed));
+    end while (ing_ready[1] && fed < 24);
+    if (ing_ready[1]) mismatch($sformatf("held stream, form %0d: ing1_ready still high after %0d messages of W, each followed by A", form, fed));
 
-    // A behind the held head on stream 1, then the younger B on stream 0
-    older = send(1, x, 3);
-    waited = 0;
-    while (!was_accepted(older) && waited < 20) begin
-      wait_cycles(1);
-      waited++;
-    end
+    // the younger B on stream 0
     younger = send(0, x, 3);
-    waited = 0;
-    while (!was_accepted(younger) && waited < 20) begin
-      wait_cycles(1);
-      waited++;
-    end
-    if (!was_accepted(older) || !was_accepted(younger) || !dut.backlog1)
-      mismatch($sformatf("held stream, form %0d: A accepted %0b, B accepted %0b, stream 1's skid entry full %0b; the case is not reached",
-                         form, was_accepted(older), was_accepted(younger), dut.backlog1));
+    wait_accepted(younger, 20);
+    if (!was_accepted(older) || !was_accepted(younger) || ing_ready[1])
+      mismatch($sformatf("held stream, form %0d: A accepted %0b, B accepted %0b, ing1_ready %0b; the case is not reached",
+                         form, was_accepted(older), was_accepted(younger), ing_ready[1]));
     wait_cycles(20);
     send_command(x, COMMAND_REMOVE);
     if (result_cycle.exists(int'(older))) mismatch($sformatf("held stream, form %0d: A left before the hot-remove was answered; the case is not reached", form));
@@ -2701,18 +2702,22 @@ module irt_hub_tb;
       wait_result(tag0, 400);
     end
 
-    // ring reset between ring_clk edges while the stop offers a write to the request FIFO
+    // ring reset between ring_clk edges just after a write's last word at ring_in
     drain(2000);
-    for (int offset = 0; offset < 7; offset++) begin
-      ring_reset_in_offer(0, slots[3], 0.6 + 1.45 * real'(offset));
-      ring_reset_in_offer(1, slots[5], 0.6 + 1.45 * real'(offset));
+    for (int after = 0; after < 3; after++) begin
+      for (int step = 0; step < 7; step++) begin
+        ring_reset_after_write(0, slots[3], after, 0.6 + 1.45 * real'(step));
+        ring_reset_after_write(1, slots[5], after, 0.6 + 1.45 * real'(step));
+      end
     end
   endtask
 
-  // The pin falls at `delay` ns into the ring_clk cycle in which the stop offers the request to
-  // the request FIFO, never on an edge. Form 0 writes a table entry's high half, form 1 a
+  // The pin falls `delay` ns into the ring_clk cycle that starts `after` edges past the edge at
+  // which the write's last word is accepted at ring_in, never on an edge. The stop offers the
+  // write to the request FIFO in the first of these cycles unless it is still busy, so the sweep
+  // covers the offer without looking inside. Form 0 writes a table entry's high half, form 1 a
   // hot-remove. The write must take effect whole or not at all, and its answer is dropped.
-  task automatic ring_reset_in_offer(int form, int h, real delay);
+  task automatic ring_reset_after_write(int form, int h, int after, real delay);
     logic [63:0] previous;
     logic [63:0] written;
     logic [63:0] stored;
@@ -2735,16 +2740,20 @@ module irt_hub_tb;
       id = ring_post(KIND_WRITE, slice_register(h & 7, REG_COMMAND), {22'd0, COMMAND_REMOVE, 1'b0, h[9:3]});
     end
 
-    // the offer cycle
+    // last word at ring_in
     waited = 0;
     do begin
       @(posedge ring_clk);
       #0.1;
       waited++;
-    end while (!dut.request_valid && waited < 100);
-    if (!dut.request_valid) begin
-      mismatch($sformatf("ring reset, form %0d: the stop never offered request %0d to the request FIFO", form, id));
+    end while (!ring_sent_cycle.exists(id) && waited < 100);
+    if (!ring_sent_cycle.exists(id)) begin
+      mismatch($sformatf("ring reset, form %0d: the last word of request %0d was never accepted at ring_in", form, id));
       return;
+    end
+    repeat (after) begin
+      @(posedge ring_clk);
+      #0.1;
     end
     #(delay - 0.1);
     ring_reset_fall();
@@ -2766,9 +2775,10 @@ module irt_hub_tb;
     stored[63:32] = data;
     taken = stored == written;
     if (!taken && stored != previous)
-      mismatch($sformatf("ring reset %.2f ns into the offer cycle, form %0d: entry of slot %0d reads %h, neither %h before nor %h written", delay, form, h, stored, previous, written));
-    if (taken) $display("NOTE resets: ring reset %.2f ns into the offer cycle of a %s: taken whole", delay, request_name);
-    else $display("NOTE resets: ring reset %.2f ns into the offer cycle of a %s: not taken", delay, request_name);
+      mismatch($sformatf("ring reset %.2f ns into ring cycle %0d after the last word, form %0d: entry of slot %0d reads %h, neither %h before nor %h written",
+                         delay, after, form, h, stored, previous, written));
+    $display("NOTE resets: ring reset %.2f ns into ring cycle %0d after the last word of a %s: %s",
+             delay, after, request_name, taken ? "taken whole" : "not taken");
 
     // a message sees the entry that was read back
     if (taken) begin
