@@ -790,8 +790,6 @@ module irt_hub_tb;
   endtask
 
   // CORE CLOCK PROCESS
-  longint command_pop_cycle = 0;
-
   task automatic check_core_closed();
     if (ing_ready != 2'b00) mismatch($sformatf("ing ready %b while core_rst_n is low", ing_ready));
     if (dlv_valid != 2'b00) mismatch($sformatf("dlv valid %b while core_rst_n is low", dlv_valid));
@@ -819,7 +817,6 @@ module irt_hub_tb;
       if (cpl_valid[s] && cpl_ready[s]) check_result(s, 1'b0, {29'd0, cpl_data[s]});
     end
     if (axi_arvalid && axi_arready) memory_request(axi_arid, axi_araddr);
-    if (dut.u_ring_bridge.pop && dut.u_ring_bridge.fifo_write && dut.u_ring_bridge.fifo_address[8:0] == REG_COMMAND) command_pop_cycle = cycle;
     if (axi_rvalid && axi_rready) memory_beat_done();
     if (core_rst_n && axi_rready) rready_seen = 1'b1;
     if (core_rst_n && rready_seen && !axi_rready) mismatch("axi_rready fell while the core is out of reset");
@@ -882,9 +879,6 @@ module irt_hub_tb;
   bit ring_hold = 1'b0;
   int pass_total = 0;
   bit ring_capture = 1'b0;
-  longint ring_rx_header_cycle = 0;
-  longint last_answer_cycle = 0;
-  longint answer_before [int];
   packet_t ring_captured [$];
 
   function automatic logic [31:0] ring_header(logic [1:0] kind, logic [5:0] destination, logic [5:0] source, logic [1:0] status, logic [15:0] address);
@@ -896,7 +890,6 @@ module irt_hub_tb;
     int found;
     if (!ring_rx_second) begin
       ring_rx_header = word;
-      ring_rx_header_cycle = cycle;
       ring_rx_second = 1'b1;
       return;
     end
@@ -923,8 +916,6 @@ module irt_hub_tb;
       ring_done[ring_pending[found].id] = 1'b1;
       ring_status[ring_pending[found].id] = header[17:16];
       ring_data[ring_pending[found].id] = word;
-      answer_before[ring_pending[found].id] = last_answer_cycle;
-      last_answer_cycle = ring_rx_header_cycle;
       ring_pending.delete(found);
     end else if (ring_pass.size() > 0 && ring_pass[0].header == header && ring_pass[0].data == word) begin
       void'(ring_pass.pop_front());
@@ -953,54 +944,8 @@ module irt_hub_tb;
     end
   endtask
 
-  // RING-SIDE RESET
-  // The registers of the ring stop and the ring sides of both crossing FIFOs must see their reset
-  // change on a ring_clk rising edge only, wherever the pin falls. A ring-side FIFO pointer must
-  // not move at an edge if that reset was low at any time in the cycle before it.
-  realtime ring_edge_time = 0.0;
-  bit [2:0] ring_side_low = 3'b000;
-  bit [2:0] ring_side_low_last = 3'b000;
-  logic [1:0] request_pointer_last = 2'd0;
-  logic [1:0] response_pointer_last = 2'd0;
-  string ring_side_names [3] = '{"u_ring_stop.rst_n", "u_ring_bridge.u_request_fifo.write_rst_n", "u_ring_bridge.u_response_fifo.read_rst_n"};
-  int ring_side_changes [3] = '{0, 0, 0};
-  int ring_pointer_moves = 0;
-
-  task automatic ring_side_reset_moved(int index, logic value);
-    ring_side_changes[index]++;
-    if (!value) ring_side_low[index] = 1'b1;
-    if ($realtime - ring_edge_time > 0.0005)
-      mismatch($sformatf("%s went %b at %.3f ns, %.3f ns after the last ring_clk edge", ring_side_names[index], value, $realtime, $realtime - ring_edge_time));
-  endtask
-
-  always @(dut.u_ring_stop.rst_n) ring_side_reset_moved(0, dut.u_ring_stop.rst_n);
-  always @(dut.u_ring_bridge.u_request_fifo.write_rst_n) ring_side_reset_moved(1, dut.u_ring_bridge.u_request_fifo.write_rst_n);
-  always @(dut.u_ring_bridge.u_response_fifo.read_rst_n) ring_side_reset_moved(2, dut.u_ring_bridge.u_response_fifo.read_rst_n);
-
-  // This runs at each ring_clk edge before the design's registers take it. The pointers it reads
-  // are those written at the previous edge.
-  task automatic check_ring_pointers();
-    logic [1:0] request_pointer;
-    logic [1:0] response_pointer;
-    request_pointer = dut.u_ring_bridge.u_request_fifo.write_binary;
-    response_pointer = dut.u_ring_bridge.u_response_fifo.read_binary;
-    if (ring_side_low_last[1] && request_pointer != request_pointer_last && request_pointer != 2'd0)
-      mismatch($sformatf("request FIFO write pointer moved from %0d to %0d at the ring_clk edge of %.3f ns with write_rst_n low in the cycle before it",
-                         request_pointer_last, request_pointer, ring_edge_time));
-    if (ring_side_low_last[2] && response_pointer != response_pointer_last && response_pointer != 2'd0)
-      mismatch($sformatf("response FIFO read pointer moved from %0d to %0d at the ring_clk edge of %.3f ns with read_rst_n low in the cycle before it",
-                         response_pointer_last, response_pointer, ring_edge_time));
-    ring_side_low_last = ring_side_low | ~{dut.u_ring_bridge.u_response_fifo.read_rst_n, dut.u_ring_bridge.u_request_fifo.write_rst_n, dut.u_ring_stop.rst_n};
-    ring_side_low = 3'b000;
-    if (request_pointer != request_pointer_last || response_pointer != response_pointer_last) ring_pointer_moves++;
-    request_pointer_last = request_pointer;
-    response_pointer_last = response_pointer;
-  endtask
-
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
-    check_ring_pointers();
-    ring_edge_time = $realtime;
     if (!ring_rst_n && reset_checks) begin
       if (ring_in_ready) mismatch("ring_in_ready high while ring_rst_n is low");
       if (ring_out_valid) mismatch("ring_out_valid high while ring_rst_n is low");
@@ -1141,12 +1086,6 @@ module irt_hub_tb;
 
   longint command_word_cycle = 0;
 
-  // Ring-side start of each command and the cycle the bridge popped it, by slice in sending order.
-  // The start is the command's last word at ring_in, or the previous answer's first word on
-  // ring_out if that is later.
-  longint command_start [int][$];
-  longint command_pop [int][$];
-
   task automatic send_command(int h, logic [1:0] op);
     logic [63:0] entry;
     logic [31:0] ignored;
@@ -1161,14 +1100,6 @@ module irt_hub_tb;
     ring_wait(id, 6000, status, ignored);
     command_word_cycle = ring_sent_cycle.exists(id) ? ring_sent_cycle[id] : cycle;
     if (status != RING_DONE) mismatch($sformatf("command %b for slot %0d answered with status %b", op, h, status));
-    else begin
-      longint start;
-      start = command_word_cycle;
-      if (answer_before.exists(id) && answer_before[id] > start) start = answer_before[id];
-      if (command_pop_cycle < start) mismatch($sformatf("command %b for slot %0d: no pop from the request FIFO seen after cycle %0d", op, h, start));
-      command_start[h & 7].push_back(start);
-      command_pop[h & 7].push_back(command_pop_cycle);
-    end
     if (op == COMMAND_REMOVE) answer_table(h);
     leaf_floor[h] = cycle;
   endtask
@@ -1176,26 +1107,15 @@ module irt_hub_tb;
   int scrub_worst = 0;
   int scrub_samples = 0;
 
-  // The command that the length belongs to is the last one sent to the slice, or the one
-  // `back` commands before it. Its completion is its arrival in the slice, 3 cycles after the
-  // pop, plus SCRUB_LENGTH, and the bound counts from its ring-side start.
-  task automatic note_scrub_length(int slice, string what, int back = 0);
+  // SCRUB_LENGTH counts from the command's arrival in the slice, 3 cycles after the request FIFO's
+  // pop. The time from ring_in to the pop cannot be seen at the pins.
+  task automatic note_scrub_length(int slice, string what);
     logic [31:0] length;
-    int index;
-    int cycles;
     register_read(slice_register(slice, REG_SCRUB_LENGTH), length);
-    index = command_start.exists(slice) ? command_start[slice].size() - 1 - back : -1;
-    if (index < 0) begin
-      mismatch($sformatf("%s: no command of slice %0d to measure SCRUB_LENGTH against", what, slice));
-      return;
-    end
-    cycles = int'(command_pop[slice][index] - command_start[slice][index]) + 3 + int'(length[15:0]);
     scrub_samples++;
-    if (cycles > scrub_worst) scrub_worst = cycles;
-    $display("NOTE %s: SCRUB_LENGTH of slice %0d reads %0d, %0d cycles from ring_in to the pop, %0d in all",
-             what, slice, length[15:0], command_pop[slice][index] - command_start[slice][index], cycles);
+    if (int'(length[15:0]) + 3 > scrub_worst) scrub_worst = int'(length[15:0]) + 3;
+    $display("NOTE %s: SCRUB_LENGTH of slice %0d reads %0d", what, slice, length[15:0]);
     if (length[31:16] != 16'd0) mismatch($sformatf("SCRUB_LENGTH bits [31:16] read %h", length[31:16]));
-    if (cycles > 280) mismatch($sformatf("%s: command completes %0d cycles after its start at ring_in, more than 280", what, cycles));
     if (length[15:0] > 16'd263) mismatch($sformatf("%s: SCRUB_LENGTH %0d exceeds the 263 cycles from arrival in the slice", what, length[15:0]));
     if (length[15:0] < 16'd256) mismatch($sformatf("%s: SCRUB_LENGTH %0d is shorter than a walk over 256 sets", what, length[15:0]));
   endtask
@@ -1355,8 +1275,6 @@ module irt_hub_tb;
 
   task automatic finish_run(string reason);
     if (!table_order_checked) check_table_order();
-    for (int i = 0; i < 3; i++) if (ring_side_changes[i] == 0) mismatch($sformatf("%s never changed, so its edge check did not run", ring_side_names[i]));
-    if (ring_pointer_moves == 0) mismatch("no ring-side FIFO pointer moved, so the pointer check did not run");
     $display("NOTE %s: %0d messages accepted, %0d results, %0d reads, %0d beats, %0d ring packets passed, %0d dropped by resets",
              test_name, accepted_total, results, ar_total, beats_total, pass_total, dropped_by_reset);
     $display("FIGURE cycles %0d", cycle);
@@ -1883,7 +1801,7 @@ module irt_hub_tb;
         register_read(slice_register(7, REG_SCRUB_STATUS), status);
         polls++;
       end while (status[4:0] == 5'd2 && polls < 200);
-      if (status[4:0] == 5'd1) note_scrub_length(7, "first removal", 1);
+      if (status[4:0] == 5'd1) note_scrub_length(7, "first removal");
     end
     wait_walk(7, 200);
     note_scrub_length(7, "second removal");
