@@ -39,7 +39,7 @@ signoff: slice-gds slice-views hub-gds
 	status=0; \
 	signoff run signoff/irt_slice.toml -j $(THREADS) --out $(BUILD)/signoff/irt_slice || status=1; \
 	signoff run signoff/irt_hub.toml -j $(THREADS) --out $(BUILD)/signoff/irt_hub || status=1; \
-	$(MAKE) -k flat-timing check-floorplan check-vt-share check-reset scan-shift-slice scan-shift-hub \
+	$(MAKE) -k flat-timing check-floorplan check-vt-share check-reset check-probes scan-shift-slice scan-shift-hub \
 	  check-bench-figures check-sram-pads BENCH_FIGURES=$(BUILD)/signoff/irt_hub/report.json \
 	  SCAN_SLICE_DB=$(BUILD)/irt_slice/6_final.odb SCAN_HUB_DB=$(BUILD)/irt_hub/6_final.odb \
 	  SCAN_HUB_SLICE_DB=$(BUILD)/irt_slice/6_final.odb \

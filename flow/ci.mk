@@ -10,7 +10,7 @@ VT_SLICE_DB ?= $(SLICE_BUILD)/3_place.odb
 VT_HUB_DB ?= $(HUB_BUILD)/3_place.odb
 BENCH_FIGURES ?= $(BUILD)/signoff/function/report.json
 
-.PHONY: check-floorplan check-vt-share check-bench-figures check-reset check-sram-pads check-selftest
+.PHONY: check-floorplan check-vt-share check-bench-figures check-reset check-probes check-sram-pads check-selftest
 
 check-floorplan:
 	CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_HUB_DB=$(CHECK_HUB_DB) \
@@ -24,6 +24,9 @@ check-bench-figures:
 
 check-reset:
 	bash scripts/reset_xcheck.sh
+
+check-probes:
+	PROBES_BUILD=$(BUILD)/probes bash tb/run_probes.sh
 
 # The top's M4.W.3 markers against the SRAMs' supply pins inside the slices (sign-off's
 # drc at the top reads the slices' SRAM footprints, where the kit's SRAMs have no layout).
@@ -67,6 +70,9 @@ check-selftest:
 	  tests/checks/sram_pads/hub.def tests/checks/sram_pads/slice.def $(SRAM_LEFS)
 	$(EXPECT_FAIL) reset_xcheck $(CHECKS_BUILD)/reset_xcheck.log '^ing0_ready .*FAIL' -- \
 	  env XCHECK_BUILD=$(CHECKS_BUILD)/xcheck bash scripts/reset_xcheck.sh -DDROP_RESET=west_reset_n
+	$(EXPECT_FAIL) probes $(CHECKS_BUILD)/probes.log 'PROBE FAIL u_ring_stop\.rst_n went 0 at ' -- \
+	  env PROBES_BUILD=$(CHECKS_BUILD)/probes CCACHE_DIR=$(CURDIR)/$(BUILD)/probes/ccache \
+	  bash tb/run_probes.sh --fault ring_reset_unregistered
 	$(EXPECT_FAIL) flat_timing-no-reference $(CHECKS_BUILD)/flat_no_reference.log \
 	  '^FLAT FAIL: .* names no reference pin for core_clk$$' -- \
 	  env FLAT_CORNER=SS FLAT_MODE=func HUB_SDC=flow/constraints/irt_hub.sdc \
@@ -105,10 +111,10 @@ exit $$status
 endef
 
 .PHONY: ci ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
-  ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-selftest
+  ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-probes ci-selftest
 
 ci: ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
-  ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-selftest
+  ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-probes ci-selftest
 
 ci-function:
 	$(call ci_step, $(CI_SIGNOFF) signoff/irt_hub.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function)
@@ -141,6 +147,9 @@ ci-vt-share: ci-slice ci-hub
 
 ci-reset:
 	$(call ci_step, $(MAKE) --no-print-directory check-reset)
+
+ci-probes:
+	$(call ci_step, $(MAKE) --no-print-directory check-probes)
 
 ci-selftest: ci-slice ci-hub
 	$(call ci_step, $(MAKE) --no-print-directory check-selftest)

@@ -139,12 +139,17 @@ module irt_hub_tb;
   longint dropped_by_reset = 0;
   bit reset_checks = 1'b0;
 
-  task automatic mismatch(string what);
+  bit too_many_mismatches = 1'b0;
+
+  // At 400 mismatches a process beside the watchdog ends the run. Calling finish_run from here
+  // would make mismatch recursive through the table order check, which Verilator's split C++
+  // output cannot compile.
+  function automatic void mismatch(string what);
     mismatches++;
     if (mismatches == 1) first_mismatch = what;
     if (mismatches <= 40) $display("MISMATCH %s cycle %0d: %s", test_name, cycle, what);
-    if (mismatches == 400) finish_run("too many mismatches");
-  endtask
+    if (mismatches == 400) too_many_mismatches = 1'b1;
+  endfunction
 
   // RANDOM NUMBERS
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -3214,6 +3219,11 @@ module irt_hub_tb;
   initial begin
     #100000.0;
     finish_run("watchdog: the run did not finish within 100 us");
+  end
+
+  initial begin
+    wait (too_many_mismatches);
+    finish_run("too many mismatches");
   end
 
 endmodule
