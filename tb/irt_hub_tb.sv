@@ -2811,8 +2811,11 @@ module irt_hub_tb;
     end
 
     // a burst of held entries leaving beside a stream of hits, one slice per stream
+    // A held entry and a hit that leave in one cycle write two entries of the delivery queue,
+    // and each hit behind the burst writes one. One more hit in each round moves the next
+    // round's pairs to the entries of the other parity.
     warm(slots, 16);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 6; round++) begin
       for (int s = 0; s < 8; s++) begin
         for (int stream = 0; stream < 2; stream++) begin
           int held;
@@ -2822,7 +2825,7 @@ module irt_hub_tb;
           plan_latency(sector_of(held, 48 + 8 * round + 4 * stream), 20 + 3 * s + 5 * round);
           void'(send(stream, held, 48 + 8 * round + 4 * stream));
           for (int k = 0; k < 5; k++) void'(send(stream, held, 2 * k + round));
-          for (int k = 0; k < 50; k++) void'(send(stream, hitter, k % 16));
+          for (int k = 0; k < 50 + round; k++) void'(send(stream, hitter, k % 16));
         end
         drain(1000);
       end
