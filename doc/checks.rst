@@ -1,8 +1,9 @@
 Merced-IRT own checks
 =====================
 
-Beside sign-off, the project checks its own floorplan, Vt and bench targets
-and the reset of its control outputs. Each check prints one line for each
+Beside sign-off, the project checks its own floorplan, Vt and bench targets,
+the reset of its control outputs and the hub's ring-side resets and walk
+bound from inside the design. Each check prints one line for each
 target with the measured figure, the limit and PASS or FAIL, and exits
 non-zero when a target fails or when it cannot read its input. ``make ci``
 runs all of them, and ``make check-selftest`` runs each one on a planted
@@ -22,6 +23,10 @@ command                        reads                          targets
                                the folder of bench logs
 ``make check-reset``           RTL, fakeram models, kit       no X or Z on control outputs after
                                clock gate model               reset
+``make check-probes``          RTL, testbench, probe module,  ring-side resets on ``ring_clk`` edges,
+                               the same models                pointers held after a low reset, each
+                                                              command within 280 cycles of
+                                                              ``ring_in``
 ``make check-sram-pads``       the top's DRC markers, both    every M4.W.3 marker on a via pad
                                DEFs, the SRAMs' LEFs          over an SRAM supply pin
 ``make flat-timing``           a top's and the slice's        setup and hold at least 0 by mode at
@@ -117,6 +122,24 @@ match exactly once, or the check fails. Icarus also warns that constant
 selects in ``always_*`` blocks make the block sensitive to the whole vector,
 which does not change the result.
 
+Internal probes
+~~~~~~~~~~~~~~~
+
+``tb/run_probes.sh`` builds the testbench with Verilator as
+``tb/run_bench.sh`` does, adds ``tb/irt_hub_probes.sv``, which binds the
+probe module into ``irt_hub``, and runs the twelve runs in ``build/probes``.
+A run passes when it ends in BENCH PASS and PROBE PASS with no PROBE FAIL
+line, and the check fails when any run fails or the build fails. The
+script prints each run's measured commands and the worst
+``scrub_cycles_from_ring_in`` over all runs. What the probes check, and the
+figures, are given in the verification document (Merced-IRT verification,
+section Internal probes).
+
+With ``--fault ring_reset_unregistered`` the script copies the RTL into its
+build folder and replaces ``assign ring_reset_n = ring_q;`` in
+``irt_reset_tree.sv`` with ``assign ring_reset_n = ring_synced;``. The line
+must match exactly once, or the build fails.
+
 CI placement
 ------------
 
@@ -152,6 +175,9 @@ bench figures       ``tests/checks/bench_report_slow.json``  hit latency 11, thr
                     (latency 11, throughput 1.95)
 reset X check       ``west_reset_n`` held high               ``ing0_ready``
                     (``-DDROP_RESET=west_reset_n``)
+internal probes     the ring side reset by the synchronizer  ``u_ring_stop.rst_n`` falling off a
+                    output (``--fault                        ``ring_clk`` edge
+                    ring_reset_unregistered``)
 CI placement        ``tests/checks/irt_slice_unmatched.sdc`` SDC warning for ``in_msg2``, unconstrained
                     (a port that does not exist, no output   endpoint
                     delays)

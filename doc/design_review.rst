@@ -85,7 +85,8 @@ First review
      - ``+test=hotremove`` on the last slice with every pending entry
        waiting on a read (16 at the planned depth, 8 at the chosen one),
        one more miss held at the input and a second command during the
-       walk, with ``FIGURE scrub_cycles`` against 280
+       walk, with the internal probes' ``scrub_cycles_from_ring_in``
+       against 280
    * - DR-7
      - serious
      - After a core reset alone, entry 0 reuses its ARID and takes an old

@@ -17,13 +17,11 @@ arrival order over both streams and checks that the table versions they show
 never go back. Each result takes the earliest version that it allows and that
 is not older than the one taken by the device's previous message.
 
-The ring stop and the ring sides of both crossing FIFOs must see their reset
-change on a ``ring_clk`` rising edge only, wherever ``ring_rst_n`` falls. The
-testbench watches ``u_ring_stop.rst_n``,
-``u_ring_bridge.u_request_fifo.write_rst_n`` and
-``u_ring_bridge.u_response_fifo.read_rst_n`` through hierarchical references.
-The request FIFO's write pointer and the response FIFO's read pointer must not
-move at an edge if their reset was low at any time in the cycle before it.
+The testbench drives and reads only the ports of ``irt_hub``. The sign-off
+command rejects a testbench that reaches inside the design, and its mutants
+are built from the design as Yosys flattens it, where the internal names do
+not exist. The few checks that need internal signals are made by a separate
+probe module that its own script binds into the hub (see Internal probes).
 
 The slice is tested where it stands in this testbench. Its sign-off counts
 the same runs against the copies of ``irt_slice`` inside the hub.
@@ -80,12 +78,14 @@ resets         each reset alone in mid-traffic with reads and a ring access
                in flight, the state a core reset clears, both resets
                together, a second core reset 2 to 29 cycles after the
                first one ends, and ``ring_rst_n`` falling between
-               ``ring_clk`` edges while a request is offered (see below)
+               ``ring_clk`` edges just after a write's last word at
+               ``ring_in`` (see below)
 backpressure   random ready on every output with ring traffic, completions
                and deliveries stalled on one slice and stream at a time,
                both completion queues of one slice filled, bursts of held
-               entries leaving beside hits, deliveries stalled while misses
-               and hits share the output queues
+               entries leaving beside hits in six rounds that bring pairs
+               of writes to every entry of each delivery queue, deliveries
+               stalled while misses and hits share the output queues
 one_slice      each slice alone at one message per cycle over both streams,
                and from each stream alone with deliveries and with LIMIT
                completions (``FIGURE one_slice_msgs_per_cycle``, the worst
@@ -107,31 +107,52 @@ slice, a ring reset between ``ring_clk`` edges and the walk bound.
 * Held stream (order). Device W is in slice 4 and device X in slice 1, with
   X's leaves cached. Slice 4 is kept busy, once by the walk of another
   device's invalidate and once by eight misses of W whose reads memory holds
-  for 900 cycles. Messages of W on stream 1 use up slice 4's eight credits,
-  and one more waits at the stream's head. Message A of X is accepted behind
-  it on stream 1, and two cycles later X's message B on stream 0. X is then
-  hot-removed, and its answer must come before A leaves. A and B must both
-  be delivered or both get REMOVED.
+  for 900 cycles. Each message of W on stream 1 is followed by message A of
+  X. While W still finds one of slice 4's eight credits, A follows it to
+  slice 1 and the pair is sent again. Once W waits at the head, A stays in
+  the skid entry and ``ing1_ready`` stays low, which shows the state at the
+  pins. X's message B is then accepted on stream 0 and X is hot-removed. The
+  answer must come before A leaves, and A and B must both be delivered or
+  both get REMOVED.
 * Single stream (one_slice). Each slice gets traffic from one stream alone
   for 400 cycles, first hits and then events above ``max_event`` that
   complete with LIMIT, with every output ready. Each window must accept at
   least 0.99 messages per cycle, and the deliveries must keep the 10-cycle
   hit latency.
-* Ring reset in the offer cycle (resets). A table entry's high half or a
+* Ring reset after a write (resets). A table entry's high half or a
   hot-remove is written over the ring, and ``ring_rst_n`` falls 0.6 to
-  9.3 ns (seven steps) into the ``ring_clk`` cycle in which the stop offers
-  it to the request FIFO. ``ring_in_ready`` and ``ring_out_valid`` must be
-  low 0.2 ns later. After the reset the entry is read back from another
-  address first, so that an answer of the lost write would match no
-  request. It must equal the old entry or the written one, and a message of
-  the device must then get the result of that entry.
-* Walk bound (hotremove, directed). ``FIGURE scrub_cycles`` counts from the
-  command's last word at ``ring_in``, or from the previous answer's first
-  word on ``ring_out`` if that is later, to the end of the command's part of
-  the walk. The end is its arrival in the slice, 3 cycles after the bridge
-  pops it from the request FIFO, plus ``SCRUB_LENGTH``. Each command whose
-  length is read must complete within 280 cycles (interface description,
-  section Commands).
+  9.3 ns (seven steps) into the first, second or third ``ring_clk`` cycle
+  after the edge at which the write's last word is accepted at ``ring_in``.
+  With nothing outstanding, the stop offers the write to the request FIFO in
+  the first of these cycles, so the sweep covers that cycle without looking
+  inside. ``ring_in_ready`` and ``ring_out_valid`` must be low 0.2 ns after
+  the fall. After the reset the entry is read back from another address
+  first, so that an answer of the lost write would match no request. It must
+  equal the old entry or the written one, and a message of the device must
+  then get the result of that entry.
+* Walk bound (hotremove, directed). ``FIGURE scrub_cycles`` is the largest
+  ``SCRUB_LENGTH`` read plus 3. It counts from the command's pop from the
+  request FIFO, which the command leaves 3 cycles before it arrives in the
+  slice. ``SCRUB_LENGTH`` must read 256 to 263. The testbench cannot see
+  the ring stop and the crossing in front of the pop, so the 280-cycle bound
+  of the interface description (section Commands), which counts from the
+  command's last word at ``ring_in``, is judged by the probes'
+  ``scrub_cycles_from_ring_in`` instead.
+
+The held-stream and single-stream cases read only the pins and still fail on
+the RTL of b169e9b (``tb/run_bench.sh`` on a checkout of b169e9b with the
+testbench of commit 95502ac):
+
+* order, in both forms: A gets REMOVED and the younger B is delivered first
+  (``A of slot 321 (stream 1, accepted in cycle 2033) got REMOVED in cycle
+  2365, the younger B (stream 0, accepted in cycle 2039) was delivered in
+  cycle 2048``), and the table order check fails on the same two pairs;
+* one_slice: every slice accepts 0.800 messages per cycle from one stream
+  alone, against the 0.99 required.
+
+The ring reset sweep passes there, with 14 of its 42 writes not taken, which
+the pins allow. The fault there is the timing of the ring side's reset, which
+only the probes see.
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,62 +195,120 @@ issues a read of its own once the beat has gone (specification, section Miss
 path). The sweep therefore allows a second read at one offset and fails on two
 or more.
 
+Internal probes
+---------------
+
+The module ``irt_hub_probes`` in ``tb/irt_hub_probes.sv`` is bound into
+``irt_hub`` with a ``bind`` statement and reads internal signals of the ring
+stop, the ring bridge and the slices' walks. The design's JSON description
+does not list the file, so the sign-off command never builds it.
+``tb/run_probes.sh`` (``make check-probes``) builds it with the unchanged
+testbench in ``build/probes`` and runs the twelve runs. Every run must end
+in BENCH PASS and PROBE PASS with no PROBE FAIL line. The probes check:
+
+* ``u_ring_stop.rst_n``, ``u_ring_bridge.u_request_fifo.write_rst_n`` and
+  ``u_ring_bridge.u_response_fifo.read_rst_n`` change only in the time step
+  of a ``ring_clk`` rising edge;
+* the request FIFO's write pointer and the response FIFO's read pointer do
+  not move at an edge, other than to clear, when their reset was low at any
+  time in the cycle before it;
+* every command that joins a walk completes within 280 ``core_clk`` cycles
+  of its start, the command's last word at ``ring_in`` or the previous
+  answer's first word on ``ring_out`` if that is later. The completion is
+  the pop from the request FIFO plus 3 plus the length that the slice
+  records in ``SCRUB_LENGTH``.
+
+The probe matches each command's pop with its words at ``ring_in``, the
+slice's join with the pop, and the walk's completion with the join, so every
+command of every run is measured, whether or not the testbench reads its
+``SCRUB_LENGTH``. The worst is printed as ``PROBE
+scrub_cycles_from_ring_in``, and this is the figure that the 280-cycle bound
+is judged by.
+
+A check that finds nothing to check fails. Every run must change all three
+resets, move a pointer and check a pointer after a low cycle. The resets run
+must drop ``ring_rst_n`` between edges, and the misses, order, hotremove,
+invalidate, ecc, resets and directed runs must each measure a command.
+
+The figures below come from ``build/probes`` on commit 8166354.
+
+=================================== ========================================
+figure                              value
+=================================== ========================================
+commands measured                   84, in 7 of the 12 runs
+``scrub_cycles_from_ring_in``       277 for every command: 12 cycles from
+                                    ``ring_in`` to the pop, 3 on the request
+                                    bus, ``SCRUB_LENGTH`` 262
+``ring_rst_n`` falls between edges  44, all in the resets run
+pointer checks after a low cycle    288 in the resets run, 6 in each other
+=================================== ========================================
+
+Every measured command started at its own last word at ``ring_in``, since the
+testbench sends a command only after the previous answer has arrived.
+
+On the RTL of b169e9b, where the ring side takes the synchronizer's output
+as its reset, the resets run fails with 132 violations (``tb/run_probes.sh``
+on a checkout of b169e9b with the testbench and the probe files of commit
+95502ac), the first being::
+
+  PROBE FAIL u_ring_stop.rst_n went 0 at 7915.300 ns, 2.000 ns after the last ring_clk edge
+
+The self-test plants the same fault in a copy of the RTL (Merced-IRT own
+checks, section Self-test).
+
 Sign-off of the function
 ------------------------
 
 The sign-off command builds the testbench with Verilator from the design's
 JSON description and runs the twelve runs. It then draws mutants from the RTL
 and measures coverage. Each figure below names the sign-off run that made it,
-a folder under ``build/signoff``. The ``h6_*`` runs are at the pending-queue
-depth of 16 (commit b1519ba). At depth 8 the ``d8_fn`` run, on the testbench
-before the ``h6`` cases, gave the same bench figures and 27 of 30 and 20 of
-20 hub mutants.
+a folder under ``build/signoff``. The ``fn_hub`` and ``mut_hub`` runs are on
+commit 8166354, with the testbench at the pins only. The slice figures are
+those of the ``h6_slice`` run (commit b1519ba).
 
-=============================== ============== ============
-figure                          value          run
-=============================== ============== ============
-hit_msgs_per_cycle              2.000          ``h6_hub``
-hit_latency_cycles              9              ``h6_hub``
-scrub_cycles                    265            ``h6_hub``
-one_slice_msgs_per_cycle        1.000          ``h6_hub``
-processor time of all runs      25.65 s        ``h6_hub``
-longest run (ecc)               42,046 cycles  ``h6_hub``
-hub mutants, all modules        28 of 30       ``h6_hub``
-hub mutants, control logic      20 of 20       ``h6_hub``
-lines covered                   99.59 %        ``h6_cov``
-branches covered                97.96 %        ``h6_cov``
-slice mutants, all modules      29 of 30       ``h6_slice``
-slice mutants, control logic    19 of 20       ``h6_slice``
-=============================== ============== ============
+=============================== ====================== ============
+figure                          value                  run
+=============================== ====================== ============
+hit_msgs_per_cycle              2.000                  ``fn_hub``
+hit_latency_cycles              9                      ``fn_hub``
+scrub_cycles                    265                    ``fn_hub``
+one_slice_msgs_per_cycle        1.000                  ``fn_hub``
+processor time of all runs      11.08 s                ``fn_hub``
+longest run (ecc)               42,046 cycles          ``fn_hub``
+hub mutants, all modules        28 of 30               ``mut_hub``
+hub mutants, control logic      20 of 20               ``mut_hub``
+lines covered                   99.80 % (997 of 999)   ``fn_hub``
+branches covered                99.51 % (404 of 406)   ``fn_hub``
+slice mutants, all modules      29 of 30               ``h6_slice``
+slice mutants, control logic    19 of 20               ``h6_slice``
+=============================== ====================== ============
 
-The longest run stays well inside the 100 us watchdog (90,000 cycles).
+The longest run stays well inside the 100 us watchdog (90,000 cycles), and
+the resets run, with its ring reset sweep, is the next at 41,659 cycles.
 
-The ``h6_hub`` run measured ``scrub_cycles`` from the command's pop from the
-request FIFO, and ``one_slice_msgs_per_cycle`` on two streams only. With the
-start at ``ring_in`` and the single-stream windows, the testbench gives
-``scrub_cycles`` 277 on the RTL of commit 2c15f9f (12 cycles from ``ring_in``
-to the pop, 3 on the request bus and a ``SCRUB_LENGTH`` of 262), and
-``one_slice_msgs_per_cycle`` stays 1.000. No sign-off run has measured them
-yet.
+``scrub_cycles`` counts from the request FIFO's pop. The same commit gives
+277 cycles from ``ring_in`` in the internal probes.
 
 No coverage exclusion is needed. The lines and branches left uncovered are
-the restart round of the crossing FIFOs, the ``test_mode`` bypass of the
-reset synchronizers and the saturation of the double-bit error count.
+the ``test_mode`` bypass of the reset synchronizers and the saturation of the
+double-bit error count.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The survivors of these runs show where the testbench is still thin.
 
-In the hub:
+In the hub (16 and 20 of ``mut_hub``):
 
 * The read side of the ring request FIFO leaves its restart round without
-  waiting for the last acknowledge to fall. The resets run now applies a
-  second core reset 2 to 29 cycles after the first one ends, but coverage
-  shows that no run enters the restart round, so the mutant is not reached.
-  The second reset must fall while the core side is releasing the first
-  round and still sees the ring side's acknowledge, a window that the sweep
-  has not yet been aligned with.
+  waiting for the last acknowledge to fall. The resets run applies a second
+  core reset 2 to 29 cycles after the first one ends. The restart round's
+  lines are now covered, but coverage counts the two FIFOs as one module,
+  and the ring reset sweep restarts the response FIFO's read side, which is
+  on ``ring_clk``. The request FIFO's read side restarts only on a second
+  core reset that falls while the core side is releasing the first round
+  and still sees the ring side's acknowledge, a window that the sweep has
+  not yet been aligned with.
 * Bit 1 of word 1 of a write or error response on the ring changes a value
   that no document defines. The interface description (section Register
   ring) gives word 1 a value only in a read's done response, so no test can
@@ -267,7 +346,20 @@ Mutants answered by the new cases:
   fill both queues of one slice behind a stalled bus (backpressure);
 * hub 4 of the ``fn_r4`` run, the valid bit of set 69, way 3 in slice 3
   stuck at 1: the sweep fills every line of every slice and then requires a
-  new read for every key after the invalidate (invalidate).
+  new read for every key after the invalidate (invalidate);
+* hub 103, the second write into entry 1 of slice 0's stream 0 delivery
+  queue stuck at 0: the bursts of held entries beside hits write their pairs
+  at entries of one parity only. They now take six rounds, with one more hit
+  in each, so the pairs reach every entry (backpressure). The mutant
+  survived the first ``mut_hub`` run on commit 95502ac and is caught in the
+  run on 8166354.
+
+Output queues receive two writes in one cycle when a held entry leaves
+beside a stage-7 result. We counted these writes with a scratch probe on
+every output queue. With the six rounds, every entry of every delivery queue
+takes a pair, but no run writes two entries of a completion queue in one
+cycle, so a mutant of a completion queue's second write would survive. No
+case covers it yet.
 
 We checked the sweep on scratch copies of the RTL. With that bit
 forced to 1 in slice 3 only, the invalidate run fails (event 809 of slot 987
