@@ -263,8 +263,8 @@ The sign-off command builds the testbench with Verilator from the design's
 JSON description and runs the twelve runs. It then draws mutants from the RTL
 and measures coverage. Each figure below names the sign-off run that made it,
 a folder under ``build/signoff``. The ``fn_hub`` and ``mut_hub`` runs are on
-commit 8166354, with the testbench at the pins only. The slice figures are
-those of the ``h6_slice`` run (commit b1519ba).
+commit 8166354, with the testbench at the pins only, and the ``fn_slice`` run
+on commit 0f13f20, whose testbench and RTL are those of 8166354.
 
 =============================== ====================== ============
 figure                          value                  run
@@ -279,8 +279,8 @@ hub mutants, all modules        28 of 30               ``mut_hub``
 hub mutants, control logic      20 of 20               ``mut_hub``
 lines covered                   99.80 % (997 of 999)   ``fn_hub``
 branches covered                99.51 % (404 of 406)   ``fn_hub``
-slice mutants, all modules      29 of 30               ``h6_slice``
-slice mutants, control logic    19 of 20               ``h6_slice``
+slice mutants, all modules      30 of 30               ``fn_slice``
+slice mutants, control logic    19 of 20               ``fn_slice``
 =============================== ====================== ============
 
 The longest run stays well inside the 100 us watchdog (90,000 cycles), and
@@ -314,14 +314,8 @@ In the hub (16 and 20 of ``mut_hub``):
   ring) gives word 1 a value only in a read's done response, so no test can
   require one, and this mutant stays a survivor.
 
-In the slice:
+In the slice (107 of ``fn_slice``):
 
-* The rotation's view of set 223 reads set 159 instead. The install case of
-  the misses run was first placed on sets 156 to 159, the wrong side of this
-  pair, and the mutant survived the ``h6_slice`` run. The case now uses sets
-  220 to 223. On the all-mutant bench of that run rebuilt with the new case
-  under ``build/h6``, the misses run fails on this mutant (2 reads of the
-  first sector, 1 expected) and passes with no mutant.
 * The miss handler's issue condition loses its idle term, while the move of
   the entry still idles. Under a beat an entry that would join the passing
   read finds that read and issues nothing, so the mutant only issues a read
@@ -333,6 +327,12 @@ In the slice:
 
 Mutants answered by the new cases:
 
+* the slice's rotation view of set 223 reading set 159, a survivor of the
+  ``h6_slice`` run: the install case of the misses run was first placed on
+  sets 156 to 159, the wrong side of this pair, and now uses sets 220 to
+  223. On the all-mutant bench of that run rebuilt with the new case under
+  ``build/h6``, the misses run fails on this mutant (2 reads of the first
+  sector, 1 expected) and passes with no mutant;
 * hub 10 and slice 21, the command FIFO of the walk: sixteen commands through
   slice 0 check SCRUB_LENGTH at every FIFO entry, and a walk after the
   sixteenth must leave that command's device cached (directed);
@@ -348,18 +348,11 @@ Mutants answered by the new cases:
   stuck at 1: the sweep fills every line of every slice and then requires a
   new read for every key after the invalidate (invalidate);
 * hub 103, the second write into entry 1 of slice 0's stream 0 delivery
-  queue stuck at 0: the bursts of held entries beside hits write their pairs
+  queue stuck at 0: the bursts of held entries beside hits wrote their pairs
   at entries of one parity only. They now take six rounds, with one more hit
   in each, so the pairs reach every entry (backpressure). The mutant
   survived the first ``mut_hub`` run on commit 95502ac and is caught in the
   run on 8166354.
-
-Output queues receive two writes in one cycle when a held entry leaves
-beside a stage-7 result. We counted these writes with a scratch probe on
-every output queue. With the six rounds, every entry of every delivery queue
-takes a pair, but no run writes two entries of a completion queue in one
-cycle, so a mutant of a completion queue's second write would survive. No
-case covers it yet.
 
 We checked the sweep on scratch copies of the RTL. With that bit
 forced to 1 in slice 3 only, the invalidate run fails (event 809 of slot 987
@@ -367,6 +360,13 @@ delivers its old leaf instead of NOT_PRESENT) and the other eleven runs pass.
 A copy that takes the slice and the bit from the command line fails the
 invalidate run at each of twelve lines spread over all eight slices, and
 passes with no bit forced.
+
+Output queues receive two writes in one cycle when a held entry leaves
+beside a stage-7 result. We counted these writes in the backpressure run
+with a scratch probe on every output queue. With the six rounds, every entry
+of every delivery queue takes a pair, but no completion queue is written
+twice in one cycle, so a mutant of a completion queue's second write may
+survive. The other runs were not counted, and no case is aimed at it yet.
 
 Directed cases
 --------------
