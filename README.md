@@ -59,6 +59,7 @@ runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, se
 |---|---|
 | `make ci` | the test command: function sign-off with mutants and coverage, both levels through global placement with checks, early sign-off, the own checks (`bash .ci/run` installs what it needs and calls it) |
 | `bash tb/run_bench.sh` | the 12 testbench runs in Verilator, with their figures |
+| `make check-probes` | the testbench runs again with internal probes bound into the top: ring-side reset edges, FIFO pointers after a reset, each command's time from `ring_in` |
 | `make model` | reference-model self-test and the two Murphi models (Debian package `rumur`) |
 | `make slice-gds slice-views` | the slice from RTL to GDS and its views for the top |
 | `make hub-gds` | the top from RTL to GDS |
@@ -89,11 +90,11 @@ are in `runs/`.
 The RTL is frozen at commit 2c15f9f. Its last change mends three faults, each with a
 testbench case that fails on the RTL before it and passes on 2c15f9f:
 
-| fault | mend | testbench case |
+| fault | mend | test |
 |---|---|---|
 | a device's messages on the two streams could pass each other at the steer | the credit check also holds a head while the other stream's skid entry holds an older message for the same slice | `order`: stream 1 held at a busy slice, both forms; table versions in arrival order over both streams in every run |
 | one stream into one slice moved 0.8 messages a cycle | the slice's output queue counts a captured credit in the next cycle, so the return credit loop takes 4 cycles | `one_slice`: each stream alone into each slice, deliveries and LIMIT completions, at least 0.99 a cycle |
-| the ring reset reached the request FIFO's write side between `ring_clk` edges | the ring stop and the FIFOs' ring sides take the reset through one more `ring_clk` register (`u_reset_tree.ring_q`); the synchronizer output gates only the ring ports | `resets`: `ring_rst_n` dropped 0.6 to 9.3 ns into the cycle of a table write or hot-remove; every run checks that the ring-side resets change only on a `ring_clk` edge |
+| the ring reset reached the request FIFO's write side between `ring_clk` edges | the ring stop and the FIFOs' ring sides take the reset through one more `ring_clk` register (`u_reset_tree.ring_q`), and the synchronizer output gates only the ring ports | `resets`: `ring_rst_n` dropped 0.6 to 9.3 ns into each of the three `ring_clk` cycles after a table write's or hot-remove's last word. The pins allow both outcomes, so the internal probes (`make check-probes`) check in every run that the ring-side resets change only on a `ring_clk` edge; they fail on the RTL before 2c15f9f |
 
 From here an RTL change needs a reason from a report, a review finding or a failing test.
 
