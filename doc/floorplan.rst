@@ -296,7 +296,8 @@ top and in the slices, take it from a leaf of that tree. Each slice's
 spine, and the leaf is the slice's own reset register, so that the slice's
 logic gets a whole cycle from its reset rather than the part of the cycle
 left to an input. The ring
-reset stays in the ring bridge.
+reset stays at the east end, where one ``ring_clk`` register after its
+synchronizer resets the ring stop and the ring sides of the crossing FIFOs.
 
 Scan
 ----
