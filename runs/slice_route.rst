@@ -1,6 +1,66 @@
 Slice clock tree, routing and sign-off
 ======================================
 
+RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
+----------------------------------------------------------------------
+
+The clean clone of 2c15f9f ran ``make signoff THREADS=12`` from 07:07 UTC on a new machine with
+an empty build folder. The slice went from RTL to its views in 1 h 38 min with the slice
+flow of 2c15f9f: detailed route clean in 57 min (21,804 violations after pass 0), and the final stage's
+own extraction read setup +5.4 ps at SS and hold -11.6 ps at FF. We stopped the top's run that
+followed and read the slice with every layout check of sign-off (``signoff run
+signoff/irt_slice.toml --only`` all but the function checks, ``-j 6``, build/signoff/irt_slice_pre)::
+
+   FAIL  electrical   13 of 19 items passed, 170 s
+           fail slew/func/SS: 18 pins over; worst _34410_/B1 0.2291 ns (at most 0.2)
+   FAIL  slack        34 of 36 items passed, 172 s
+           fail hold/shift/FF: -0.011643 ns (at least 0), valid_bits.lines[767]$_DFF_P_/QN to
+           valid_bits.lines[765]$_DFF_P_/SI; 1 of 12176 endpoints miss
+
+Every other check passed, DRC, LVS, IR drop and crossings among them.
+
+* Hold: both hold passes of the global route left this scan path short (-24.5 ps, then
+  -15.3 ps at FF, RSZ-0064), because its two registers hang on leaves 64 ps apart and the
+  driver's other loads are setup-critical.
+* Slew: a NAND2x1 SLVT with five loads (229.1 ps) and the far loads of BUFx10 and BUFx6f SLVT
+  drivers of long nets (208.1 ps). The final stage's SLVT swap has no twin for them.
+
+The slice flow now has a route ECO stage between the route and the final stage
+(``flow/slice/route_eco.tcl``, 5_3_route_eco.odb). It reads parasitics extracted in a session
+of their own, because an extraction in the editing session drops the router's patches (its
+route then counted 744,439 violations). It puts a repeater halfway to each load within 10 ps of
+the slew limit at SS or FF (aa1762f), runs ``repair_design`` on the extracted parasitics, and
+gives each hold miss delay cells on its capture branch, as the top's route ECO does. The changed
+nets are routed by ``flow/hub/eco_route.sh`` on M2 to M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits
+     - route
+     - result
+   * - 965b560 (hold and ``repair_design``)
+     - 3 buffers, 1 resize, 1 hold cell, 11 nets
+     - clean in 2 attempts (a lost access point on a scan-enable pin, DRT-1231, then clean)
+     - final setup +5.2 ps SS, hold +9.3 ps FF; sign-off without the function checks
+       (irt_slice_pre2): slack passed, electrical 11 pins over at SS (208.1 ps) and 13 at FF
+   * - aa1762f (long-wire repeaters added)
+     - 45 repeaters, 1 resize, 1 hold cell, 57 nets
+     - DRT-1231 again, then 5 and 3 violations left after 20 passes, all in one spot at
+       x 40.1 to 40.6 um, y 46.9 to 47.6 um; make stopped at 11:51 UTC
+
+We then routed twice more by hand from the third attempt's database with the same route script
+(``flow/hub/eco_route.tcl``, 12 threads). Ripping up the nets of the last three violations left
+one (``_14690_`` against VSS on M3 at x 40.12 um, the same marker as before). Ripping up the 58
+nets of every cell within about 1 um of it left three, all M3 spacing to supply shapes nearby
+(x 37.71 and 42.82 um). So the slice of 2c15f9f has no clean routed database with the route ECO
+yet, and no sign-off run. The route ECO of aa1762f stays the stage of the flow. It does not
+close as it stands: each attempt's first pass reroutes the whole block (7 minutes), and the 45
+repeaters crowd one dense spot of the datapath. What is left to try is fewer repeaters (only the
+loads over the limit, 11 at SS and 13 at FF at 965b560, against 45 within 10 ps) or wider room
+around the new cells, on the database of 965b560's route, which was clean.
+
 Rebuilt from a clean build folder: SIGNOFF PASS again (ecd8562)
 ---------------------------------------------------------------
 

@@ -10,16 +10,17 @@ read unit and the register ring bridge.
 ![routed top of the clean-clone make signoff at 1983fac: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: the RTL changed at 2c15f9f, which mends three faults of the function (see RTL
-freeze). A `make signoff THREADS=12` on a clean clone, with an empty build under /var/cache, was
-started at 2c15f9f at 07:07 UTC on 2026-12-26. Its slice routed clean and its own sign-off run
-without the function checks read one hold miss at FF and slew over 200 ps, so the slice flow
-gained a route ECO stage (965b560, aa1762f), and the run was started again from that stage at
-aa1762f (10:18 UTC). No level of 2c15f9f's RTL has a full sign-off run yet. The layout figures
-in the table below are of the RTL before 2c15f9f: the slice and base-top columns come from the
-clean-clone `make signoff` at 1983fac (run C), where the slice ended SIGNOFF PASS and the base
-top SIGNOFF OPEN on the DRC `tool:` row alone, and revision B's from build/revb_fb10 on
-build/hub_fb6's base (run B, SIGNOFF OPEN on the same row). Release 1.0 is made from the best
-routed database of each level of the older RTL and is not a signed-off release.**
+freeze). Its function sign-off passes (bench, coverage and mutants on both levels, and CI of
+06a0268). Its layout is not signed off at any level. A `make signoff THREADS=12` on a clean
+clone with an empty build, started at 2c15f9f on 2026-12-26, routed the slice clean, but the
+slice then missed hold at FF on one scan path and slew on 18 pins. The slice flow gained a route
+ECO stage for them (965b560, aa1762f), whose route has not yet ended clean (runs/slice_route.rst),
+so the top of 2c15f9f has not been laid out. The layout figures in the table below are of the
+RTL before 2c15f9f: the slice and base-top columns come from the clean-clone `make signoff` at
+1983fac (run C), where the slice ended SIGNOFF PASS and the base top SIGNOFF OPEN on the DRC
+`tool:` row alone, and revision B's from build/revb_fb10 on build/hub_fb6's base (run B, SIGNOFF
+OPEN on the same row). Release 1.0 is made from the best routed database of each level of the
+older RTL and is not a signed-off release.**
 
 ## Targets and results
 
@@ -129,6 +130,18 @@ built after release 1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
+- The layout of 2c15f9f's RTL. The slice's route ECO of aa1762f (45 long-wire repeaters, one
+  hold cell) left 3 violations after three attempts, and 1 and 3 after two more by hand, all M3
+  spacing to supply shapes in one dense spot. The route of 965b560's smaller ECO was clean and
+  failed only slew (11 pins at SS, 13 at FF, up to 208.1 ps). The top, revision B, their
+  sign-off runs, flat timing, scan shift and the hand-off views of 2c15f9f all wait on a clean
+  slice. The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO
+  rounds, the slew swap of both final stages) run inside `make`; no ECO script or patch is
+  kept outside it.
+- The crossings check follows a reset pin only to its synchronizer's clears, so the ring reset's
+  register after its synchronizer cannot be listed on the reset crossing (a `to` naming
+  `u_reset_tree.ring_q` matches no crossing). The internal probes (`make check-probes`) check the
+  ring side's reset edges instead.
 - Base top: SIGNOFF OPEN on the DRC `tool:` row alone. The M4.W.3 markers lie on the slices'
   via pads on the SRAMs' M4 supply bars, inside the SRAM outlines that the slice's own run
   leaves out. Tried again with signoff 1.6d in the clean-clone run at 1983fac: 5,436 markers,
@@ -156,7 +169,7 @@ built after release 1.0 and are not its databases; revision B's come from run B.
   passed. `make handoff-slice handoff-hub` wrote the clean run's base views beside it. The run
   then went on to revision B on this base: its ECO routed clean in 79 min, and its first repair
   round (setup -112.8 ps at SS before the round, 90 cells added) was routing when this README
-  was last written (00:02 UTC). Revision B's repair rounds, sign-off, checks and views on this
-  base need the next session.
+  was last written (00:02 UTC). That build was on another machine and is gone, and the RTL has
+  changed since, so revision B is to be built again on the base of 2c15f9f.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,6 +14,14 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| route ECO attempts 4 and 5 by hand from attempt 3's database (`flow/hub/eco_route.tcl`, 12 threads): the nets of the three violations, then the 58 nets of the cells around the last one | aa1762f | irt_slice | 1 violation left (`_14690_` to VSS on M3), then 3 (M3 spacing to VDD and VSS); no clean database | – | – | – | n/a | 3 | – |
+| `make signoff THREADS=12` on the clean clone, restarted at aa1762f (10:18 UTC) from the slice's route ECO | aa1762f | irt_slice | route ECO: 45 long-wire repeaters, 1 resize, 1 hold cell, 57 nets; route stopped on DRT-1231, then 5 and 3 violations after 20 passes; make stopped at 11:51 UTC | – | – | – | n/a | 3 | – |
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside the slice's route ECO | 06a0268 | both | CI, 12 of 12 steps pass, 1,401 s; coverage 99.8% of lines, 99.5% of branches; mutants 28 of 30 and 20 of 20 | – | – | – | – | – | – |
+| `signoff run signoff/irt_slice.toml --only` (every layout check) `-j 8 --out build/signoff/irt_slice_pre2` on the route ECO of 965b560 | 965b560 | irt_slice | sign-off without the function checks: slack passes (hold +9.3 ps at FF); electrical fails, 11 pins over 200 ps at SS (208.1 ps) and 13 at FF | +5.2 | 0.0 | +9.3 | n/a | 0 | 15,159 die |
+| `make signoff THREADS=12` on the clean clone, restarted at 965b560 (09:36 UTC) from the slice's new route ECO stage | 965b560 | irt_slice | route ECO: 3 buffers, 1 resize, 1 hold cell, 11 nets; route clean in 2 attempts (DRT-1231 on a scan-enable pin first); final and views; top stopped by hand at its tree | +5.2 | 0.0 | +9.3 | n/a | 0 | – |
+| `signoff run signoff/irt_slice.toml --only` (every layout check) `-j 6 --out build/signoff/irt_slice_pre` | 2c15f9f | irt_slice | sign-off without the function checks: slack fails (hold -11.6 ps at FF, one scan path), electrical fails (18 pins over 200 ps at SS, 229.1 ps); DRC, LVS, IR, crossings and the rest pass | +5.4 | 0.0 | -11.6 | n/a | 0 | 15,159 die |
+| `make signoff THREADS=12` on a clean clone of 2c15f9f, empty build under /var/cache, new machine (07:07 UTC) | 2c15f9f | irt_slice | synthesis to views in 1 h 38 min, detailed route clean in 57 min (21,804 after pass 0); final: setup +5.4 ps SS, hold -11.6 ps FF; top stopped by hand at its tree | +5.4 | 0.0 | -11.6 | n/a | 0 | – |
+| `signoff run signoff/irt_hub.toml --only lock,design,bench,coverage` and `--only mutants`, and the same on the slice, in a worktree of 8166354 and 0f13f20 | 0f13f20 | both | function sign-off passes: bench 12 of 12, coverage 997 of 999 lines and 404 of 406 branches, hub mutants 28 of 30 and 20 of 20, slice mutants 30 of 30 and 19 of 20 | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6` | 449cdd2 | both | CI, 11 of 11 steps pass, 963 s | – | – | – | – | – | – |
 | same run at 1983fac, revision B (`make revb signoff-revb`) on the clean base | 1983fac | irt_hub_revb | ECO: 132 delivery pins east, 398 repeaters, 136 port cells moved; ECO detailed route clean in 79 min (peak 23.1 GB); repair round 1 read setup -112.8 ps at SS, hold +4.5 ps at FF, added 86 long-wire repeaters, 2 port repeaters and 2 hold cells, and its route was running when the session stopped (00:02 UTC) | -112.8 (round 1, before) | 0.0 | +4.5 (FF) | n/a | 0 (ECO route) | – |
 | same run at 1983fac, own checks and flat timing after the sign-off runs | 1983fac | both | flat timing func SS setup +8.0 / hold +12.2 ps, func FF hold +6.1 ps, shift SS / FF hold +11.0 / +3.0 ps, all PASS; floorplan PASS; SLVT 7.3% slice, 6.5% top, 7.2% all; reset X 0 of 489 samples on 10 outputs; scan shift slice 4 chains (5,866 flops), top 41 chains (57,491 flops), 0 failing; bench figures 9 and 265 cycles PASS; SRAM pads 5,436 of 5,436 PASS | +8.0 (flat) | 0.0 | +3.0 (flat shift FF) | n/a | – | – |
