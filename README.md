@@ -47,7 +47,7 @@ runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, se
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed (C) | 528.5 x 302.1 um, 1.75 (C) | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (C) | 159,675 um2 (C) | unchanged |
 | DRC, LVS | clean | clean (C) | LVS clean; 5,436 M4.W.3 markers, all on SRAM supply bars (C, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, all on SRAM supply bars (B, `tool:` row) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 265 (C's bench) | unchanged function (equivalence, B) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes) and 265 from the request FIFO's pop (bench), on 2c15f9f's RTL (CI of 06a0268) | unchanged function (equivalence, B) |
 | cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
 | flat timing with the slices | at least 0 | | func SS +8.0 / hold +12.2 ps, func FF hold +6.1 ps, shift SS / FF hold +11.0 / +3.0 ps (C) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
 | scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (build/revb_fb10) |
