@@ -50,10 +50,11 @@ global_route -start_incremental
 # LONG WIRES
 # Over the limit on the routed database, the wire sets the slew, not its driver: BUFx10 and
 # BUFx6f SLVT drivers read up to 208 ps at FF on their far loads, which repair_design on the
-# same parasitics left. Each input within 10 ps of the limit at SS or FF takes a repeater of its
-# own, halfway between its driver and itself.
+# same parasitics left. Each input within 2 ps of the limit at SS or FF takes a repeater of its
+# own, halfway between its driver and itself. Within 10 ps gave 45 repeaters, which crowded one
+# spot of the datapath so that the route kept three M3 spacing violations to the supply.
 set slew_report $reports/5_3_route_eco_long_wires.rpt
-set_max_transition 190 [current_design]
+set_max_transition 198 [current_design]
 file delete $slew_report
 foreach corner {slow fast} {
   report_check_types -max_slew -violators -corner $corner >> $slew_report
