@@ -54,12 +54,41 @@ We then routed twice more by hand from the third attempt's database with the sam
 (``flow/hub/eco_route.tcl``, 12 threads). Ripping up the nets of the last three violations left
 one (``_14690_`` against VSS on M3 at x 40.12 um, the same marker as before). Ripping up the 58
 nets of every cell within about 1 um of it left three, all M3 spacing to supply shapes nearby
-(x 37.71 and 42.82 um). So the slice of 2c15f9f has no clean routed database with the route ECO
-yet, and no sign-off run. The route ECO of aa1762f stays the stage of the flow. It does not
-close as it stands: each attempt's first pass reroutes the whole block (7 minutes), and the 45
-repeaters crowd one dense spot of the datapath. What is left to try is fewer repeaters (only the
-loads over the limit, 11 at SS and 13 at FF at 965b560, against 45 within 10 ps) or wider room
-around the new cells, on the database of 965b560's route, which was clean.
+(x 37.71 and 42.82 um). Each attempt's first pass reroutes the whole block (about 7 minutes), and the 45 repeaters
+crowded one dense spot of the datapath.
+
+The stage now gives a repeater only to loads within 2 ps of the limit (8b5cdad). We ran that
+script by hand on the same routed slice, in a build folder of its own under /var/cache, with
+the commands of the make rule (extraction, route ECO, ``flow/hub/eco_route.sh`` on M2 to M5),
+then ``make -o .../5_3_route_eco.odb .../6_final.gds`` for the final stage and the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - route ECO
+     - 29 repeaters, 1 resize, 1 hold cell, 41 nets to route again
+   * - ECO route
+     - first attempt stopped on DRT-1231 (a scan-enable pin), second clean after 16 passes
+   * - final, own extraction
+     - setup +5.2 ps SS, hold +8.8 ps FF, 0 pins over 195 ps
+   * - sign-off, every layout check (irt_slice_v3, irt_slice_v3b)
+     - all pass: slack 36 of 36, electrical 19 of 19, DRC, LVS, drop, power 35.07 mW
+
+A whole sign-off run on it then passed (``signoff run signoff/irt_slice.toml -j 12 --out
+build/signoff/irt_slice_v3full``, from a worktree of a65e04c whose build/irt_slice named that
+folder)::
+
+   PASS  slack        36 of 36 items passed, 69 s
+   PASS  electrical   19 of 19 items passed, 69 s
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS irt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +5.2 ps at SS, hold +8.8 ps at FF, worst slew 190.8 ps, port skew 42.4 ps, clock slew
+46.2 ps at TT, drop 0.13% (estimate), 35.07 mW (estimate), mutants 30 of 30 and 19 of 20. The
+views for the top were not written from this database, and ``make signoff`` has not yet run
+through the stage.
 
 Rebuilt from a clean build folder: SIGNOFF PASS again (ecd8562)
 ---------------------------------------------------------------

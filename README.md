@@ -11,22 +11,24 @@ read unit and the register ring bridge.
 
 **Status: the RTL changed at 2c15f9f, which mends three faults of the function (see RTL
 freeze). Its function sign-off passes (bench, coverage and mutants on both levels, and CI of
-06a0268). Its layout is not signed off at any level. A `make signoff THREADS=12` on a clean
-clone with an empty build, started at 2c15f9f on 2026-12-26, routed the slice clean, but the
-slice then missed hold at FF on one scan path and slew on 18 pins. The slice flow gained a route
-ECO stage for them (965b560, aa1762f), whose route has not yet ended clean (runs/slice_route.rst),
-so the top of 2c15f9f has not been laid out. The layout figures in the table below are of the
-RTL before 2c15f9f: the slice and base-top columns come from the clean-clone `make signoff` at
-1983fac (run C), where the slice ended SIGNOFF PASS and the base top SIGNOFF OPEN on the DRC
-`tool:` row alone, and revision B's from build/revb_fb10 on build/hub_fb6's base (run B, SIGNOFF
-OPEN on the same row). Release 1.0 is made from the best routed database of each level of the
-older RTL and is not a signed-off release.**
+06a0268). Its slice is signed off: SIGNOFF PASS, 29 pass (run D below), on the clean-clone
+route of 2c15f9f repaired by the slice's new route ECO stage (8b5cdad), whose run was made by
+hand with the stage's commands, not yet by `make`. The top of 2c15f9f has not been laid out, so
+neither the base top nor revision B is signed off on the current RTL. Their columns in the
+table below are of the RTL before 2c15f9f: the base top from the clean-clone `make signoff` at
+1983fac (run C, SIGNOFF OPEN on the DRC `tool:` row alone), revision B from build/revb_fb10 on
+build/hub_fb6's base (run B, SIGNOFF OPEN on the same row). Release 1.0 is made from the best
+routed database of each level of the older RTL and is not a signed-off release.**
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest on the kit's
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
-it) are estimates. Runs: C is the clean-clone `make signoff THREADS=8` at 1983fac, with its
+it) are estimates. Runs: D is the slice of 2c15f9f's RTL, routed by the clean-clone `make signoff` of 2c15f9f and
+repaired by the route ECO of 8b5cdad, run by hand with the make rule's commands, then `signoff run
+signoff/irt_slice.toml -j 12` (build/signoff/irt_slice_v3full, SIGNOFF PASS, 29 pass, mutants 30
+of 30 and 19 of 20); the top of 2c15f9f is not laid out yet, so the top and revision B columns
+are of the older RTL. C is the clean-clone `make signoff THREADS=8` at 1983fac, with its
 `signoff run signoff/irt_slice.toml -j 8` (SIGNOFF PASS), `signoff run signoff/irt_hub.toml -j 8`
 (SIGNOFF OPEN), `make flat-timing` and the own checks; B is `signoff run
 signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record` (2b5a309,
@@ -35,14 +37,14 @@ runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, se
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (B) |
-| setup at SS | at least 0 | +8.0 ps (C) | +26.5 ps (C) | +6.7 ps (B) |
-| hold, worst corner | at least 0 | +13.3 ps at FF (C) | +3.0 ps, shift at FF; +6.0 ps in func at FF (C) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 pass (D) | OPEN, DRC `tool:` row only, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (B) |
+| setup at SS | at least 0 | +5.2 ps (D) | +26.5 ps (C) | +6.7 ps (B) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +3.0 ps, shift at FF; +6.0 ps in func at FF (C) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (C) | met at SS, TT and FF (C) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 189.9 ps (C) | 0 over, worst 179.7 ps (C) | 0 over, worst 179.9 ps (B) |
-| port skew, clock slew | 55.6 ps, 60 ps | 27.4 ps, 45.0 ps (C) | 40.7 ps, 44.6 ps (C) | 26.3 ps, 56.2 ps (B) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.28% (C, estimate) | 1.32% VDD, 1.10% VSS (C, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
-| power at SS, workload | | 35.1 mW (C, estimate) | 288.4 mW with the slices (C, estimate) | 288.5 mW with the slices (B, estimate) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.7 ps (C) | 0 over, worst 179.9 ps (B) |
+| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 40.7 ps, 44.6 ps (C) | 26.3 ps, 56.2 ps (B) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (C, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
+| power at SS, workload | | 35.1 mW (D, estimate) | 288.4 mW with the slices (C, estimate) | 288.5 mW with the slices (B, estimate) |
 | SLVT share | at most 25% of cells | 7.3% (C) | 6.5% (7.2% over all levels) (C) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed (C) | 528.5 x 302.1 um, 1.75 (C) | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (C) | 159,675 um2 (C) | unchanged |
@@ -130,12 +132,10 @@ built after release 1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
-- The layout of 2c15f9f's RTL. The slice's route ECO of aa1762f (45 long-wire repeaters, one
-  hold cell) left 3 violations after three attempts, and 1 and 3 after two more by hand, all M3
-  spacing to supply shapes in one dense spot. The route of 965b560's smaller ECO was clean and
-  failed only slew (11 pins at SS, 13 at FF, up to 208.1 ps). The top, revision B, their
-  sign-off runs, flat timing, scan shift and the hand-off views of 2c15f9f all wait on a clean
-  slice. The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO
+- The layout of 2c15f9f's RTL beyond the slice. The slice's route ECO (8b5cdad) routed clean
+  and signed off when run by hand (run D); `make signoff` has not yet run through it, written
+  the slice's views or laid out the top. The top, revision B, their sign-off runs, flat timing,
+  scan shift and the hand-off views of 2c15f9f are still to run. The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO
   rounds, the slew swap of both final stages) run inside `make`; no ECO script or patch is
   kept outside it.
 - The crossings check follows a reset pin only to its synchronizer's clears, so the ring reset's
