@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | e47bcc1 | both | CI, 12 of 12 steps pass, 1,268 s | – | – | – | – | – | – |
 | `signoff run signoff/irt_slice.toml -j 12 --out build/signoff/irt_slice_v3full` on the route ECO of 8b5cdad by hand (run D) | 8b5cdad | irt_slice | sign-off, SIGNOFF PASS, 29 pass; slew 190.8 ps, port skew 42.4 ps, clock slew 46.2 ps, drop 0.13%, 35.07 mW, mutants 30 of 30 and 19 of 20 | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
 | route ECO of 8b5cdad (repeaters within 2 ps of the limit) by hand on the clean clone's routed slice of 2c15f9f, then `make -o` for the final stage and GDS | 8b5cdad | irt_slice | 29 repeaters, 1 resize, 1 hold cell, 41 nets; route clean on the second attempt; final: 0 pins over 195 ps | +5.2 | 0.0 | +8.8 | n/a | 0 | – |
 | route ECO attempts 4 and 5 by hand from attempt 3's database (`flow/hub/eco_route.tcl`, 12 threads): the nets of the three violations, then the 58 nets of the cells around the last one | aa1762f | irt_slice | 1 violation left (`_14690_` to VSS on M3), then 3 (M3 spacing to VDD and VSS); no clean database | – | – | – | n/a | 3 | – |
