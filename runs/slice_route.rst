@@ -90,6 +90,10 @@ Setup +5.2 ps at SS, hold +8.8 ps at FF, worst slew 190.8 ps, port skew 42.4 ps,
 views for the top were not written from this database, and ``make signoff`` has not yet run
 through the stage.
 
+.. image:: irt_slice_route_2c15f9f.png
+   :alt: routed slice of 2c15f9f after the route ECO of 8b5cdad (run D), from the final stage
+
+
 Rebuilt from a clean build folder: SIGNOFF PASS again (ecd8562)
 ---------------------------------------------------------------
 
