@@ -35,6 +35,15 @@ read_parasitics $::env(ECO_SPEF)
 read_sdc $::env(HUB_SDC)
 read_parasitics $::env(ECO_SPEF)
 
+# SCAN INPUTS
+# Sign-off times the scan inputs in shift mode, where they reach each chain's first flop, and the
+# functional constraints make them false, so the rounds saw no hold on them: the top of 2c15f9f
+# routed with hold +6.2 ps at FF here and failed sign-off's shift mode at FF by 3.0 ps, from
+# scan_in[39] to its first flop. Their hold is taken here too, at the functional budgets (the
+# minimum input delay is 0 in both modes); their setup stays false, since shift has a 10 ns period.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
 foreach corner {slow fast typical} {
   puts [format "route ECO before at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
