@@ -59,6 +59,10 @@ done
 yosys -q -l "$build/cells.log" -p "${libraries[*]} write_verilog -noattr $build/cells.v" > /dev/null \
   || fail "Yosys could not build the cell models (see $build/cells.log)"
 echo 'module TAPCELL_ASAP7_75t_L; endmodule' > "$build/tapcell.v"
+# The repair stages may swap a clock gate to its SLVT twin (the routed slice of 2c15f9f has
+# one), which has the same function.
+sed 's/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_SL/' sim/ICGx1_ASAP7_75t_L.v > "$build/ICGx1_ASAP7_75t_SL.v"
+grep -q '^module ICGx1_ASAP7_75t_SL ' "$build/ICGx1_ASAP7_75t_SL.v" || fail "no SLVT clock gate model"
 
 # STIMULUS
 cycles=$(python3 scripts/scan_shift_check.py stimulus "$build/chains.tsv" "$build/stimulus.mem") \
@@ -77,7 +81,7 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" --build-jobs "$thr
   -Wno-MULTIDRIVEN -Wno-COMBDLY -Wno-LATCH -Wno-PINMISSING -Wno-PINCONNECTEMPTY \
   "${hierarchy[@]}" --top-module scan_shift_tb \
   -GCHAINS="$chains" -GCYCLES="$cycles" --Mdir "$build/obj" -o scan_shift \
-  "$build/cells.v" "$build/tapcell.v" sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x64.v sim/fakeram7_128x64.v \
+  "$build/cells.v" "$build/tapcell.v" sim/ICGx1_ASAP7_75t_L.v "$build/ICGx1_ASAP7_75t_SL.v" sim/fakeram_256x64.v sim/fakeram7_128x64.v \
   "${netlists[@]}" scripts/scan_shift_tb.sv > "$build/build.log" 2>&1 \
   || { tail -n 20 "$build/build.log"; fail "Verilator could not build the $level (see $build/build.log)"; }
 echo "scan_shift: $level built in $(( $(date +%s) - start )) s"
