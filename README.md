@@ -7,18 +7,18 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-![routed top of the clean-clone make signoff at 1983fac: eight slices in two rows, the spine between them](runs/irt_hub_route.png)
+![routed top of 2c15f9f from the clean-clone make signoff of df8c2a8 (run E): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the RTL changed at 2c15f9f, which mends three faults of the function (see RTL
-freeze). Its function sign-off passes (bench, coverage and mutants on both levels, and CI of
-06a0268). Its slice is signed off: SIGNOFF PASS, 29 pass (run D below), on the clean-clone
-route of 2c15f9f repaired by the slice's new route ECO stage (8b5cdad), whose run was made by
-hand with the stage's commands, not yet by `make`. The top of 2c15f9f has not been laid out, so
-neither the base top nor revision B is signed off on the current RTL. Their columns in the
-table below are of the RTL before 2c15f9f: the base top from the clean-clone `make signoff` at
-1983fac (run C, SIGNOFF OPEN on the DRC `tool:` row alone), revision B from build/revb_fb10 on
-build/hub_fb6's base (run B, SIGNOFF OPEN on the same row). Release 1.0 is made from the best
-routed database of each level of the older RTL and is not a signed-off release.**
+**Status: the RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
+freeze); its function sign-off passes. A clean-clone `make signoff THREADS=12` of df8c2a8 (run
+E) signed off the slice again (SIGNOFF PASS, 29 passed, the databases of run D) and built the
+top of 2c15f9f to GDS: routed clean, setup +32.3 ps at SS and hold +6.2 ps at FF on the flow's
+extraction. The top is not signed off. Its whole sign-off run (configuration of c191b6e) failed
+slack alone among the checks that ended: hold in shift mode at FF on two scan-input paths, -3.0
+ps, which the repair rounds did not time (runs/hub_route.rst). The route ECO times them since
+35cb5fa; `make signoff` has not run through that change. Revision B has not been built on the new
+base, so its column below is of the older RTL (run B). Release 1.0 is made from the best routed
+databases of the older RTL and is not a signed-off release.**
 
 ## Targets and results
 
@@ -132,44 +132,33 @@ built after release 1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
-- The layout of 2c15f9f's RTL beyond the slice. The slice's route ECO (8b5cdad) routed clean
-  and signed off when run by hand (run D); `make signoff` has not yet run through it, written
-  the slice's views or laid out the top. The top, revision B, their sign-off runs, flat timing,
-  scan shift and the hand-off views of 2c15f9f are still to run. The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO
-  rounds, the slew swap of both final stages) run inside `make`; no ECO script or patch is
-  kept outside it.
+- The top of 2c15f9f is not signed off. Run E (clean-clone `make signoff THREADS=12` of df8c2a8)
+  routed it clean, and its sign-off run failed hold in shift mode at FF on two scan-input paths
+  (-3.0 ps; flat timing -0.9 ps on the second). The repair rounds timed only the functional
+  mode, where the scan inputs are false; the route ECO times their hold since 35cb5fa, and a
+  clean `make signoff` will run its rounds again from the detailed route. Run E's slice stages
+  were taken from run D's build (the same flow), so no single `make signoff` has yet run from
+  an empty build to the end.
+- Scan shift stopped on run E's routed databases: the routed slice holds an SLVT clock gate,
+  for which the check had no model. The check writes one since 811562e, and shifts the routed
+  slice's 4 chains (5,866 flops, 0 failing); the top's chains have not been shifted on 2c15f9f.
+- Revision B, its sign-off, flat timing and scan shift, and the hand-off views of 2c15f9f are
+  still to run on the new base. The flow's repair stages (the slice's route ECO, the top's route
+  and clock-net ECO rounds, the slew swap of both final stages) run inside `make`; no ECO script
+  or patch is kept outside it.
 - The crossings check follows a reset pin only to its synchronizer's clears, so the ring reset's
   register after its synchronizer cannot be listed on the reset crossing (a `to` naming
   `u_reset_tree.ring_q` matches no crossing). The internal probes (`make check-probes`) check the
   ring side's reset edges instead.
-- Base top: SIGNOFF OPEN on the DRC `tool:` row alone. The M4.W.3 markers lie on the slices'
-  via pads on the SRAMs' M4 supply bars, inside the SRAM outlines that the slice's own run
-  leaves out. Tried again with signoff 1.6d in the clean-clone run at 1983fac: 5,436 markers,
-  and `make check-sram-pads` places 5,436 of 5,436 on such a bar (on build/hub_fb6: 5,488 of
-  5,488). Its release run on build/hub_fb6 (`--release`, c791567) fails on that row only, 29 pass.
-- Revision B is not signed off: its recorded run on build/revb_fb10 (2b5a309) is SIGNOFF OPEN on
-  the DRC `tool:` row alone, the base's row. Its second post-route repair round put repeater
-  chains on the nets that the router had taken round the spine's full horizontal tracks, which
-  took the 19 slew pins of build/revb_fb9 (worst 812.6 ps) to none (runs/revb_eco.rst). It is
-  built on build/hub_fb6, not on the clean run's base.
-- `make signoff` has run on a clean clone through the base levels, not yet to the end. The run
-  (`THREADS=8`, build under /var/cache) was started again at 7db4837 from the top's repair
-  rounds and fast-forwarded to 2b5a309 during round 1 (the build's files restamped in their
-  order, content unchanged, for two changes that the base's flow does not read). Its top then
-  failed electrical on one pin of an upper clock net (`clock_pad_784/A`, 209.9 ps at SS) and
-  clocks on 20 register clock pins at TT (90.6 ps, at most 60): the global router gives a leaf
-  clock net the signal layers, and the leaves of one bank of completion output registers ran
-  30 um to their registers on detoured M2 and M3. The base flow now has a clock-net repair stage
-  after the data rounds (`flow/hub/clock_eco.tcl`, 14c1772), and the final stage connects the
-  supply pins of the stage's repeaters (1983fac); make resumed from each changed stage
-  (runs/hub_route.rst). At 1983fac (resumed from the final stage at 21:01 UTC) the slice's
-  sign-off ended SIGNOFF PASS and the top's SIGNOFF OPEN on the `tool:` row alone (column C
-  above), and flat timing in both modes at SS and FF, scan shift through every chain of both
-  routed databases, the floorplan, SLVT-share, reset X, bench-figure and SRAM-pad checks all
-  passed. `make handoff-slice handoff-hub` wrote the clean run's base views beside it. The run
-  then went on to revision B on this base: its ECO routed clean in 79 min, and its first repair
-  round (setup -112.8 ps at SS before the round, 90 cells added) was routing when this README
-  was last written (00:02 UTC). That build was on another machine and is gone, and the RTL has
-  changed since, so revision B is to be built again on the base of 2c15f9f.
+- DRC at the top is a `tool:` row (signoff/pending): the command reads the slices' GDS inside
+  their SRAMs' outlines, which the slice's own run leaves out, and the M4.W.3 markers are the
+  slice grid's via pads on the SRAMs' M4 supply bars. On the older RTL's top (run C, 1983fac):
+  5,436 markers, and `make check-sram-pads` placed 5,436 of 5,436 on such a bar; run C's top was
+  SIGNOFF OPEN on that row alone, and its release run on build/hub_fb6 (`--release`, c791567)
+  failed on that row only, 29 pass. It has not been tried again on 2c15f9f's top: the whole run
+  of run E's top was stopped during drc.
+- Revision B of the older RTL (build/revb_fb10 on build/hub_fb6, 2b5a309) is SIGNOFF OPEN on the
+  same `tool:` row alone (runs/revb_eco.rst); the clean run at 1983fac routed its revision B
+  ECO clean and was stopped in its first repair round.
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

@@ -14,6 +14,13 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `signoff run signoff/irt_hub.toml -j 8 --out build/signoff/irt_hub_c191b6e` on run E's top, crossings entry of c191b6e; stopped during drc to free the machine | c191b6e | irt_hub | sign-off, every check that ended passed (crossings 8 of 8, electrical, clocks, IR, LVS, routing, power, gatesim, mutants among them) but slack: hold/shift/FF -3.0 ps, 2 scan-input paths | +32.3 (flow) | 0.0 | -3.0 (shift FF) | n/a | – | – |
+| same run (E), flat timing and the own checks after the slice's sign-off | df8c2a8 | both | flat func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS hold +4.4 ps, shift FF hold -0.9 ps (FAIL, `scan_in[40]`); floorplan 20 of 20; SLVT 6.3% over all levels; reset X 0 of 489; probes scrub 277; scan shift stopped (no SLVT clock gate model) | +5.2 (flat) | 0.0 | -0.9 (flat shift FF) | n/a | – | – |
+| same run (E), `signoff run signoff/irt_hub.toml -j 12` inside make | df8c2a8 | irt_hub | crossings failed on `u_ring_bridge.u_response_fifo.write_binary[1]` (no entry); stopped by hand after 5 min | – | – | – | – | – | – |
+| same run (E), `signoff run signoff/irt_slice.toml -j 12` inside make | df8c2a8 | irt_slice | sign-off, SIGNOFF PASS, 29 passed (run D's databases) | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
+| same run (E), the top from synthesis to GDS, 14:55 to 18:38 UTC | df8c2a8 | irt_hub | route clean in 49.7 min (24,038 after pass 0); 3 data rounds (786, 19, 0 cells), 2 clock rounds (2 repeaters, none); final: 0 pins over 195 ps | +32.3 | 0.0 | +6.2 (FF) | 0 | 0 | 129,279 cells |
+| same run (E), global route and its repair | df8c2a8 | irt_hub | 1,830 slew buffers, 507 resized; hold 1,645 endpoints at -25.0 ps repaired by 73 resizes and 1 buffer | +12.1 | 0.0 | +9.1 | 0 | – | – |
+| `make signoff THREADS=12` on a clean clone of df8c2a8 (run E), 14:54 UTC; the slice's stages taken from run D's build, unchanged flow, dated in stage order | df8c2a8 | irt_slice | GDS and views by make | +5.2 | 0.0 | +8.8 | n/a | 0 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | e47bcc1 | both | CI, 12 of 12 steps pass, 1,268 s | – | – | – | – | – | – |
 | `signoff run signoff/irt_slice.toml -j 12 --out build/signoff/irt_slice_v3full` on the route ECO of 8b5cdad by hand (run D) | 8b5cdad | irt_slice | sign-off, SIGNOFF PASS, 29 pass; slew 190.8 ps, port skew 42.4 ps, clock slew 46.2 ps, drop 0.13%, 35.07 mW, mutants 30 of 30 and 19 of 20 | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
 | route ECO of 8b5cdad (repeaters within 2 ps of the limit) by hand on the clean clone's routed slice of 2c15f9f, then `make -o` for the final stage and GDS | 8b5cdad | irt_slice | 29 repeaters, 1 resize, 1 hold cell, 41 nets; route clean on the second attempt; final: 0 pins over 195 ps | +5.2 | 0.0 | +8.8 | n/a | 0 | – |
@@ -331,9 +338,10 @@ commit of its inputs. Where a figure appears more than once, the row of the late
 | hub_place.rst | top floorplan and placement | 528.5 x 302.1 um (1.75:1), 56 um spine; setup +99.2 ps at SS | 8212071 |
 | hub_cts.rst | top clock tree | depth-8 tree of the 44 um spine (superseded figures); the 56 um runs are in hub_route.rst | e3f199c |
 | hub_route.rst | top global and detailed route, sign-off, flat timing | routed clean; SIGNOFF OPEN, 25 checks pass; hold -8.5 ps at FF, 9 slew pins, port skew 72 ps, M4.W.3 on SRAM pads (tool row); drop 1.32%; flat setup -32.4 ps (func scan inputs) | 0bb5800 |
+| hub_route.rst (first section) | top of 2c15f9f: clean-clone make signoff (run E) | routed clean, setup +32.3 ps SS, hold +6.2 ps FF in the flow; sign-off: slack fails on 2 scan-input hold paths at FF in shift (-3.0 ps), which the route ECO now times | df8c2a8, c191b6e, 35cb5fa |
 
-RTL freeze: commit 8212071 (bench at b774a23). Every RTL change after it needs a reason from a
-report, a review finding or a failing test.
+RTL freeze: commit 2c15f9f (first frozen at 8212071; 2c15f9f mends three faults of the function).
+Every RTL change after it needs a reason from a report, a review finding or a failing test.
 
 Pictures: `irt_slice_place.png` (placed slice), `irt_slice_route.png` (routed slice),
-`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top, written by the final stage of the clean-clone `make signoff` at 1983fac).
+`irt_hub_place.png` (placed top), `irt_hub_route.png` (routed top of 2c15f9f's RTL, written by the final stage of the clean-clone `make signoff` of df8c2a8, run E), `irt_slice_route_2c15f9f.png` (routed slice of 2c15f9f, run D), `irt_hub_revb_route.png` (revision B of the older RTL).
