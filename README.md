@@ -7,52 +7,52 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-![routed top of 2c15f9f from the clean-clone make signoff of df8c2a8 (run E): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
+![routed top of 2c15f9f (run F): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: the RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
-freeze); its function sign-off passes. A clean-clone `make signoff THREADS=12` of df8c2a8 (run
-E) signed off the slice again (SIGNOFF PASS, 29 passed, the databases of run D) and built the
-top of 2c15f9f to GDS: routed clean, setup +32.3 ps at SS and hold +6.2 ps at FF on the flow's
-extraction. The top is not signed off. Its whole sign-off run (configuration of c191b6e) failed
-slack alone among the checks that ended: hold in shift mode at FF on two scan-input paths, -3.0
-ps, which the repair rounds did not time (runs/hub_route.rst). The route ECO times them since
-35cb5fa; `make signoff` has not run through that change. Revision B has not been built on the new
-base, so its column below is of the older RTL (run B). Release 1.0 is made from the best routed
-databases of the older RTL and is not a signed-off release.**
+freeze); its function sign-off passes. The slice is signed off: SIGNOFF PASS, 29 passed (D, and
+again inside the clean-clone `make signoff` of df8c2a8, E). The top of 2c15f9f is not signed
+off: on F (E's top with one more route ECO round, 35cb5fa, run by hand) its sign-off run ended
+SIGNOFF FAIL with 28 passed, `record` failed only because runs/signoff.csv held the older RTL's
+figures (renewed since), and DRC open on its `tool:` row (5,228 M4.W.3 markers, all on SRAM
+supply pins). Setup +32.8 ps at SS, hold +6.2 ps at FF; flat timing, scan shift and the own
+checks pass on it. No single `make signoff` has yet run from an empty build to the end, and
+revision B has not been built on the new base: its column is of the older RTL (B). Release 1.0
+is made from the older RTL's databases and is not a signed-off release.**
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest on the kit's
 typical-only SRAM views (SRAM timing with its 10% derate, SRAM power, and the drop that uses
-it) are estimates. Runs: D is the slice of 2c15f9f's RTL, routed by the clean-clone `make signoff` of 2c15f9f and
-repaired by the route ECO of 8b5cdad, run by hand with the make rule's commands, then `signoff run
-signoff/irt_slice.toml -j 12` (build/signoff/irt_slice_v3full, SIGNOFF PASS, 29 pass, mutants 30
-of 30 and 19 of 20); the top of 2c15f9f is not laid out yet, so the top and revision B columns
-are of the older RTL. C is the clean-clone `make signoff THREADS=8` at 1983fac, with its
-`signoff run signoff/irt_slice.toml -j 8` (SIGNOFF PASS), `signoff run signoff/irt_hub.toml -j 8`
-(SIGNOFF OPEN), `make flat-timing` and the own checks; B is `signoff run
-signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4 --record` (2b5a309,
-SIGNOFF OPEN), the best routed revision B, built on build/hub_fb6 (the base top of the earlier
-runs, whose own sign-off at 4740434 was SIGNOFF OPEN on the same `tool:` row, setup +13.2 ps).
+it) are estimates. Runs: D is the slice of 2c15f9f's RTL, routed by the clean-clone `make
+signoff` of 2c15f9f and repaired by the route ECO of 8b5cdad, run by hand with the make rule's
+commands, then `signoff run signoff/irt_slice.toml -j 12` (SIGNOFF PASS, 29 pass). E is the
+clean-clone `make signoff THREADS=12` of df8c2a8: the slice's stages from D's build, its slice
+sign-off (SIGNOFF PASS, 29 passed, D's figures), the top of 2c15f9f from synthesis to GDS.
+F is E's top with one more round of the route ECO of 35cb5fa (3 hold cells on the scan inputs)
+run by hand, make's final stage and GDS, then `signoff run signoff/irt_hub.toml -j 14` (811562e),
+`make flat-timing`, scan shift and the own checks on it. The revision B column is of the older
+RTL: B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4
+--record` (2b5a309, SIGNOFF OPEN), built on build/hub_fb6.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 pass (D) | OPEN, DRC `tool:` row only, 29 pass (C) | OPEN, DRC `tool:` row only, 29 pass (B) |
-| setup at SS | at least 0 | +5.2 ps (D) | +26.5 ps (C) | +6.7 ps (B) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +3.0 ps, shift at FF; +6.0 ps in func at FF (C) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (C) | met at SS, TT and FF (C) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.7 ps (C) | 0 over, worst 179.9 ps (B) |
-| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 40.7 ps, 44.6 ps (C) | 26.3 ps, 56.2 ps (B) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (C, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
-| power at SS, workload | | 35.1 mW (D, estimate) | 288.4 mW with the slices (C, estimate) | 288.5 mW with the slices (B, estimate) |
-| SLVT share | at most 25% of cells | 7.3% (C) | 6.5% (7.2% over all levels) (C) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
-| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.2% placed (C) | 528.5 x 302.1 um, 1.75 (C) | unchanged |
-| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (C) | 159,675 um2 (C) | unchanged |
-| DRC, LVS | clean | clean (C) | LVS clean; 5,436 M4.W.3 markers, all on SRAM supply bars (C, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, all on SRAM supply bars (B, `tool:` row) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes) and 265 from the request FIFO's pop (bench), on 2c15f9f's RTL (CI of 06a0268) | unchanged function (equivalence, B) |
-| cells | about 191,000 placed | 27,023 logic cells placed | 239,783 over all levels (d5ea196) | |
-| flat timing with the slices | at least 0 | | func SS +8.0 / hold +12.2 ps, func FF hold +6.1 ps, shift SS / FF hold +11.0 / +3.0 ps (C) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
-| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (C) | 41 chains, 57,491 flops, 0 failing (build/revb_fb10) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | FAIL: 28 passed, `record` failed (figures of the older RTL, since renewed), DRC `tool:` row open (F) | OPEN, DRC `tool:` row only, 29 pass (B, older RTL) |
+| setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | +6.7 ps (B) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.8 ps (F) | 0 over, worst 179.9 ps (B) |
+| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 38.2 ps, 47.0 ps (F) | 26.3 ps, 56.2 ps (B) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (F, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
+| power at SS, workload | | 35.1 mW (D, estimate) | 287.8 mW with the slices (F, estimate) | 288.5 mW with the slices (B, estimate) |
+| SLVT share | at most 25% of cells | 6.3% (E) | 6.5% (6.3% over all levels) (F) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
+| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.4% placed (E) | 528.5 x 302.1 um, 1.75 (E) | unchanged |
+| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (D) | 159,675 um2 (F) | unchanged |
+| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (F, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, all on SRAM supply bars (B, `tool:` row) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, F) | unchanged function (equivalence, B) |
+| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 40,112 placed at the top, 241,008 over all levels (F) | |
+| flat timing with the slices | at least 0 | | func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps (F) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
+| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D) | 41 chains, 57,492 flops, 0 failing (F) | 41 chains, 57,491 flops, 0 failing (build/revb_fb10) |
 | instances changed by the ECO | at most 1,500 | | | 818: 674 added, 3 removed, 11 resized, 130 moved (`make check-revb-count` on build/revb_fb10) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
 
@@ -132,16 +132,14 @@ built after release 1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
-- The top of 2c15f9f is not signed off. Run E (clean-clone `make signoff THREADS=12` of df8c2a8)
-  routed it clean, and its sign-off run failed hold in shift mode at FF on two scan-input paths
-  (-3.0 ps; flat timing -0.9 ps on the second). The repair rounds timed only the functional
-  mode, where the scan inputs are false; the route ECO times their hold since 35cb5fa, and a
-  clean `make signoff` will run its rounds again from the detailed route. Run E's slice stages
-  were taken from run D's build (the same flow), so no single `make signoff` has yet run from
-  an empty build to the end.
-- Scan shift stopped on run E's routed databases: the routed slice holds an SLVT clock gate,
-  for which the check had no model. The check writes one since 811562e, and shifts the routed
-  slice's 4 chains (5,866 flops, 0 failing); the top's chains have not been shifted on 2c15f9f.
+- The top of 2c15f9f is not signed off (F: `record` renewed since, DRC `tool:` row). Run E's
+  repair rounds timed only the functional mode, where the scan inputs are false, and its top
+  failed hold in shift mode at FF on two scan-input paths (-3.0 ps). The route ECO times them
+  since 35cb5fa; F ran that stage's round by hand after E's clock rounds, while a clean `make
+  signoff` runs it inside its data rounds, from the detailed route. E's slice stages were taken
+  from D's build (the same flow), so no single `make signoff` has yet run from an empty build to
+  the end, and the whole sign-off run of the top with the renewed record has not run.
+- Scan shift needed a model of the SLVT clock gate that the routed slice holds (811562e).
 - Revision B, its sign-off, flat timing and scan shift, and the hand-off views of 2c15f9f are
   still to run on the new base. The flow's repair stages (the slice's route ECO, the top's route
   and clock-net ECO rounds, the slew swap of both final stages) run inside `make`; no ECO script
@@ -152,11 +150,10 @@ built after release 1.0 and are not its databases; revision B's come from run B.
   ring side's reset edges instead.
 - DRC at the top is a `tool:` row (signoff/pending): the command reads the slices' GDS inside
   their SRAMs' outlines, which the slice's own run leaves out, and the M4.W.3 markers are the
-  slice grid's via pads on the SRAMs' M4 supply bars. On the older RTL's top (run C, 1983fac):
-  5,436 markers, and `make check-sram-pads` placed 5,436 of 5,436 on such a bar; run C's top was
-  SIGNOFF OPEN on that row alone, and its release run on build/hub_fb6 (`--release`, c791567)
-  failed on that row only, 29 pass. It has not been tried again on 2c15f9f's top: the whole run
-  of run E's top was stopped during drc.
+  slice grid's via pads on the SRAMs' M4 supply pins. Tried again with signoff 1.6d on F: 5,228
+  markers, and `make check-sram-pads` places 5,228 of 5,228 on such a pin (older RTL, run C:
+  5,436 of 5,436). The release run of release 1.0 on build/hub_fb6 (`--release`, c791567) failed
+  on that row only, 29 pass.
 - Revision B of the older RTL (build/revb_fb10 on build/hub_fb6, 2b5a309) is SIGNOFF OPEN on the
   same `tool:` row alone (runs/revb_eco.rst); the clean run at 1983fac routed its revision B
   ECO clean and was stopped in its first repair round.

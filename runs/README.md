@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| same run (F), `make flat-timing`, `scan_shift.sh` on both routed databases, floorplan, SLVT share, bench figures, SRAM pads | 811562e | both | flat func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps, all PASS; scan shift top 41 chains (57,492 flops), slice 4 (5,866), 0 failing; floorplan 20 of 20; SLVT 6.3% over all levels; SRAM pads 5,228 of 5,228 | +5.2 (flat) | 0.0 | +7.0 (flat) | n/a | – | – |
+| `signoff run signoff/irt_hub.toml -j 14` on run F (E's top with one more route ECO round of 35cb5fa by hand, 3 hold cells, route clean in 38.1 min) | 811562e | irt_hub | SIGNOFF FAIL, 28 passed; `record` failed (runs/signoff.csv of the older RTL: excepted endpoints 573 against 575, wire 1.0023e6 against 1.025e6), DRC `tool:` row open (5,228 M4.W.3); port skew 38.2 ps, clock slew 47.0 ps, drop 1.32%, 287.8 mW | +32.8 | 0.0 | +6.2 | n/a | 5,228 (tool row) | 159,675 die |
 | `signoff run signoff/irt_hub.toml -j 8 --out build/signoff/irt_hub_c191b6e` on run E's top, crossings entry of c191b6e; stopped during drc to free the machine | c191b6e | irt_hub | sign-off, every check that ended passed (crossings 8 of 8, electrical, clocks, IR, LVS, routing, power, gatesim, mutants among them) but slack: hold/shift/FF -3.0 ps, 2 scan-input paths | +32.3 (flow) | 0.0 | -3.0 (shift FF) | n/a | – | – |
 | same run (E), flat timing and the own checks after the slice's sign-off | df8c2a8 | both | flat func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS hold +4.4 ps, shift FF hold -0.9 ps (FAIL, `scan_in[40]`); floorplan 20 of 20; SLVT 6.3% over all levels; reset X 0 of 489; probes scrub 277; scan shift stopped (no SLVT clock gate model) | +5.2 (flat) | 0.0 | -0.9 (flat shift FF) | n/a | – | – |
 | same run (E), `signoff run signoff/irt_hub.toml -j 12` inside make | df8c2a8 | irt_hub | crossings failed on `u_ring_bridge.u_response_fifo.write_binary[1]` (no entry); stopped by hand after 5 min | – | – | – | – | – | – |
@@ -338,7 +340,7 @@ commit of its inputs. Where a figure appears more than once, the row of the late
 | hub_place.rst | top floorplan and placement | 528.5 x 302.1 um (1.75:1), 56 um spine; setup +99.2 ps at SS | 8212071 |
 | hub_cts.rst | top clock tree | depth-8 tree of the 44 um spine (superseded figures); the 56 um runs are in hub_route.rst | e3f199c |
 | hub_route.rst | top global and detailed route, sign-off, flat timing | routed clean; SIGNOFF OPEN, 25 checks pass; hold -8.5 ps at FF, 9 slew pins, port skew 72 ps, M4.W.3 on SRAM pads (tool row); drop 1.32%; flat setup -32.4 ps (func scan inputs) | 0bb5800 |
-| hub_route.rst (first section) | top of 2c15f9f: clean-clone make signoff (run E) | routed clean, setup +32.3 ps SS, hold +6.2 ps FF in the flow; sign-off: slack fails on 2 scan-input hold paths at FF in shift (-3.0 ps), which the route ECO now times | df8c2a8, c191b6e, 35cb5fa |
+| hub_route.rst (first section) | top of 2c15f9f: clean-clone make signoff (run E), one more route ECO round (run F) | E: slack failed on 2 scan-input hold paths at FF in shift (-3.0 ps), which the route ECO now times; F: 28 passed, setup +32.8 ps SS, hold +6.2 ps FF, `record` (older figures) failed, DRC `tool:` row | df8c2a8, 35cb5fa, 811562e |
 
 RTL freeze: commit 2c15f9f (first frozen at 8212071; 2c15f9f mends three faults of the function).
 Every RTL change after it needs a reason from a report, a review finding or a failing test.
