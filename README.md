@@ -127,8 +127,8 @@ row, which the release bars count), as the base's release run does; the hand-off
 revision B were written again from it. Release 1.0 and its tag stay as they were.
 
 The release's databases are those of these runs. The slice and base-top figures in the table
-above come since from the clean-clone `make signoff` at 1983fac (run C), whose databases were
-built after release 1.0 and are not its databases; revision B's come from run B.
+above come since from runs D, E and F of 2c15f9f's RTL, whose databases were built after release
+1.0 and are not its databases; revision B's come from run B.
 
 ## Open
 
@@ -139,7 +139,6 @@ built after release 1.0 and are not its databases; revision B's come from run B.
   signoff` runs it inside its data rounds, from the detailed route. E's slice stages were taken
   from D's build (the same flow), so no single `make signoff` has yet run from an empty build to
   the end, and the whole sign-off run of the top with the renewed record has not run.
-- Scan shift needed a model of the SLVT clock gate that the routed slice holds (811562e).
 - Revision B, its sign-off, flat timing and scan shift, and the hand-off views of 2c15f9f are
   still to run on the new base. The flow's repair stages (the slice's route ECO, the top's route
   and clock-net ECO rounds, the slew swap of both final stages) run inside `make`; no ECO script
