@@ -458,14 +458,15 @@ A packet for stop 5 is answered with error status when:
 * its address has bit 15 set or falls outside the register map,
 * it writes a read-only register, or writes COMMAND with an op that is not
   listed,
-* the stop takes it up while the core is in reset or in the first 8
-  ``ring_clk`` cycles after the core leaves reset, or a core reset loses it.
+* the stop takes it up while the core is in reset, or a core reset loses it.
 
-Such a packet changes nothing, except that a request that a core reset loses
-after it reached the core may already have taken effect. The hub handles one
-request for stop 5 at a time and takes up the next when the previous answer
-starts on ``ring_out``. It answers requests in arrival order, so a read after
-a write to the same register returns the written value.
+One that the stop takes up in the first 8 ``ring_clk`` cycles after the core
+leaves reset can be answered with error as well. Such a packet changes
+nothing, except that a request that a core reset loses after it reached the
+core may already have taken effect. The hub handles one request for stop 5 at
+a time and takes up the next when the previous answer starts on ``ring_out``.
+It answers requests in arrival order, so a read after a write to the same
+register returns the written value.
 
 Register map
 ~~~~~~~~~~~~

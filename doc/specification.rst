@@ -460,11 +460,12 @@ takes in and sends out nothing before its own reset.
 * ``core_rst_n`` is also the AXI ARESETn, so the memory side drops
   outstanding reads with it and no old beat returns under a reused ARID.
 * The ring stop keeps passing packets for other stops. A request for the hub
-  that the stop takes up while the core is in reset or in the first 8
-  ``ring_clk`` cycles after the core leaves reset, or that the core reset
-  loses, is answered with an error. A request lost after it reached the core
-  may already have taken effect, because a hot-remove or a high-half table
-  write has then written the device table, which keeps its contents.
+  that the stop takes up while the core is in reset, or that the core reset
+  loses, is answered with an error, and one taken up in the first 8
+  ``ring_clk`` cycles after the core leaves reset can be. A request lost after
+  it reached the core may already have taken effect, because a hot-remove or a
+  high-half table write has then written the device table, which keeps its
+  contents.
 
 ``ring_rst_n`` alone:
 
