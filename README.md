@@ -11,14 +11,13 @@ read unit and the register ring bridge.
 
 **Status: the RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
 freeze); its function sign-off passes. The slice is signed off: SIGNOFF PASS, 29 passed (D, and
-again inside the clean-clone `make signoff` of df8c2a8, E). The top of 2c15f9f is not signed
-off: on F (E's top with one more route ECO round, 35cb5fa, run by hand) its sign-off run ended
-SIGNOFF FAIL with 28 passed, `record` failed only because runs/signoff.csv held the older RTL's
-figures (renewed since), and DRC open on its `tool:` row (5,228 M4.W.3 markers, all on SRAM
-supply pins). Setup +32.8 ps at SS, hold +6.2 ps at FF; flat timing, scan shift and the own
-checks pass on it. No single `make signoff` has yet run from an empty build to the end, and
-revision B has not been built on the new base: its column is of the older RTL (B). Release 1.0
-is made from the older RTL's databases and is not a signed-off release.**
+again inside the clean-clone `make signoff` of df8c2a8, E). The top of 2c15f9f ends SIGNOFF OPEN
+with 29 passed and DRC open on its `tool:` row alone (G: 5,228 M4.W.3 markers, all on SRAM
+supply pins), on F's databases (E's top with one more round of the route ECO of 35cb5fa, run by
+hand). Setup +32.8 ps at SS, hold +6.2 ps at FF; flat timing, scan shift and the own checks pass
+on it. No single `make signoff` has yet run from an empty build to the end, and revision B has
+not been built on the new base: its column is of the older RTL (B). Release 1.0 is made from the
+older RTL's databases and is not a signed-off release.**
 
 ## Targets and results
 
@@ -31,13 +30,14 @@ clean-clone `make signoff THREADS=12` of df8c2a8: the slice's stages from D's bu
 sign-off (SIGNOFF PASS, 29 passed, D's figures), the top of 2c15f9f from synthesis to GDS.
 F is E's top with one more round of the route ECO of 35cb5fa (3 hold cells on the scan inputs)
 run by hand, make's final stage and GDS, then `signoff run signoff/irt_hub.toml -j 14` (811562e),
-`make flat-timing`, scan shift and the own checks on it. The revision B column is of the older
+`make flat-timing`, scan shift and the own checks on it. G is `signoff run signoff/irt_hub.toml
+-j 7` on F's databases with the renewed record (eff2612). The revision B column is of the older
 RTL: B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4
 --record` (2b5a309, SIGNOFF OPEN), built on build/hub_fb6.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | FAIL: 28 passed, `record` failed (figures of the older RTL, since renewed), DRC `tool:` row open (F) | OPEN, DRC `tool:` row only, 29 pass (B, older RTL) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | OPEN, DRC `tool:` row only, 29 passed (G) | OPEN, DRC `tool:` row only, 29 pass (B, older RTL) |
 | setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | +6.7 ps (B) |
 | hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
@@ -131,13 +131,13 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- The top of 2c15f9f is not signed off (F: `record` renewed since, DRC `tool:` row). Run E's
-  repair rounds timed only the functional mode, where the scan inputs are false, and its top
+- The top of 2c15f9f is not signed off: G ends SIGNOFF OPEN on the DRC `tool:` row alone. Run
+  E's repair rounds timed only the functional mode, where the scan inputs are false, and its top
   failed hold in shift mode at FF on two scan-input paths (-3.0 ps). The route ECO times them
   since 35cb5fa; F ran that stage's round by hand after E's clock rounds, while a clean `make
-  signoff` runs it inside its data rounds, from the detailed route. E's slice stages were taken
-  from D's build (the same flow), so no single `make signoff` has yet run from an empty build to
-  the end, and the whole sign-off run of the top with the renewed record has not run.
+  signoff` runs it inside its data rounds, from the detailed route, so `make` on an empty build
+  would not lay out F's database cell for cell. E's slice stages were taken from D's build (the
+  same flow), so no single `make signoff` has yet run from an empty build to the end.
 - Revision B, its sign-off, flat timing and scan shift, and the hand-off views of 2c15f9f are
   still to run on the new base. The flow's repair stages (the slice's route ECO, the top's route
   and clock-net ECO rounds, the slew swap of both final stages) run inside `make`; no ECO script

@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `make handoff-slice handoff-hub THREADS=6` (`make -o` on both levels' databases and GDS) on D's slice and F's top | eff2612 | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
+| `signoff run signoff/irt_hub.toml -j 7` on run F's databases, record renewed (run G) | eff2612 | irt_hub | SIGNOFF OPEN, 29 passed, open on the DRC `tool:` row alone (5,228 M4.W.3); record 20 of 20; drc 3,249 s | +32.8 | 0.0 | +6.2 | n/a | 5,228 (tool row) | 159,675 die |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | 130e4f2 | both | CI, 12 of 12 steps pass, 1,447 s | – | – | – | – | – | – |
 | same run (F), `make flat-timing`, `scan_shift.sh` on both routed databases, floorplan, SLVT share, bench figures, SRAM pads | 811562e | both | flat func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps, all PASS; scan shift top 41 chains (57,492 flops), slice 4 (5,866), 0 failing; floorplan 20 of 20; SLVT 6.3% over all levels; SRAM pads 5,228 of 5,228 | +5.2 (flat) | 0.0 | +7.0 (flat) | n/a | – | – |
 | `signoff run signoff/irt_hub.toml -j 14` on run F (E's top with one more route ECO round of 35cb5fa by hand, 3 hold cells, route clean in 38.1 min) | 811562e | irt_hub | SIGNOFF FAIL, 28 passed; `record` failed (runs/signoff.csv of the older RTL: excepted endpoints 573 against 575, wire 1.0023e6 against 1.025e6), DRC `tool:` row open (5,228 M4.W.3); port skew 38.2 ps, clock slew 47.0 ps, drop 1.32%, 287.8 mW | +32.8 | 0.0 | +6.2 | n/a | 5,228 (tool row) | 159,675 die |
