@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=6`, beside revision B's route | eff2612 | both | CI, 12 of 12 steps pass, 1,544 s | – | – | – | – | – | – |
 | `make handoff-slice handoff-hub THREADS=6` (`make -o` on both levels' databases and GDS) on D's slice and F's top | eff2612 | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub.toml -j 7` on run F's databases, record renewed (run G) | eff2612 | irt_hub | SIGNOFF OPEN, 29 passed, open on the DRC `tool:` row alone (5,228 M4.W.3); record 20 of 20; drc 3,249 s | +32.8 | 0.0 | +6.2 | n/a | 5,228 (tool row) | 159,675 die |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | 130e4f2 | both | CI, 12 of 12 steps pass, 1,447 s | – | – | – | – | – | – |
