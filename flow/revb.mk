@@ -55,12 +55,33 @@ $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/
 	  input=$(REVB_BUILD)/5_3_round$$round.odb; \
 	done; cp $$input $@
 
+# SETUP ROUND
+# One more round of the base's post-route repair on the repaired ECO, whose own edit
+# (eco/revb_setup.tcl) copies the slow gate with several loads on each path still under the
+# final stage's 5 ps setup margin at SS, for that path's branch. On 2c15f9f's top the repair
+# rounds left dlv0_ready into u_delivery0.u_output_register's clock-gate enables at -40.7 and
+# -32.0 ps, and the swaps alone at -9.1 ps; with this round the skid gate's enable ends at
+# -4.4 ps (runs/revb_eco.rst). With nothing to repair the round writes no database and the
+# repaired ECO is taken as it is.
+$(REVB_BUILD)/5_4_setup.odb: $(REVB_BUILD)/5_3_route_eco.odb $(REVB_SDC) flow/hub/route_eco.tcl \
+    flow/hub/routing_layers.tcl flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_setup.tcl
+	rm -f $(REVB_BUILD)/5_4_setup_grt.odb
+	set -o pipefail; EXTRACT_DB=$< EXTRACT_SPEF=$(REVB_BUILD)/5_4_setup.spef \
+	  $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_4_setup_extract.log
+	set -o pipefail; HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \
+	  ECO_EDITS=eco/revb_setup.tcl ECO_ROUND=setup ECO_IN=$< ECO_SPEF=$(REVB_BUILD)/5_4_setup.spef \
+	  ECO_OUT=$(REVB_BUILD)/5_4_setup_grt.odb \
+	  $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_4_setup_repair.log
+	if [ -f $(REVB_BUILD)/5_4_setup_grt.odb ]; then \
+	  flow/hub/eco_route.sh $(REVB_BUILD)/5_4_setup_grt.odb $@ 5_4_setup $(THREADS); \
+	else cp $< $@; fi
+
 # SWAPS AND FILL
-# The base's own setup and slew swaps, listed on the repaired ECO's extraction under revision B's
+# The base's own setup and slew swaps, listed on the setup round's extraction under revision B's
 # constraints with the base's threshold and margin, then applied with the fill.
 $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.def $(REVB_BUILD)/6_final.v $(REVB_BUILD)/6_final.sdc &: \
-    $(REVB_BUILD)/5_3_route_eco.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
-	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_3_route_eco.odb ECO_SDC=$(REVB_SDC) \
+    $(REVB_BUILD)/5_4_setup.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
+	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_4_setup.odb ECO_SDC=$(REVB_SDC) \
 	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(REVB_BUILD)/5_3_slew_eco.txt \
 	  ECO_REPORT=$(REVB_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(REVB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_slew_eco.log

@@ -31,8 +31,13 @@ The stage
   (35dfcff), eco/revb_detours.tcl puts repeater chains on the loads over the slew limit before
   the round's repairs, and on the nets that its global route detours after it (see the
   second repair round below).
+- A setup round (make target ``5_4_setup.odb``): the base's post-route repair once more, whose
+  own edit, ``eco/revb_setup.tcl``, copies the slowest gate with several loads on each path still
+  under 5 ps of setup slack at SS, one drive strength up, for that path's branch; then the ECO
+  route. A round with nothing to repair writes no database, and the repaired ECO goes on as it
+  is. From 2c15f9f's top (see below).
 - ``scripts/slew_eco.tcl``, the base's own post-route step, lists SLVT swaps for setup (5 ps
-  margin) and slew (195 ps) on the repaired ECO's extraction under ``eco/irt_hub_revb.sdc``, and
+  margin) and slew (195 ps) on the setup round's extraction under ``eco/irt_hub_revb.sdc``, and
   ``eco/revb_final.tcl`` applies them with the fill and writes 6_final.odb, .def, .v and .sdc.
   The GDS is merged as the base's.
 - ``eco/revb_timing.tcl`` extracts a database on its own and reports it under revision B's
