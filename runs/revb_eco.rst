@@ -48,6 +48,123 @@ The revision B constraints (``eco/irt_hub_revb.sdc``) read the base SDC as mode 
 experimental top's floorplan, ``check_setup -verbose`` gave the same report with them as with
 the base SDC in both modes, and ``read_sdc`` reported no unmatched name.
 
+Revision B on 2c15f9f's top (run H)
+-----------------------------------
+
+``make -o build/irt_hub/6_final.odb -o build/irt_slice/6_final.gds THREADS=8
+build/irt_hub_revb/6_final.gds`` in a checkout of 4841cc2 whose build links to run F's top (the
+base of 2c15f9f's RTL, runs/hub_route.rst) and run D's slice, from 22:35 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it found and did
+     - result
+   * - ECO (``eco/revb.tcl``)
+     - 132 delivery pins on the east edge (y 145.3 to 156.8 um), 398 repeaters on the 132
+       delivery nets, 133 port buffers and delay cells moved to their logic, 10 ready nets
+       spaced, ``dlv1_ready``'s delay cell ``hold37667`` to a plain buffer (hold at FF 72.5 ps)
+     - placement estimate at SS: delivery outputs +135.3 ps, delivery inputs -9.4 ps, R inputs
+       +57.2 ps
+   * - ECO detailed route (22:39 to 23:26)
+     - 9,431 violations after pass 0
+     - clean, 8 threads, peak 19.9 GB
+   * - repair round 1
+     - setup -103.3 ps at SS, hold +4.9 ps at FF: the ready inputs' three port cells removed
+       (``input25096``, ``hold37667``, ``input25097``) and 2 ready repeaters, 70 long-wire
+       repeaters, 11 hold cells; 83 cells, 164 nets
+     - route clean (3,913 after pass 0), 23:29 to 00:06
+   * - repair round 2
+     - setup -40.7 ps at SS, hold +5.1 ps at FF: 1 detoured net, 3 repeaters; 26 hold cells;
+       29 cells, 44 nets; 0 pins over 150 ps after its global route
+     - route clean (131 after pass 0), 00:09 to 00:47
+   * - final stage without a setup round
+     - 7 cells to SLVT
+     - setup -9.1 ps at SS, hold +5.4 ps at FF
+   * - setup round (``5_4_setup.odb``, 01:20 to 01:49)
+     - 2 endpoints under 5 ps at SS: ``dlv0_ready`` into ``u_delivery0.u_output_register``'s
+       skid gate enable (-40.7 ps) and main gate enable (-32.2 ps), both through ``_35312_``
+       (AO21x1, five loads, 62.0 ps), copied twice as AO21x2; 2 hold cells; 4 cells, 9 nets
+     - route clean (226 after pass 0)
+   * - final stage
+     - setup -32.7 ps at SS before the swaps; 12 cells to SLVT, 0 pins over 195 ps
+     - setup -4.6 ps at SS, hold +6.1 ps at FF
+
+The miss is one path. On the final database with its own extraction (``flow/hub/extract.tcl``,
+then ``report_checks`` at SS under ``eco/irt_hub_revb.sdc``)::
+
+   dlv0_ready (in)                                 1309.9
+   revb_repeater38721..38724 (BUFx12f SLVT)        1489.4   4 pieces of 65 to 68 um
+   revb_ready_repeater38927/Y (BUFx12f SLVT)       1520.2
+   revb_setup_clone_0/A1 (AO21x2 SLVT)             1553.3   wire 33.1 ps, slew 100.4 ps
+   revb_setup_clone_0/Y                            1596.1
+   _36270_/Y (NOR2x1 SLVT)                         1605.9
+   u_skid_gate.gate/ENA, required                  1601.5   clock 570.6 ps, setup 47.1 ps
+   slack                                             -4.4
+
+The gate's clock leaves the tree about 175 ps before the registers' mean clock arrival (746.2
+ps), against which the 50% budget is set. Routed lengths from the final stage's DEF without the setup round: the pieces of the
+ready input run on M2 and M3 in the spine (``revb_net38720``: 68.6 um of M2 for a 65 um piece,
+22.4 ps; ``revb_net38721``: 107 um over M2 to M6 for 68 um, 35.9 ps; the piece after
+``revb_ready_repeater38927``: 83 um over M2 to M5 for 32 um). The copy gained 11 ps of gate
+delay (53.6 to 42.8 ps) and its input piece, routed again with the copies on it, lost 10 ps (23.1
+to 33.1 ps). Without the setup round the swaps left -9.1 ps on the same path.
+
+A second version of the round, which also put the ready input's last repeater again beside its
+three loads (``revb_setup_repeater_0`` at 259.1, 154.1 um), was routed clean by hand
+(``flow/hub/eco_route.sh`` at 12 threads, after the first attempt was stopped for memory) and
+was worse: the 64 um piece before it read 27.1 fF, 53.9 ps and 162.8 ps of slew, setup -41.8 ps
+before the swaps and -13.3 ps after them, and the copies' ``A2`` net, routed again, left 5 pins
+over 195 ps (223.7 ps at ``_35456_/A2``). It was dropped; the round of 76ea3bf is the first
+version, and run H's databases are that version's (6_final copied to build/irt_hub_revb_h1).
+
+Sign-off of run H: ``signoff run signoff/irt_hub_revb.toml -D revb=build/irt_hub_revb_h1 -j 10
+--out build/signoff/irt_hub_revb_h1`` (76ea3bf, 02:44 to 03:25 UTC)::
+
+   PASS  frozen       11 of 11 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   FAIL  slack        32 of 33 items passed, 456 s
+           fail setup/func_revb/SS: -0.004436 ns (at least 0), dlv0_ready to
+           u_delivery0.u_output_register.u_skid_gate.gate/ENA; 1 of 24898 endpoints miss
+   OPEN  drc          3 of 4 items passed, 2253 s
+           fail rule/M4.W.3: 5044 of 'M4 vertical width may not be an even integer multiple of
+           its minimum width' ... [open: tool: ...]
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 573, recorded as 575 (within 0.02)
+   SIGNOFF FAIL irt_hub_revb (not signed off): 28 passed; failed: slack, record; open: drc; not
+   applicable: antenna, rebuilt, faults
+
+Hold +6.1 ps at FF in func_revb and shift (+11.9 ps at SS, +10.7 ps at TT); setup at TT +98.7 ps
+and at FF +155.5 ps. Electrical: 0 pins over, worst ``_35456_/A2`` 194.5 ps at SS. Clocks: port
+skew 40.7 ps at SS, clock slew 47.0 ps at TT. Equivalence: 10,584 registers, 296 outputs and
+3,672 macro inputs proved equal to the base's synthesized netlist. Frozen: no change to ports,
+pins, clock tree, logic, placement, outline or the layers above M7 beyond the 133 listed cells and
+the delivery pins. Drop 1.32% VDD and 1.10% VSS, 288.0 mW with the slices (estimates). ``record``
+compares with revision B's row of the older RTL in runs/signoff.csv, which was not renewed from
+this failing run. ``make check-sram-pads`` on its violations: 5,044 markers, 5,044 on SRAM supply
+pins, PASS.
+
+On the same database and run: ``make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_h1
+FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"``::
+
+   flat func_revb SS: setup WNS -4.4 ps TNS -4.4 ps, hold WNS 15.2 ps TNS 0.0 ps, FAIL
+   flat func_revb FF: setup WNS 155.5 ps TNS 0.0 ps, hold WNS 6.7 ps TNS 0.0 ps, PASS
+   flat shift SS: setup WNS 590.7 ps TNS 0.0 ps, hold WNS 24.9 ps TNS 0.0 ps, PASS
+   flat shift FF: setup WNS 782.1 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps, PASS
+
+``make check-revb-count`` (``REVB_DB=build/irt_hub_revb_h1/6_final.odb``): 514 added, 3 removed
+(``hold37667``, ``input25096``, ``input25097``), 6 resized, 130 moved, 653 instances changed
+against the limit of 1,500, PASS; ``make check-revb-pins``: 0 of 132 delivery pins off the east
+tracks, 0 other pins moved, closest 2.0 tracks, PASS; ``make check-revb-selftest`` PASS; scan
+shift through 41 chains, 57,492 flops, 0 failing; ``make check-vt-share``: SLVT 6.4% of the top's
+cells, 6.3% over all levels, PASS. The hand-off views of this revision B were not written.
+
+.. image:: irt_hub_revb_route.png
+   :alt: routed revision B of 2c15f9f's top (run H): eight slices, the spine between them, the delivery buses routed east along the spine
+
+The picture is drawn by ``make revb-picture REVB_DB=build/irt_hub_revb_h1/6_final.odb``.
+
 Post-route repair rounds on the routed ECO (808360c, build/revb_fb9)
 --------------------------------------------------------------------
 
@@ -316,10 +433,6 @@ On the same database and run (2b5a309):
   HANDOFF_REVB_GDS=build/revb_fb10/6_final.gds HANDOFF_HUB_SLICE_VIEWS=build/hub_fb6/slice``
   wrote revision B's views again from this database.
 
-.. image:: irt_hub_revb_route.png
-   :alt: routed revision B (build/revb_fb10): eight slices, the spine between them, the delivery buses routed east along the spine
-
-The picture is drawn by ``make revb-picture REVB_DB=build/revb_fb10/6_final.odb``.
 
 Pins beside the spine, with own guides (441eda8, dropped)
 --------------------------------------------------------

@@ -15,9 +15,12 @@ again inside the clean-clone `make signoff` of df8c2a8, E). The top of 2c15f9f e
 with 29 passed and DRC open on its `tool:` row alone (G: 5,228 M4.W.3 markers, all on SRAM
 supply pins), on F's databases (E's top with one more round of the route ECO of 35cb5fa, run by
 hand). Setup +32.8 ps at SS, hold +6.2 ps at FF; flat timing, scan shift and the own checks pass
-on it. No single `make signoff` has yet run from an empty build to the end, and revision B has
-not been built on the new base: its column is of the older RTL (B). Release 1.0 is made from the
-older RTL's databases and is not a signed-off release.**
+on it. Revision B is built on that top by make's ECO stages (H) and is not signed off: SIGNOFF
+FAIL, 28 passed, with setup at SS 4.4 ps short on one path (`dlv0_ready` into a delivery
+clock gate's enable), `record` failed on the older RTL's excepted endpoints, and DRC open on its
+`tool:` row; equivalence, frozen items, LVS, electrical and the rest pass. No single `make
+signoff` has yet run from an empty build to the end. Release 1.0 is made from the older RTL's
+databases and is not a signed-off release.**
 
 ## Targets and results
 
@@ -31,30 +34,32 @@ sign-off (SIGNOFF PASS, 29 passed, D's figures), the top of 2c15f9f from synthes
 F is E's top with one more round of the route ECO of 35cb5fa (3 hold cells on the scan inputs)
 run by hand, make's final stage and GDS, then `signoff run signoff/irt_hub.toml -j 14` (811562e),
 `make flat-timing`, scan shift and the own checks on it. G is `signoff run signoff/irt_hub.toml
--j 7` on F's databases with the renewed record (eff2612). The revision B column is of the older
-RTL: B is `signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 -j 4
---record` (2b5a309, SIGNOFF OPEN), built on build/hub_fb6.
+-j 7` on F's databases with the renewed record (eff2612). H is revision B on F's top: `make
+build/irt_hub_revb/6_final.gds THREADS=8` (`-o` on the base's database and the slice's GDS),
+with the setup round of 76ea3bf, then `signoff run signoff/irt_hub_revb.toml -D
+revb=build/irt_hub_revb_h1 -j 10` (76ea3bf), `make flat-timing`, scan shift and the revision B
+checks on it (runs/revb_eco.rst).
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | OPEN, DRC `tool:` row only, 29 passed (G) | OPEN, DRC `tool:` row only, 29 pass (B, older RTL) |
-| setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | +6.7 ps (B) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +2.5 ps, shift at FF; +6.1 ps in func_revb at FF (B) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | met at SS, TT and FF: R inputs at 52%, delivery at 50% (outputs +74.3 ps at SS) (B) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.8 ps (F) | 0 over, worst 179.9 ps (B) |
-| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 38.2 ps, 47.0 ps (F) | 26.3 ps, 56.2 ps (B) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (F, estimate) | 1.32% VDD, 1.10% VSS (B, estimate) |
-| power at SS, workload | | 35.1 mW (D, estimate) | 287.8 mW with the slices (F, estimate) | 288.5 mW with the slices (B, estimate) |
-| SLVT share | at most 25% of cells | 6.3% (E) | 6.5% (6.3% over all levels) (F) | 6.5% (7.3% over all levels; `make check-vt-share` on build/revb_fb10) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | OPEN, DRC `tool:` row only, 29 passed (G) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
+| setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | -4.4 ps, 1 endpoint (H) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +6.1 ps at FF, func_revb and shift (H) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid gate enable, -4.4 ps; the others met at SS, TT and FF (H) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.8 ps (F) | 0 over, worst 194.5 ps (H) |
+| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 38.2 ps, 47.0 ps (F) | 40.7 ps, 47.0 ps (H) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (F, estimate) | 1.32% VDD, 1.10% VSS (H, estimate) |
+| power at SS, workload | | 35.1 mW (D, estimate) | 287.8 mW with the slices (F, estimate) | 288.0 mW with the slices (H, estimate) |
+| SLVT share | at most 25% of cells | 6.3% (E) | 6.5% (6.3% over all levels) (F) | 6.4% (6.3% over all levels; `make check-vt-share`, H) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.4% placed (E) | 528.5 x 302.1 um, 1.75 (E) | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (D) | 159,675 um2 (F) | unchanged |
-| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (F, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,488 M4.W.3 markers, all on SRAM supply bars (B, `tool:` row) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, F) | unchanged function (equivalence, B) |
-| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 40,112 placed at the top, 241,008 over all levels (F) | |
-| flat timing with the slices | at least 0 | | func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps (F) | func_revb SS +6.7 / +8.6 ps, func_revb FF hold +6.5 ps, shift SS / FF hold +10.6 / +2.5 ps (`make flat-timing` on B's run, 2b5a309) |
-| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D) | 41 chains, 57,492 flops, 0 failing (F) | 41 chains, 57,491 flops, 0 failing (build/revb_fb10) |
-| instances changed by the ECO | at most 1,500 | | | 818: 674 added, 3 removed, 11 resized, 130 moved (`make check-revb-count` on build/revb_fb10) |
-| equivalence and frozen items | proven, unchanged | | | equivalent: 10,583 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (B) |
+| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (F, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,044 M4.W.3 markers, all on SRAM supply pins (H, `tool:` row, `make check-sram-pads`) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, F) | unchanged function (equivalence, H) |
+| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 40,112 placed at the top, 241,008 over all levels (F) | 40,623 placed at the top (H) |
+| flat timing with the slices | at least 0 | | func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps (F) | func_revb SS -4.4 ps (FAIL) / hold +15.2 ps, func_revb FF hold +6.7 ps, shift SS / FF hold +24.9 / +7.0 ps (H) |
+| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D) | 41 chains, 57,492 flops, 0 failing (F) | 41 chains, 57,492 flops, 0 failing (H) |
+| instances changed by the ECO | at most 1,500 | | | 653: 514 added, 3 removed, 6 resized, 130 moved (`make check-revb-count`, H) |
+| equivalence and frozen items | proven, unchanged | | | equivalent: 10,584 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (H) |
 
 ## Commands
 
@@ -127,7 +132,7 @@ revision B were written again from it. Release 1.0 and its tag stay as they were
 
 The release's databases are those of these runs. The slice and base-top figures in the table
 above come since from runs D, E and F of 2c15f9f's RTL, whose databases were built after release
-1.0 and are not its databases; revision B's come from run B.
+1.0 and are not its databases; revision B's come from run H.
 
 ## Open
 
@@ -138,10 +143,20 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   signoff` runs it inside its data rounds, from the detailed route, so `make` on an empty build
   would not lay out F's database cell for cell. E's slice stages were taken from D's build (the
   same flow), so no single `make signoff` has yet run from an empty build to the end.
-- Revision B, its sign-off, flat timing and scan shift, and the hand-off views of 2c15f9f are
-  still to run on the new base. The flow's repair stages (the slice's route ECO, the top's route
-  and clock-net ECO rounds, the slew swap of both final stages) run inside `make`; no ECO script
-  or patch is kept outside it.
+- Revision B of 2c15f9f (H) misses setup at SS by 4.4 ps on one path: `dlv0_ready` through
+  four repeaters, the ready repeater and a copy of `_35312_` (AO21x2) into
+  `u_delivery0.u_output_register`'s skid gate enable, whose clock leaves the tree about 175 ps
+  before the registers' mean. Two pieces of that wire were routed on M2 and M3 in the full
+  spine (runs/revb_eco.rst). The setup round (76ea3bf) took the path from -9.1 to -4.4 ps; a
+  version that also put the last repeater beside the logic read -13.3 ps and was dropped. Not
+  yet tried: a layer range or a stronger rule for the ready nets, so that they route on M4 to M7.
+  Its `record` fails because runs/signoff.csv keeps revision B's figures of the older RTL
+  (excepted endpoints 575 against 573); it was not renewed from a failing run. The hand-off
+  views of revision B of 2c15f9f were not written (`make handoff-revb`); build/handoff holds
+  the slice's and the base top's of 2c15f9f (G).
+- The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO rounds,
+  revision B's repair and setup rounds, the slew swap of the final stages) run inside `make`; no
+  ECO script or patch is kept outside it.
 - The crossings check follows a reset pin only to its synchronizer's clears, so the ring reset's
   register after its synchronizer cannot be listed on the reset crossing (a `to` naming
   `u_reset_tree.ring_q` matches no crossing). The internal probes (`make check-probes`) check the
@@ -153,7 +168,7 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   5,436 of 5,436). The release run of release 1.0 on build/hub_fb6 (`--release`, c791567) failed
   on that row only, 29 pass.
 - Revision B of the older RTL (build/revb_fb10 on build/hub_fb6, 2b5a309) is SIGNOFF OPEN on the
-  same `tool:` row alone (runs/revb_eco.rst); the clean run at 1983fac routed its revision B
-  ECO clean and was stopped in its first repair round.
+  same `tool:` row alone (runs/revb_eco.rst); run H's is 5,044 markers, 5,044 of them on SRAM
+  supply pins (`make check-sram-pads`).
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.

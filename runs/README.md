@@ -14,6 +14,13 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside revision B's sign-off | 76ea3bf | both | CI, 12 of 12 steps pass, 1,504 s | – | – | – | – | – | – |
+| same run (H), `signoff run signoff/irt_hub_revb.toml -D revb=build/irt_hub_revb_h1 -j 10` | 76ea3bf | irt_hub_revb | SIGNOFF FAIL, 28 passed; slack failed (setup -4.4 ps, `dlv0_ready` into a delivery clock-gate enable), record failed (excepted endpoints 573, recorded 575 of the older RTL); DRC `tool:` row open (5,044 M4.W.3, all on SRAM supply pins); frozen 11 of 11, equivalence, LVS, electrical (worst 194.5 ps), clocks (40.7 / 47.0 ps) pass; drc 2,253 s | -4.4 | -4.4 | +6.1 | n/a | 5,044 (tool row) | 159,675 die |
+| same run (H), `make flat-timing FLAT_HUB=build/signoff/irt_hub_revb_h1 FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"` | 76ea3bf | irt_hub_revb | func_revb SS setup -4.4 ps (FAIL), hold +15.2 ps; func_revb FF hold +6.7 ps; shift SS / FF hold +24.9 / +7.0 ps | -4.4 (flat) | -4.4 | +6.7 (flat) | n/a | – | – |
+| same run (H), `make check-revb-count check-revb-pins check-revb-selftest`, scan shift, SLVT share, picture, on build/irt_hub_revb_h1 | 76ea3bf | irt_hub_revb | 653 instances changed (514 added, 3 removed, 6 resized, 130 moved), PASS; pins PASS; self-test PASS; scan shift 41 chains, 57,492 flops, 0 failing; SLVT 6.4% top, 6.3% all levels | – | – | – | n/a | – | – |
+| second version of the setup round (also the ready input's last repeater put beside its loads), route by hand at 12 threads, final stage by make; dropped | 76ea3bf (before) | irt_hub_revb | 64 um piece before the moved repeater 53.9 ps, 162.8 ps slew; 5 pins over 195 ps; setup -41.8 ps before the swaps, -13.3 ps after | -13.3 | – | +6.2 (FF) | n/a | 0 (route) | – |
+| revision B on F's top (run H): `make -o build/irt_hub/6_final.odb -o build/irt_slice/6_final.gds THREADS=8 build/irt_hub_revb/6_final.gds`, setup round of 76ea3bf | 76ea3bf | irt_hub_revb | setup round: `_35312_` (AO21x1, five loads) copied twice as AO21x2, 2 hold cells; route clean; final: 12 cells to SLVT, -32.7 ps before the swaps | -4.6 | – | +6.1 (FF) | n/a | 0 (route) | – |
+| same run (H) before the setup round: ECO, route and repair rounds 1 and 2, final stage | 4841cc2 | irt_hub_revb | ECO: 132 pins east, 398 repeaters, 133 port cells moved; route clean in 47 min (9,431 after pass 0); round 1 (from -103.3 ps) 83 cells, round 2 (from -40.7 ps) 29 cells, both routed clean; final: 7 cells to SLVT | -9.1 | – | +5.4 (FF) | n/a | 0 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=6`, beside revision B's route | eff2612 | both | CI, 12 of 12 steps pass, 1,544 s | – | – | – | – | – | – |
 | `make handoff-slice handoff-hub THREADS=6` (`make -o` on both levels' databases and GDS) on D's slice and F's top | eff2612 | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
 | `signoff run signoff/irt_hub.toml -j 7` on run F's databases, record renewed (run G) | eff2612 | irt_hub | SIGNOFF OPEN, 29 passed, open on the DRC `tool:` row alone (5,228 M4.W.3); record 20 of 20; drc 3,249 s | +32.8 | 0.0 | +6.2 | n/a | 5,228 (tool row) | 159,675 die |
