@@ -21,6 +21,8 @@ has to provide and keep.
 Status
 ------
 
+Of the RTL frozen at 2c15f9f:
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 38 22
@@ -31,29 +33,27 @@ Status
      - commit
    * - ``irt_slice``
      - SIGNOFF PASS
-     - ``signoff run signoff/irt_slice.toml -j 8`` in the clean-clone ``make signoff``
-       (earlier: ``--release -j 1`` at e34a8e8, SIGNOFF PASS)
-     - 1983fac
+     - ``signoff run signoff/irt_slice.toml -j 12`` on the slice's route ECO, and again inside
+       the clean-clone ``make signoff`` of df8c2a8
+     - 8b5cdad, df8c2a8
    * - ``irt_hub`` (base)
      - SIGNOFF OPEN (DRC ``tool:`` row), not signed off
-     - ``signoff run signoff/irt_hub.toml -j 8`` in the clean-clone ``make signoff``
-       (earlier: on build/hub_fb6 with ``--record`` at 4740434, also OPEN on that row)
-     - 1983fac
+     - ``signoff run signoff/irt_hub.toml -j 7`` on the top of the clean-clone run with one more
+       route ECO round
+     - eff2612
    * - ``irt_hub_revb``
-     - SIGNOFF OPEN (DRC ``tool:`` row), not signed off
-     - ``make revb`` and ``signoff run signoff/irt_hub_revb.toml -D hub=build/hub_fb6 -D revb=build/revb_fb10 --record``
-     - 2b5a309
+     - SIGNOFF FAIL (setup), not signed off
+     - ``make build/irt_hub_revb/6_final.gds`` on that top, then ``signoff run
+       signoff/irt_hub_revb.toml -j 10``
+     - 76ea3bf
 
-In the clean-clone run the base top passes slack (setup +26.5 ps at SS,
-hold +3.0 ps), slew (worst 179.7 ps at SS), clocks, LVS, routing, drop and
-its goals, and with the same run's slice sign-off it passes the levels check
-too. It
-keeps the DRC row that the sign-off command reads inside the slices' SRAM
-outlines. Revision B is routed clean, changes 818 instances and keeps every
-pin but the delivery pins. In the sign-off command's run on build/revb_fb10
-(2b5a309) it meets setup (+6.7 ps at SS), hold (+2.5 ps), every port budget
-of revision B and the slew limit (worst 179.9 ps), and keeps the base's DRC
-row. Its views are handed over from that database.
+The base top passes slack (setup +32.8 ps at SS, hold +6.2 ps at FF), slew (worst 179.8 ps),
+clocks, LVS, routing, drop, its goals and the levels check with the slice's run. It keeps the
+DRC row that the sign-off command reads inside the slices' SRAM outlines. Revision B is routed
+clean, changes 653 instances and keeps every pin but the delivery pins; it misses setup at SS by
+4.4 ps on one path, from ``dlv0_ready`` into a delivery clock gate's enable, at its 50% input
+budget, and keeps the base's DRC row. Hand-off views are written from the slice and the base top
+of 2c15f9f; those of revision B are written from the database that misses setup.
 
 Outline and keep-out
 --------------------
@@ -205,13 +205,11 @@ run about 125 um over the bottom slice row to their registers. Those nets
 near the slew limit are routed with triple spacing on M6 and M7, and a
 weaker driver at the chip than ``BUFx2_ASAP7_75t_L`` needs them timed again.
 
-In revision B, the sign-off command's run on build/revb_fb10 (2b5a309) meets
-the 50% delivery budget with +74.3 ps on the outputs at SS; our own timing of
-that database reads +76.0 ps on the outputs, +32.3 ps on the ready inputs and
-+5.0 ps on the 52% R inputs. The ready inputs feed the
-enables of the delivery output registers' clock gates through four BUFx12f
-repeaters and a fifth halfway on the last piece, 229 ps for the 260 um from
-the east pins to the spine's centre.
+In revision B of 2c15f9f's top the sign-off command's run meets the 50% delivery budget on the
+outputs and misses it by 4.4 ps at SS on ``dlv0_ready``. The ready inputs feed the enables of
+the delivery output registers' clock gates through four BUFx12f repeaters and a fifth halfway on
+the last piece, about 230 ps for the 268 um from the east pins to the spine's centre, and the
+gates' clock leaves the tree about 175 ps before the registers' mean.
 
 Clocks and resets
 -----------------
@@ -388,15 +386,11 @@ derates. The level that instantiates a view must therefore give it an early
 cell derate of 0.90, as the hub's SDC does for the slices. With the chip's
 0.95 alone, a slice's clock-to-output read 18 ps over flat timing's at SS.
 
-``make handoff-slice`` has written every view of the slice from its routed
-database (at e74088b, on the database of the slice flow of 0bb5800).
-``make handoff-hub`` has written the views of the base top from
-``build/hub_fb6`` (at b33b6b0), and again from the clean-clone run's top at
-1983fac with that run's slice (``make handoff-slice handoff-hub`` in the same
-checkout), and ``make handoff-revb`` those of revision B
-from ``build/revb_fb10`` (at 2b5a309), each level's database named with
-``HANDOFF_HUB_DB`` and ``HANDOFF_REVB_DB``. Neither top is signed off, so
-their views come from the best routed databases, as listed under Status.
+``make handoff-slice handoff-hub`` has written the views of the slice and the base top of
+2c15f9f from the databases of the sign-off runs under Status (at eff2612), and ``make
+handoff-revb`` those of revision B from run H's database (``HANDOFF_REVB_DB``, at 1a1d985).
+Neither top is signed off, so their views come from the best routed databases, as listed under
+Status.
 
 Revision B
 ----------

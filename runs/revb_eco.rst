@@ -158,7 +158,9 @@ FLAT_SDC=eco/irt_hub_revb.sdc FLAT_MODES="func_revb shift"``::
 against the limit of 1,500, PASS; ``make check-revb-pins``: 0 of 132 delivery pins off the east
 tracks, 0 other pins moved, closest 2.0 tracks, PASS; ``make check-revb-selftest`` PASS; scan
 shift through 41 chains, 57,492 flops, 0 failing; ``make check-vt-share``: SLVT 6.4% of the top's
-cells, 6.3% over all levels, PASS. The hand-off views of this revision B were not written.
+cells, 6.3% over all levels, PASS. ``make -o build/irt_hub/6_final.odb handoff-revb THREADS=8
+HANDOFF_REVB_DB=build/irt_hub_revb_h1/6_final.odb HANDOFF_REVB_GDS=build/irt_hub_revb_h1/6_final.gds``
+(1a1d985) wrote its hand-off views, exit 0.
 
 .. image:: irt_hub_revb_route.png
    :alt: routed revision B of 2c15f9f's top (run H): eight slices, the spine between them, the delivery buses routed east along the spine

@@ -151,9 +151,9 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   version that also put the last repeater beside the logic read -13.3 ps and was dropped. Not
   yet tried: a layer range or a stronger rule for the ready nets, so that they route on M4 to M7.
   Its `record` fails because runs/signoff.csv keeps revision B's figures of the older RTL
-  (excepted endpoints 575 against 573); it was not renewed from a failing run. The hand-off
-  views of revision B of 2c15f9f were not written (`make handoff-revb`); build/handoff holds
-  the slice's and the base top's of 2c15f9f (G).
+  (excepted endpoints 575 against 573); it was not renewed from a failing run. Its hand-off
+  views (`make handoff-revb` with `HANDOFF_REVB_DB` on run H's database) come from this database,
+  which misses setup.
 - The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO rounds,
   revision B's repair and setup rounds, the slew swap of the final stages) run inside `make`; no
   ECO script or patch is kept outside it.
