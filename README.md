@@ -77,8 +77,8 @@ checks on it (runs/revb_eco.rst).
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 
-CI (`bash .ci/run`) passed on a clean clone of 76ea3bf with an empty HOME: 12 of 12 steps in
-1,504 s at 4 threads, beside revision B's sign-off (eff2612: 1,544 s at 6 threads). Its function step measures coverage as well (99.8% of
+CI (`bash .ci/run`) passed on a clean clone of 8da2436 with an empty HOME: 12 of 12 steps in
+1,421 s at 8 threads (76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
 lines, 99.5% of branches at 06a0268) and mutants (28 of 30, 20 of 20 in control logic).
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and

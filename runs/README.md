@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | 8da2436 | both | CI, 12 of 12 steps pass, 1,421 s | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside revision B's sign-off | 76ea3bf | both | CI, 12 of 12 steps pass, 1,504 s | – | – | – | – | – | – |
 | same run (H), `make handoff-revb THREADS=8` on build/irt_hub_revb_h1 | 1a1d985 | irt_hub_revb | hand-off views of revision B written (exit 0) | – | – | – | – | – | – |
 | same run (H), `signoff run signoff/irt_hub_revb.toml -D revb=build/irt_hub_revb_h1 -j 10` | 76ea3bf | irt_hub_revb | SIGNOFF FAIL, 28 passed; slack failed (setup -4.4 ps, `dlv0_ready` into a delivery clock-gate enable), record failed (excepted endpoints 573, recorded 575 of the older RTL); DRC `tool:` row open (5,044 M4.W.3, all on SRAM supply pins); frozen 11 of 11, equivalence, LVS, electrical (worst 194.5 ps), clocks (40.7 / 47.0 ps) pass; drc 2,253 s | -4.4 | -4.4 | +6.1 | n/a | 5,044 (tool row) | 159,675 die |
