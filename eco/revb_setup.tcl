@@ -1,5 +1,5 @@
-# Revision B's setup round: gate cloning on the paths still under the setup margin after the
-# repair rounds. flow/hub/route_eco.tcl sources this script through ECO_EDITS, after it has
+# Revision B's setup round: gate cloning and wire splits on the paths still under the setup
+# margin after the repair rounds. flow/hub/route_eco.tcl sources this script through ECO_EDITS, after it has
 # read the repaired database, revision B's constraints and this round's extraction, and before
 # its own long-wire, hold and slew repairs (make target 5_4_setup.odb, flow/revb.mk).
 #
@@ -20,6 +20,12 @@
 # than one load and has the longest stage delay there; the copy, one drive strength up, takes
 # the path's branch alone and sits beside its load. Copies are of logic gates only: no
 # register, clock gate, buffer, delay cell or cell that drives a clock net is copied.
+#
+# Run H's path kept three repeater-driven wires of 22 to 36 ps at SS across the spine. So each
+# wire on such a path from a buffer to its next pin that takes more than setup_wire_limit is
+# split too: a BUFx12f halfway between the driver and the path's load takes the loads within
+# 10 um of that load. On run H's base this split one wire (36.2 ps); that run was cut during its
+# detailed route, so what the split gains is not yet measured.
 
 set setup_margin 5.0
 set drive_steps {xp33 xp5 xp67 x1 x1p5 x2 x3 x4}
@@ -98,6 +104,34 @@ set setup_clones 0
 set setup_paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
   -group_path_count 100 -endpoint_path_count 1]
 puts "revb setup: [llength $setup_paths] endpoints under $setup_margin ps at SS"
+
+# LONG WIRES ON THE PATHS
+# A wire from a buffer to the next pin on one of these paths that takes more than
+# setup_wire_limit at SS is split by a repeater (applied after the copies, below). Halving a
+# wire about halves its delay, and a BUFx12f stage costs about 15 ps at SS; the load's slower
+# input slew comes on top. The names are taken before any edit.
+set setup_wire_limit 25.0
+set setup_splits [dict create]
+foreach path $setup_paths {
+  set points [get_property $path points]
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set load [get_property [lindex $points $i] pin]
+    set driver [get_property [lindex $points [expr {$i - 1}]] pin]
+    if {[get_property $load is_port] || [get_property $driver is_port]
+        || [get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    if {![string match BUF* [[[$driver_iterm getInst] getMaster] getName]]
+        || [[$driver_iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set wire [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+    if {$wire > $setup_wire_limit} {
+      dict set setup_splits [[$driver_iterm getNet] getName] [list [get_full_name $load] $wire]
+    }
+  }
+}
 foreach path $setup_paths {
   set endpoint [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
@@ -133,3 +167,38 @@ foreach path $setup_paths {
   incr setup_clones
 }
 puts "revb setup: $setup_clones gates copied"
+
+# SPLITS
+# Each long wire found above takes a BUFx12f halfway between its driver and the path's load,
+# for the loads of its net within 10 um of that load (the copies just made among them).
+set setup_repeaters 0
+dict for {net_name entry} $setup_splits {
+  lassign $entry load_name wire
+  set net [$block findNet $net_name]
+  set load_iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $load_name]]]
+  lassign [$load_iterm getAvgXY] found load_x load_y
+  set driver_xy {}
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver_xy [list $x $y]
+    } elseif {abs($x - $load_x) + abs($y - $load_y) <= 10000} {
+      lappend group [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  lassign $driver_xy driver_x driver_y
+  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $group]) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $group]) / 2}]]
+  set name revb_setup_repeater_$setup_repeaters
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
+    -load_pins [get_pins $group] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  puts [format "revb setup: %s (%.1f ps to %s) split by %s at %.1f %.1f um for %d loads" \
+    $net_name $wire $load_name $name $x $y [llength $group]]
+  incr setup_repeaters
+}
+puts "revb setup: $setup_repeaters long wires split"

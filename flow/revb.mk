@@ -58,7 +58,8 @@ $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/
 # SETUP ROUND
 # One more round of the base's post-route repair on the repaired ECO, whose own edit
 # (eco/revb_setup.tcl) copies the slow gate with several loads on each path still under the
-# final stage's 5 ps setup margin at SS, for that path's branch. On 2c15f9f's top the repair
+# final stage's 5 ps setup margin at SS, for that path's branch, and splits the long
+# repeater-driven wires on those paths. On 2c15f9f's top the repair
 # rounds left dlv0_ready into u_delivery0.u_output_register's clock-gate enables at -40.7 and
 # -32.0 ps, and the swaps alone at -9.1 ps; with this round the skid gate's enable ends at
 # -4.4 ps (runs/revb_eco.rst). With nothing to repair the round writes no database and the
