@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all bench model model-python lint signoff-function signoff flat-timing clean
+.PHONY: all bench model model-python lint signoff-function signoff flat-timing clean restamp
 
 all: slice-gds slice-views hub-gds
 
@@ -81,6 +81,11 @@ model-python:
 
 model: model-python
 	bash model/murphi/run_models.sh
+
+# A kept build folder under a new checkout: date each committed file by its last commit, so
+# that make redoes only the stages whose inputs changed since they ran.
+restamp:
+	python3 scripts/restamp.py
 
 clean:
 	rm -rf $(BUILD)/irt_slice $(BUILD)/irt_hub $(BUILD)/bench $(BUILD)/model
