@@ -167,6 +167,37 @@ HANDOFF_REVB_DB=build/irt_hub_revb_h1/6_final.odb HANDOFF_REVB_GDS=build/irt_hub
 
 The picture is drawn by ``make revb-picture REVB_DB=build/irt_hub_revb_h1/6_final.odb``.
 
+Probes on run H's path, and the setup round with wire splits (run I, cut)
+--------------------------------------------------------------------------
+
+On run H's database and its SS parasitics, by hand in openroad (scripts not kept), the path's
+wires read 14.8 ps (``revb_net38719``), 22.4 ps (``revb_net38720``, slew 70 ps), 35.9 ps
+(``revb_net38721``, slew 110 ps), 8.3 ps (``revb_ready_net38924``) and 33.1 ps (``revb_net38718``,
+slew 100 ps, from ``revb_ready_repeater38927`` at 291.8, 153.4 um to the copies at 257 to 260 um).
+The skid gate's enable takes 47.1 ps of setup at a 37 ps slew; the main gate, with an 11.5 ps
+slew, takes 36.5 ps and meets by 13.9 ps.
+
+Tried and dropped, each on that database:
+
+- Routing the ready pieces again on M4 to M7, or M6 and M7: ``global_route -end_incremental
+  -resistance_aware`` rerouted no net after the nets' pins were disconnected and connected again,
+  after a cell was moved, or after the nets were marked dirty from Python ("rerouting 0
+  nets"). A global route of those nets alone (``grt::add_net_to_route``) with the layer range
+  set gave zigzags and detours: the spine's middle, x 258 to 393 um, is full on every layer
+  that the router may use there, since the slices block M1 to M5 on either side. So the route
+  ECO's note that a net disconnected and connected again is "taken again by the global router"
+  was not confirmed by this probe; the route ECO itself was not changed.
+- ``_36270_`` as NOR2x2: 6.2 ps worse (more input load on the copy).
+- The AO21 and NOR2 merged into one AOI211: revision B's frozen logic allows sizes, buffers,
+  inverter pairs, copied gates and like-pin swaps only.
+
+The setup round of 0f69728 also splits the repeater-driven wires on the paths under the margin
+that take over 25 ps at SS. Run I, ``make build/irt_hub_revb/6_final.gds THREADS=8`` with ``-o``
+on run F's top and D's slice GDS, split ``revb_net38721`` (36.2 ps) with
+``revb_setup_repeater_0`` at 358.1, 151.1 um beside the two copies and two hold cells (5 cells
+added, 11 nets routed again). The machine was replaced during its detailed route, and with it the
+build folder: run I has no figures, and the databases of runs D to H are gone.
+
 Post-route repair rounds on the routed ECO (808360c, build/revb_fb9)
 --------------------------------------------------------------------
 
