@@ -22,6 +22,13 @@ clock gate's enable), `record` failed on the older RTL's excepted endpoints, and
 signoff` has yet run from an empty build to the end. Release 1.0 is made from the older RTL's
 databases and is not a signed-off release.**
 
+**The machine that held the build folder was replaced on 2026-12-27, and the databases of runs
+D to H went with it; their figures below stand as those runs gave them. Run J builds every level
+again with make's own rules from an empty build folder. Its slice (`make slice-gds slice-views
+THREADS=14`, 53e6fc2's flow, 05:31 to 07:27 UTC) came out with D's figures to the last digit and
+signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 07:28 to 08:08
+UTC). Run J's top and revision B had not ended when this was written.**
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Figures that rest on the kit's
@@ -42,7 +49,7 @@ checks on it (runs/revb_eco.rst).
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases) | OPEN, DRC `tool:` row only, 29 passed (G) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 29 passed (G) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
 | setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | -4.4 ps, 1 endpoint (H) |
 | hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +6.1 ps at FF, func_revb and shift (H) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid gate enable, -4.4 ps; the others met at SS, TT and FF (H) |

@@ -14,6 +14,9 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| same run (J), `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 07:28 to 08:08 UTC, beside the top's flow | 9118651 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19 (D's row); 35.07 mW | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
+| run J: `make slice-gds slice-views THREADS=14` from an empty build folder on a new machine, 05:31 to 07:27 UTC | 53e6fc2 | irt_slice | 21,804 violations after pass 0, clean; route ECO 31 cells, 41 nets, clean on the second attempt; final: D's figures | +5.2 | 0.0 | +8.8 | n/a | 0 | – |
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside run J's slice | 0f69728 | both | CI, 12 of 12 steps pass, 1,396 s | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | 8da2436 | both | CI, 12 of 12 steps pass, 1,421 s | – | – | – | – | – | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside revision B's sign-off | 76ea3bf | both | CI, 12 of 12 steps pass, 1,504 s | – | – | – | – | – | – |
 | same run (H), `make handoff-revb THREADS=8` on build/irt_hub_revb_h1 | 1a1d985 | irt_hub_revb | hand-off views of revision B written (exit 0) | – | – | – | – | – | – |
