@@ -27,7 +27,10 @@ D to H went with it; their figures below stand as those runs gave them. Run J bu
 again with make's own rules from an empty build folder. Its slice (`make slice-gds slice-views
 THREADS=14`, 53e6fc2's flow, 05:31 to 07:27 UTC) came out with D's figures to the last digit and
 signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 07:28 to 08:08
-UTC). Run J's top and revision B had not ended when this was written.**
+UTC). Run J's top (`make hub-gds THREADS=12`, from 07:27 UTC) was routed clean and was in its
+third post-route repair round when this was written (hold at FF +5.7 ps before that round,
+setup at SS +17.8 ps, on the flow's own extraction); it has no sign-off yet, and run J has no
+revision B yet.**
 
 ## Targets and results
 
@@ -162,6 +165,15 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   (excepted endpoints 575 against 573); it was not renewed from a failing run. Its hand-off
   views (`make handoff-revb` with `HANDOFF_REVB_DB` on run H's database) come from this database,
   which misses setup.
+- Run J's top and revision B are not yet signed off (see the status above); until they are,
+  the base-top and revision B figures are those of runs F, G and H, whose databases are gone.
+- Revision B's setup round splits the long repeater-driven wires on the paths under the margin
+  since 0f69728; its run on run H's base (run I) was cut during detailed routing when the
+  machine was replaced, so what the split gains is not measured.
+- The route ECO's note that a spaced port net, disconnected and connected again, is taken again
+  by the global router was not confirmed by a probe on run H's database: the incremental global
+  route rerouted no net after such a reconnection (runs/revb_eco.rst). The detailed router still
+  routes those nets again, since their wires are destroyed.
 - The flow's repair stages (the slice's route ECO, the top's route and clock-net ECO rounds,
   revision B's repair and setup rounds, the slew swap of the final stages) run inside `make`; no
   ECO script or patch is kept outside it.
