@@ -159,8 +159,10 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   `u_delivery0.u_output_register`'s skid gate enable, whose clock leaves the tree about 175 ps
   before the registers' mean. Two pieces of that wire were routed on M2 and M3 in the full
   spine (runs/revb_eco.rst). The setup round (76ea3bf) took the path from -9.1 to -4.4 ps; a
-  version that also put the last repeater beside the logic read -13.3 ps and was dropped. Not
-  yet tried: a layer range or a stronger rule for the ready nets, so that they route on M4 to M7.
+  version that also put the last repeater beside the logic read -13.3 ps and was dropped. A layer
+  range of M4 to M7 for the ready pieces was probed by hand and dropped: a global route of those
+  nets alone gave detours, since the spine's middle is full on every layer the router may use
+  there; a NOR2x2 for the enable's gate read 6.2 ps worse (runs/revb_eco.rst).
   Its `record` fails because runs/signoff.csv keeps revision B's figures of the older RTL
   (excepted endpoints 575 against 573); it was not renewed from a failing run. Its hand-off
   views (`make handoff-revb` with `HANDOFF_REVB_DB` on run H's database) come from this database,
