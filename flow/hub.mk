@@ -115,10 +115,19 @@ HUB_ROUTE_ECO_ROUNDS ?= 6
 
 # $(call hub_eco_rounds,INPUT,FILE_PREFIX,ROUNDS,ROUND_PREFIX,EDITS): the rounds of
 # flow/hub/route_eco.tcl, with EDITS as its ECO_EDITS script, written as FILE_PREFIX<round>.
+# A stage that was cut resumes: a round's files that are newer than every prerequisite are
+# kept, and a round whose routed database is kept is not run again. Any other round file is
+# removed first. Under a new checkout, `make restamp` gives the prerequisites their commit dates.
 define hub_eco_rounds
-	rm -f $(HUB_BUILD)/$(2)*
+	for file in $(HUB_BUILD)/$(2)*; do for prerequisite in $^; do \
+	  if [ -e "$$file" ] && [ ! "$$file" -nt "$$prerequisite" ]; then rm -f "$$file"; fi; \
+	done; done
 	set -o pipefail; input=$(1); \
 	for round in $$(seq 1 $(3)); do \
+	  if [ -f $(HUB_BUILD)/$(2)$$round.odb ]; then \
+	    echo "route ECO: round $(4)$$round kept from an earlier run ($(HUB_BUILD)/$(2)$$round.odb)"; \
+	    input=$(HUB_BUILD)/$(2)$$round.odb; continue; \
+	  fi; \
 	  EXTRACT_DB=$$input EXTRACT_SPEF=$(HUB_BUILD)/$(2)$$round.spef \
 	    $(HUB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(HUB_BUILD)/logs/$(2)$${round}_extract.log || exit 1; \
 	  $(HUB_ENV) ECO_ROUND=$(4)$$round ECO_EDITS=$(5) ECO_IN=$$input ECO_SPEF=$(HUB_BUILD)/$(2)$$round.spef \

@@ -36,13 +36,21 @@ $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl fl
 # (eco/revb_detours.tcl). Round 1 on build/revb_fb9 took setup at SS from -104.9 to -8.7 ps
 # before the swaps and left 19 pins over the slew limit on detoured nets (runs/revb_eco.rst).
 REVB_ROUTE_ECO_ROUNDS ?= 2
+# As the base's rounds (flow/hub.mk), a cut stage resumes from the rounds whose files are newer
+# than every prerequisite.
 
 $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl \
     eco/revb_detours.tcl eco/revb_after_route.tcl
-	rm -f $(REVB_BUILD)/5_3_round*
+	for file in $(REVB_BUILD)/5_3_round*; do for prerequisite in $^; do \
+	  if [ -e "$$file" ] && [ ! "$$file" -nt "$$prerequisite" ]; then rm -f "$$file"; fi; \
+	done; done
 	set -o pipefail; input=$<; \
 	for round in $$(seq 1 $(REVB_ROUTE_ECO_ROUNDS)); do \
+	  if [ -f $(REVB_BUILD)/5_3_round$$round.odb ]; then \
+	    echo "route ECO: round $$round kept from an earlier run ($(REVB_BUILD)/5_3_round$$round.odb)"; \
+	    input=$(REVB_BUILD)/5_3_round$$round.odb; continue; \
+	  fi; \
 	  EXTRACT_DB=$$input EXTRACT_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
 	    $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_extract.log || exit 1; \
 	  HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \

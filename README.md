@@ -86,7 +86,7 @@ checks on it (runs/revb_eco.rst).
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the slice, the base top and revision B, under build/handoff |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, flat timing and the own checks, then revision B and the hand-off views |
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
-| `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed |
+| `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed; a cut post-route repair stage then resumes from its last routed round |
 
 CI (`bash .ci/run`) passed on a clean clone of 8da2436 with an empty HOME: 12 of 12 steps in
 1,421 s at 8 threads (76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
