@@ -28,9 +28,9 @@ again with make's own rules from an empty build folder. Its slice (`make slice-g
 THREADS=14`, 53e6fc2's flow, 05:31 to 07:27 UTC) came out with D's figures to the last digit and
 signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 07:28 to 08:08
 UTC). Run J's top (`make hub-gds THREADS=12`, from 07:27 UTC) was routed clean and was in its
-third post-route repair round when this was written (hold at FF +5.7 ps before that round,
-setup at SS +17.8 ps, on the flow's own extraction); it has no sign-off yet, and run J has no
-revision B yet.**
+fifth post-route repair round at 12:35 UTC (before that round setup +17.8 ps at SS and hold
++6.0 ps at FF on the flow's own extraction, 0 pins over the electrical report's limit); it has
+no sign-off yet, and run J has no revision B yet.**
 
 ## Targets and results
 
@@ -169,6 +169,13 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   which misses setup.
 - Run J's top and revision B are not yet signed off (see the status above); until they are,
   the base-top and revision B figures are those of runs F, G and H, whose databases are gone.
+- Run J's repair rounds 3 to 5 each put four repeaters (298, 68, 9, 4 and 4 cells in rounds 1
+  to 5) at the loads of `hold37003`, whose own output slew is what stays over the rounds'
+  180 ps long-wire bar (206.1, 195.0, 185.8 ps): a repeater at each load halves the wire to it
+  but mends the driver's slew only slowly, so the rounds run towards their cap of 6, about 30
+  minutes each, before the clock rounds. The bar is the flow's own margin: the sign-off limit
+  is 200 ps, and the rounds' electrical report lists no pin over it. Not yet mended in the
+  route ECO (a driver over the bar wants a stronger cell or one buffer for all its loads).
 - Revision B's setup round splits the long repeater-driven wires on the paths under the margin
   since 0f69728; its run on run H's base (run I) was cut during detailed routing when the
   machine was replaced, so what the split gains is not measured.
