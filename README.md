@@ -23,7 +23,7 @@ signoff` has yet run from an empty build to the end. Release 1.0 is made from th
 databases and is not a signed-off release.**
 
 **The machine that held the build folder was replaced on 2026-12-27, and the databases of runs
-D to H went with it; their figures below stand as those runs gave them. Run J builds every level
+D to H and of release 1.0 went with it; their figures below stand as those runs gave them. Run J builds every level
 again with make's own rules from an empty build folder. Its slice (`make slice-gds slice-views
 THREADS=14`, 53e6fc2's flow, 05:31 to 07:27 UTC) came out with D's figures to the last digit and
 signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 07:28 to 08:08
