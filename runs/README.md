@@ -16,6 +16,7 @@ from a record or from the message of a commit.
 |---|---|---|---|---|---|---|---|---|---|
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=3`, beside run J's top | 2929e1e | both | CI, 12 of 12 steps pass, 1,638 s | – | – | – | – | – | – |
 | run J, `make hub-gds THREADS=12` from run J's slice views, 07:27 UTC; post-route repair rounds 1 to 5 by 12:35 UTC, not ended when recorded | 9118651 | irt_hub | synthesis to global-route repair in 46 min; detailed route clean in 48.3 min (24,572 after pass 0, 20.6 GB peak); rounds: 298 cells (248 hold), 68, 9, 4, 4; before round 5 setup +17.8 ps SS, hold +6.0 ps FF (own extraction) | +17.8 | 0.0 | +6.0 (FF) | 0 | 0 | – |
+| same run (J), `make check-floorplan` on both placed databases | e24ce68 | both | 20 of 20 targets met: slice 54.4% placed, 123.12 x 123.12 um; top 1.749 (528.5 x 302.1 um), 6 channels, widest 12 um, pins on their edges | – | – | – | n/a | – | – |
 | same run (J), `make scan-shift-slice SCAN_SLICE_DB=build/irt_slice/6_final.odb THREADS=2` | d6dc2bf | irt_slice | 4 chains, 5,866 flops, 0 failing, PASS | – | – | – | n/a | – | – |
 | same run (J), `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 07:28 to 08:08 UTC, beside the top's flow | 9118651 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19 (D's row); 35.07 mW | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
 | run J: `make slice-gds slice-views THREADS=14` from an empty build folder on a new machine, 05:31 to 07:27 UTC | 53e6fc2 | irt_slice | 21,804 violations after pass 0, clean; route ECO 31 cells, 41 nets, clean on the second attempt; final: D's figures | +5.2 | 0.0 | +8.8 | n/a | 0 | – |
