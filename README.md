@@ -30,7 +30,8 @@ signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 0
 UTC). Run J's top (`make hub-gds THREADS=12`, from 07:27 UTC) was routed clean and was in its
 fifth post-route repair round at 12:35 UTC (before that round setup +17.8 ps at SS and hold
 +6.0 ps at FF on the flow's own extraction, 0 pins over the electrical report's limit); it has
-no sign-off yet, and run J has no revision B yet.**
+no sign-off yet, and run J has no revision B yet. Where its build folder is kept, `make
+restamp` and then `make hub-gds` take the top on from its last routed repair round.**
 
 ## Targets and results
 
@@ -48,7 +49,8 @@ run by hand, make's final stage and GDS, then `signoff run signoff/irt_hub.toml 
 build/irt_hub_revb/6_final.gds THREADS=8` (`-o` on the base's database and the slice's GDS),
 with the setup round of 76ea3bf, then `signoff run signoff/irt_hub_revb.toml -D
 revb=build/irt_hub_revb_h1 -j 10` (76ea3bf), `make flat-timing`, scan shift and the revision B
-checks on it (runs/revb_eco.rst).
+checks on it (runs/revb_eco.rst). J is the rebuild of every level by make's rules from an
+empty build folder on the new machine (see the status above); its slice figures equal D's.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
