@@ -171,11 +171,11 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   which misses setup.
 - Run J's top and revision B are not yet signed off (see the status above); until they are,
   the base-top and revision B figures are those of runs F, G and H, whose databases are gone.
-- Run J's repair rounds 2 to 5 each put four repeaters (298, 68, 9, 4 and 4 cells in rounds 1
-  to 5) at the loads of `hold37003`, whose own output slew is what stays over the rounds'
-  180 ps long-wire bar (231.3, 206.1, 195.0, 185.8 ps): a repeater at each load halves the wire to it
-  but mends the driver's slew only slowly, so the rounds run towards their cap of 6, about 30
-  minutes each, before the clock rounds. The bar is the flow's own margin: the sign-off limit
+- Run J's repair rounds 2 to 6 each put four repeaters (298, 68, 9, 4, 4 and 4 cells in rounds
+  1 to 6) at the loads of `hold37003`, whose own output slew is what stays over the rounds'
+  180 ps long-wire bar (231.3, 206.1, 195.0, 185.8, 181.6 ps): a repeater at each load halves the wire to it
+  but mends the driver's slew only slowly, so the rounds ran to their cap of 6, about 30
+  minutes each (round 6 was routing at 13:00 UTC), before the clock rounds. The bar is the flow's own margin: the sign-off limit
   is 200 ps, and the rounds' electrical report lists no pin over it. Not yet mended in the
   route ECO (a driver over the bar wants a stronger cell or one buffer for all its loads).
 - Revision B's setup round splits the long repeater-driven wires on the paths under the margin
