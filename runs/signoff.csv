@@ -1,21 +1,21 @@
 name,figure,value
-irt_hub,bench_cycles,10624
+irt_hub,bench_cycles,10621
 irt_hub,bench_hit_latency_cycles,9
 irt_hub,bench_hit_msgs_per_cycle,2
 irt_hub,bench_one_slice_msgs_per_cycle,1
 irt_hub,bench_scrub_cycles,265
-irt_hub,cell_area_um2,8070.88
+irt_hub,cell_area_um2,7940.17
 irt_hub,core_area_um2,159675
 irt_hub,die_area_um2,159675
 irt_hub,excepted_endpoints,573
 irt_hub,exceptions,10
-irt_hub,hold_slack_ns,0.002299
+irt_hub,hold_slack_ns,0.006023
 irt_hub,max_delays_ns,1
 irt_hub,period_ns,1.111
-irt_hub,power_mw,288.339
-irt_hub,setup_slack_ns,0.013236
-irt_hub,synth_cells,25180
-irt_hub,timed_endpoints,50499
+irt_hub,power_mw,288.254
+irt_hub,setup_slack_ns,0.017789
+irt_hub,synth_cells,24968
+irt_hub,timed_endpoints,50501
 irt_hub,wire_length_um,1.00233e+06
 irt_hub_revb,bench_cycles,10624
 irt_hub_revb,bench_hit_latency_cycles,9

@@ -7,31 +7,25 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-![routed top of 2c15f9f (run F): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
+![routed top of 2c15f9f (run J): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status: the RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
-freeze); its function sign-off passes. The slice is signed off: SIGNOFF PASS, 29 passed (D, and
-again inside the clean-clone `make signoff` of df8c2a8, E). The top of 2c15f9f ends SIGNOFF OPEN
-with 29 passed and DRC open on its `tool:` row alone (G: 5,228 M4.W.3 markers, all on SRAM
-supply pins), on F's databases (E's top with one more round of the route ECO of 35cb5fa, run by
-hand). Setup +32.8 ps at SS, hold +6.2 ps at FF; flat timing, scan shift and the own checks pass
-on it. Revision B is built on that top by make's ECO stages (H) and is not signed off: SIGNOFF
-FAIL, 28 passed, with setup at SS 4.4 ps short on one path (`dlv0_ready` into a delivery
-clock gate's enable), `record` failed on the older RTL's excepted endpoints, and DRC open on its
-`tool:` row; equivalence, frozen items, LVS, electrical and the rest pass. No single `make
-signoff` has yet run from an empty build to the end. Release 1.0 is made from the older RTL's
-databases and is not a signed-off release.**
+freeze); its function sign-off passes. Run J built every level again with make's own rules from
+an empty build folder on a new machine. Its slice signs off: SIGNOFF PASS, 29 passed, with run
+D's figures to the last digit. Its top (`make hub-gds THREADS=12`, 9118651's flow, resumed at
+713e1ac from its last repair round) ends SIGNOFF OPEN with 28 passed and DRC open on its `tool:`
+row alone (5,228 M4.W.3 markers, all on SRAM supply pins): setup +17.8 ps at SS, hold +6.0 ps
+at FF; flat timing, scan shift and the own checks pass on it. Revision B on run J's top is
+being built by make's ECO stages (from 15:31 UTC) and has no sign-off yet: the revision B
+column below is run H's, on run F's top, which ended SIGNOFF FAIL with setup at SS 4.4 ps short
+on one path (`dlv0_ready` into a delivery clock gate's enable). No single `make signoff` has
+yet run from an empty build to the end: run J ran make's targets one level at a time. Release
+1.0 is made from the older RTL's databases and is not a signed-off release.**
 
 **The machine that held the build folder was replaced on 2026-12-27, and the databases of runs
-D to H and of release 1.0 went with it; their figures below stand as those runs gave them. Run J builds every level
-again with make's own rules from an empty build folder. Its slice (`make slice-gds slice-views
-THREADS=14`, 53e6fc2's flow, 05:31 to 07:27 UTC) came out with D's figures to the last digit and
-signs off: SIGNOFF PASS, 29 passed (`signoff run signoff/irt_slice.toml -j 3`, 07:28 to 08:08
-UTC). Run J's top (`make hub-gds THREADS=12`, from 07:27 UTC) was routed clean and was in its
-fifth post-route repair round at 12:35 UTC (before that round setup +17.8 ps at SS and hold
-+6.0 ps at FF on the flow's own extraction, 0 pins over the electrical report's limit); it has
-no sign-off yet, and run J has no revision B yet. Where its build folder is kept, `make
-restamp` and then `make hub-gds` take the top on from its last routed repair round.**
+D to H and of release 1.0 went with it; their figures below stand as those runs gave them.
+Where a build folder is kept under a new checkout, `make restamp` dates the committed files by
+their last commit, and make then takes each stage on from where it stopped.**
 
 ## Targets and results
 
@@ -50,26 +44,29 @@ build/irt_hub_revb/6_final.gds THREADS=8` (`-o` on the base's database and the s
 with the setup round of 76ea3bf, then `signoff run signoff/irt_hub_revb.toml -D
 revb=build/irt_hub_revb_h1 -j 10` (76ea3bf), `make flat-timing`, scan shift and the revision B
 checks on it (runs/revb_eco.rst). J is the rebuild of every level by make's rules from an
-empty build folder on the new machine (see the status above); its slice figures equal D's.
+empty build folder on the new machine: `make slice-gds slice-views THREADS=14` (53e6fc2), the
+slice's sign-off (`-j 3`, 9118651), `make hub-gds THREADS=12` (from 9118651, resumed at 713e1ac
+from repair round 6), then `signoff run signoff/irt_hub.toml -j 5 --record` (713e1ac), `make
+flat-timing`, scan shift and the own checks on it (runs/hub_route.rst). Its slice figures equal D's.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 29 passed (G) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
-| setup at SS | at least 0 | +5.2 ps (D) | +32.8 ps (F) | -4.4 ps, 1 endpoint (H) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D) | +6.2 ps at FF, func and shift (F) | +6.1 ps at FF, func_revb and shift (H) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (F) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid gate enable, -4.4 ps; the others met at SS, TT and FF (H) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 179.8 ps (F) | 0 over, worst 194.5 ps (H) |
-| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 38.2 ps, 47.0 ps (F) | 40.7 ps, 47.0 ps (H) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (F, estimate) | 1.32% VDD, 1.10% VSS (H, estimate) |
-| power at SS, workload | | 35.1 mW (D, estimate) | 287.8 mW with the slices (F, estimate) | 288.0 mW with the slices (H, estimate) |
-| SLVT share | at most 25% of cells | 6.3% (E) | 6.5% (6.3% over all levels) (F) | 6.4% (6.3% over all levels; `make check-vt-share`, H) |
-| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.4% placed (E) | 528.5 x 302.1 um, 1.75 (E) | unchanged |
-| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (D) | 159,675 um2 (F) | unchanged |
-| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (F, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,044 M4.W.3 markers, all on SRAM supply pins (H, `tool:` row, `make check-sram-pads`) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, F) | unchanged function (equivalence, H) |
-| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 40,112 placed at the top, 241,008 over all levels (F) | 40,623 placed at the top (H) |
-| flat timing with the slices | at least 0 | | func SS +5.2 / hold +14.9 ps, func FF hold +7.0 ps, shift SS / FF hold +24.9 / +7.0 ps (F) | func_revb SS -4.4 ps (FAIL) / hold +15.2 ps, func_revb FF hold +6.7 ps, shift SS / FF hold +24.9 / +7.0 ps (H) |
-| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D) | 41 chains, 57,492 flops, 0 failing (F) | 41 chains, 57,492 flops, 0 failing (H) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
+| setup at SS | at least 0 | +5.2 ps (D, J) | +17.8 ps (J) | -4.4 ps, 1 endpoint (H) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D, J) | +6.0 ps at FF, func and shift (J) | +6.1 ps at FF, func_revb and shift (H) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (J) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid gate enable, -4.4 ps; the others met at SS, TT and FF (H) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 193.8 ps (J) | 0 over, worst 194.5 ps (H) |
+| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 22.1 ps on `core_clk` (62.8 ps on `ring_clk`, limit 500 ps), 42.6 ps (J) | 40.7 ps, 47.0 ps (H) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (J, estimate) | 1.32% VDD, 1.10% VSS (H, estimate) |
+| power at SS, workload | | 35.1 mW (D, J, estimate) | 288.3 mW with the slices (J, estimate) | 288.0 mW with the slices (H, estimate) |
+| SLVT share | at most 25% of cells | 6.3% (E, J) | 6.5% (6.4% over all levels) (J) | 6.4% (6.3% over all levels; `make check-vt-share`, H) |
+| outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.4% placed (E, J) | 528.5 x 302.1 um, 1.75 (E, J) | unchanged |
+| outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (D) | 159,675 um2 (J) | unchanged |
+| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (J, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,044 M4.W.3 markers, all on SRAM supply pins (H, `tool:` row, `make check-sram-pads`) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, J) | unchanged function (equivalence, H) |
+| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 39,847 placed at the top, 241,008 over all levels (J) | 40,623 placed at the top (H) |
+| flat timing with the slices | at least 0 | | func SS +5.2 / hold +12.8 ps, func FF hold +6.2 ps, shift SS / FF hold +26.1 / +6.2 ps (J) | func_revb SS -4.4 ps (FAIL) / hold +15.2 ps, func_revb FF hold +6.7 ps, shift SS / FF hold +24.9 / +7.0 ps (H) |
+| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D, J) | 41 chains, 57,492 flops, 0 failing (J) | 41 chains, 57,492 flops, 0 failing (H) |
 | instances changed by the ECO | at most 1,500 | | | 653: 514 added, 3 removed, 6 resized, 130 moved (`make check-revb-count`, H) |
 | equivalence and frozen items | proven, unchanged | | | equivalent: 10,584 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (H) |
 
@@ -144,18 +141,15 @@ row, which the release bars count), as the base's release run does; the hand-off
 revision B were written again from it. Release 1.0 and its tag stay as they were.
 
 The release's databases are those of these runs. The slice and base-top figures in the table
-above come since from runs D, E and F of 2c15f9f's RTL, whose databases were built after release
+above come since from runs D, E and J of 2c15f9f's RTL, whose databases were built after release
 1.0 and are not its databases; revision B's come from run H.
 
 ## Open
 
-- The top of 2c15f9f is not signed off: G ends SIGNOFF OPEN on the DRC `tool:` row alone. Run
-  E's repair rounds timed only the functional mode, where the scan inputs are false, and its top
-  failed hold in shift mode at FF on two scan-input paths (-3.0 ps). The route ECO times them
-  since 35cb5fa; F ran that stage's round by hand after E's clock rounds, while a clean `make
-  signoff` runs it inside its data rounds, from the detailed route, so `make` on an empty build
-  would not lay out F's database cell for cell. E's slice stages were taken from D's build (the
-  same flow), so no single `make signoff` has yet run from an empty build to the end.
+- The top of 2c15f9f is not signed off: run J's top ends SIGNOFF OPEN on the DRC `tool:` row
+  alone (see below). Run J ran make's targets level by level from an empty build (the top's
+  stage resumed once, from its last repair round, after the session that started it ended);
+  no single `make signoff` has yet run from an empty build to the end.
 - Revision B of 2c15f9f (H) misses setup at SS by 4.4 ps on one path: `dlv0_ready` through
   four repeaters, the ready repeater and a copy of `_35312_` (AO21x2) into
   `u_delivery0.u_output_register`'s skid gate enable, whose clock leaves the tree about 175 ps
@@ -169,15 +163,16 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   (excepted endpoints 575 against 573); it was not renewed from a failing run. Its hand-off
   views (`make handoff-revb` with `HANDOFF_REVB_DB` on run H's database) come from this database,
   which misses setup.
-- Run J's top and revision B are not yet signed off (see the status above); until they are,
-  the base-top and revision B figures are those of runs F, G and H, whose databases are gone.
-- Run J's repair rounds 2 to 6 each put four repeaters (298, 68, 9, 4, 4 and 4 cells in rounds
-  1 to 6) at the loads of `hold37003`, whose own output slew is what stays over the rounds'
-  180 ps long-wire bar (231.3, 206.1, 195.0, 185.8, 181.6 ps): a repeater at each load halves the wire to it
-  but mends the driver's slew only slowly, so the rounds ran to their cap of 6, about 30
-  minutes each (round 6 was routing at 13:00 UTC), before the clock rounds. The bar is the flow's own margin: the sign-off limit
-  is 200 ps, and the rounds' electrical report lists no pin over it. Not yet mended in the
-  route ECO (a driver over the bar wants a stronger cell or one buffer for all its loads).
+- Revision B has not yet been built and signed off on run J's top; until it is, the revision B
+  figures are those of run H, on run F's top, whose databases are gone.
+- The route ECO's long-wire step has no rule for a driver whose own output slew is over its bar.
+  On run J's top, `hold37003` (an HB4xp67 delay cell on `u_slice4`'s `dlv_data1[48]`) read
+  231.3 ps at round 2's start and never came under the rounds' 180 ps bar (181.6 ps at round
+  6, 195.0 ps at clock round 3): every round from 2 on, clock rounds included, put four BUFx12f
+  repeaters beside it, so the data rounds and the clock rounds ran to their caps of 6 and 3,
+  about 4 h 10 min of detailed routing (runs/hub_route.rst). The bar is the flow's own margin:
+  sign-off's limit is 200 ps, and the top's worst slew is 193.8 ps on one of those repeaters.
+  Not mended in the route ECO (such a driver wants a stronger cell or a smaller load).
 - Revision B's setup round splits the long repeater-driven wires on the paths under the margin
   since 0f69728; its run on run H's base (run I) was cut during detailed routing when the
   machine was replaced, so what the split gains is not measured.
@@ -190,13 +185,16 @@ above come since from runs D, E and F of 2c15f9f's RTL, whose databases were bui
   ECO script or patch is kept outside it.
 - The crossings check follows a reset pin only to its synchronizer's clears, so the ring reset's
   register after its synchronizer cannot be listed on the reset crossing (a `to` naming
-  `u_reset_tree.ring_q` matches no crossing). The internal probes (`make check-probes`) check the
-  ring side's reset edges instead.
+  `u_reset_tree.ring_q` matches no crossing; tried again with signoff 1.6d on run J's routed top
+  by a copy of the configuration in the build folder, `--only crossings`: "matches no crossing
+  that an earlier entry has not taken"). The command's own description leaves reset-domain
+  crossings out of the check. The internal probes (`make check-probes`) check the ring side's
+  reset edges instead.
 - DRC at the top is a `tool:` row (signoff/pending): the command reads the slices' GDS inside
   their SRAMs' outlines, which the slice's own run leaves out, and the M4.W.3 markers are the
-  slice grid's via pads on the SRAMs' M4 supply pins. Tried again with signoff 1.6d on F: 5,228
-  markers, and `make check-sram-pads` places 5,228 of 5,228 on such a pin (older RTL, run C:
-  5,436 of 5,436). The release run of release 1.0 on build/hub_fb6 (`--release`, c791567) failed
+  slice grid's via pads on the SRAMs' M4 supply pins. Tried again with signoff 1.6d on run J's
+  top: 5,228 markers, and `make check-sram-pads` places 5,228 of 5,228 on such a pin (F: 5,228
+  of 5,228; older RTL, run C: 5,436 of 5,436). The release run of release 1.0 on build/hub_fb6 (`--release`, c791567) failed
   on that row only, 29 pass.
 - Revision B of the older RTL (build/revb_fb10 on build/hub_fb6, 2b5a309) is SIGNOFF OPEN on the
   same `tool:` row alone (runs/revb_eco.rst); run H's is 5,044 markers, 5,044 of them on SRAM

@@ -14,8 +14,10 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| same run (J), `make -k flat-timing check-vt-share scan-shift-hub check-bench-figures check-sram-pads THREADS=4` on the routed databases | 713e1ac | both | flat func SS +5.2 / hold +12.8 ps, func FF hold +6.2 ps, shift SS / FF hold +26.1 / +6.2 ps, all PASS; SLVT 6.5% top, 6.4% all levels; scan shift top 41 chains (57,492 flops), 0 failing; bench figures PASS; SRAM pads 5,228 of 5,228 | +5.2 (flat) | 0.0 | +6.2 (flat) | n/a | – | – |
+| same run (J), `signoff run signoff/irt_hub.toml -j 5 --record --out build/signoff/irt_hub`, 15:31 to 16:40 UTC, beside revision B's ECO route | 713e1ac | irt_hub | SIGNOFF OPEN, 28 passed, open on the DRC `tool:` row alone (5,228 M4.W.3, all on SRAM supply pins); record written; port skew 22.1 ps (core_clk), clock slew 42.6 ps, worst slew 193.8 ps, drop 1.32%, 288.3 mW; drc 4,131 s | +17.8 | 0.0 | +6.0 | n/a | 5,228 (tool row) | 159,675 die |
+| run J, `make hub-gds THREADS=12` from run J's slice views, 07:27 UTC at 9118651; resumed at 713e1ac after `make restamp` from round 6 (13:35 UTC), GDS at 15:31 UTC | 713e1ac | irt_hub | synthesis to global-route repair in 46 min; detailed route clean in 48.3 min (24,572 after pass 0, 20.6 GB peak); repair rounds 298 cells (248 hold), 68, 9, 4, 4, 4 (the cap); clock rounds 6, 4, 9 cells (the cap); rounds 2 on and the clock rounds each put 4 repeaters at `hold37003`'s loads; final: no SLVT swap | +19.2 | 0.0 | +6.0 (FF) | 0 | 0 | 129,283 cells |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=3`, beside run J's top | 2929e1e | both | CI, 12 of 12 steps pass, 1,638 s | – | – | – | – | – | – |
-| run J, `make hub-gds THREADS=12` from run J's slice views, 07:27 UTC; post-route repair rounds 1 to 5 by 12:35 UTC, not ended when recorded | 9118651 | irt_hub | synthesis to global-route repair in 46 min; detailed route clean in 48.3 min (24,572 after pass 0, 20.6 GB peak); rounds: 298 cells (248 hold), 68, 9, 4, 4; before round 5 setup +17.8 ps SS, hold +6.0 ps FF (own extraction) | +17.8 | 0.0 | +6.0 (FF) | 0 | 0 | – |
 | same run (J), `make check-floorplan` on both placed databases | e24ce68 | both | 20 of 20 targets met: slice 54.4% placed, 123.12 x 123.12 um; top 1.749 (528.5 x 302.1 um), 6 channels, widest 12 um, pins on their edges | – | – | – | n/a | – | – |
 | same run (J), `make scan-shift-slice SCAN_SLICE_DB=build/irt_slice/6_final.odb THREADS=2` | d6dc2bf | irt_slice | 4 chains, 5,866 flops, 0 failing, PASS | – | – | – | n/a | – | – |
 | same run (J), `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 07:28 to 08:08 UTC, beside the top's flow | 9118651 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19 (D's row); 35.07 mW | +5.2 | 0.0 | +8.8 | n/a | 0 | 15,159 die |
