@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside revision B's repair rounds | 947481c | both | CI, 12 of 12 steps pass, 1,436 s | – | – | – | – | – | – |
+| `make handoff-slice handoff-hub THREADS=4` on run J's slice and top | 947481c | both | hand-off views of the slice and the base top written (exit 0) | – | – | – | – | – | – |
 | same run (J), `make -k flat-timing check-vt-share scan-shift-hub check-bench-figures check-sram-pads THREADS=4` on the routed databases | 713e1ac | both | flat func SS +5.2 / hold +12.8 ps, func FF hold +6.2 ps, shift SS / FF hold +26.1 / +6.2 ps, all PASS; SLVT 6.5% top, 6.4% all levels; scan shift top 41 chains (57,492 flops), 0 failing; bench figures PASS; SRAM pads 5,228 of 5,228 | +5.2 (flat) | 0.0 | +6.2 (flat) | n/a | – | – |
 | same run (J), `signoff run signoff/irt_hub.toml -j 5 --record --out build/signoff/irt_hub`, 15:31 to 16:40 UTC, beside revision B's ECO route | 713e1ac | irt_hub | SIGNOFF OPEN, 28 passed, open on the DRC `tool:` row alone (5,228 M4.W.3, all on SRAM supply pins); record written; port skew 22.1 ps (core_clk), clock slew 42.6 ps, worst slew 193.8 ps, drop 1.32%, 288.3 mW; drc 4,131 s | +17.8 | 0.0 | +6.0 | n/a | 5,228 (tool row) | 159,675 die |
 | run J, `make hub-gds THREADS=12` from run J's slice views, 07:27 UTC at 9118651; resumed at 713e1ac after `make restamp` from round 6 (13:35 UTC), GDS at 15:31 UTC | 713e1ac | irt_hub | synthesis to global-route repair in 46 min; detailed route clean in 48.3 min (24,572 after pass 0, 20.6 GB peak); repair rounds 298 cells (248 hold), 68, 9, 4, 4, 4 (the cap); clock rounds 6, 4, 9 cells (the cap); rounds 2 on and the clock rounds each put 4 repeaters at `hold37003`'s loads; final: no SLVT swap | +19.2 | 0.0 | +6.0 (FF) | 0 | 0 | 129,283 cells |
