@@ -48,6 +48,93 @@ The revision B constraints (``eco/irt_hub_revb.sdc``) read the base SDC as mode 
 experimental top's floorplan, ``check_setup -verbose`` gave the same report with them as with
 the base SDC in both modes, and ``read_sdc`` reported no unmatched name.
 
+Revision B on run J's top
+-------------------------
+
+``make revb THREADS=10`` (947481c's flow, whose revision B stages equal 713e1ac's) on run J's
+top and slice GDS, from 15:31 UTC, beside the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it found and did
+     - result
+   * - ECO (``eco/revb.tcl``)
+     - 132 delivery pins on the east edge (y 145.3 to 156.8 um), 398 repeaters on the 132
+       delivery nets, 134 port buffers and delay cells moved to their logic, 10 ready nets
+       spaced, the ready inputs' delay cells ``hold36963`` and ``hold36970`` to plain buffers
+       (hold at FF 96.5 and 78.8 ps)
+     - placement estimate at SS: delivery outputs +159.2 ps, delivery inputs -31.2 ps, R inputs
+       -42.8 ps
+   * - ECO detailed route (15:33 to 16:47)
+     - attempt 1 stopped on DRT-1231 after 16.4 min (a scan input of a delivery queue
+       register); attempt 2: 9,200 violations after pass 0
+     - clean, 10 threads, peak 20.9 GB
+   * - repair round 1
+     - setup -115.7 ps at SS, hold +2.5 ps at FF: the ready inputs' four port cells removed and
+       2 ready repeaters, 44 long-wire repeaters, 169 hold cells; 215 cells, 338 nets
+     - route clean in 33.5 min (2,764 after pass 0)
+   * - repair round 2
+     - setup -44.4 ps at SS, hold +4.0 ps at FF: 2 detoured nets, 4 repeaters; 52 hold cells;
+       56 cells, 91 nets; 0 pins over 150 ps after its global route
+     - route clean in 30.7 min (246 after pass 0)
+   * - setup round (``5_4_setup.odb``)
+     - 2 endpoints under 5 ps at SS: ``dlv0_ready`` into ``u_delivery0.u_output_register``'s
+       main gate enable (-44.4 ps) and skid gate enable (-37.7 ps), both through ``_35312_``
+       (AO21x1, five loads, 62.4 ps), copied twice as AO21x2; three wires of the path split
+       (28.8, 27.4 and 25.9 ps); 1 long-wire repeater, 2 hold cells; 8 cells, 16 nets
+     - route clean in 35.2 min (305 after pass 0)
+   * - final stage (to 18:46)
+     - setup -47.4 ps at SS before the swaps; 11 cells to SLVT; 5 pins over 195 ps left, the
+       copies' and three gates' ``A2`` on ``net25845`` (``wire25848`` has no SLVT twin)
+     - setup -9.5 ps at SS (TNS -15.9 ps), hold +6.0 ps at FF; 5 slew pins over the limit
+
+Sign-off: ``signoff run signoff/irt_hub_revb.toml -j 11 --record --out build/signoff/irt_hub_revb``
+(fe30976, 18:46 to 19:20 UTC) ends SIGNOFF FAIL, 27 passed; failed: slack, electrical; open:
+drc (its ``tool:`` row: 5,044 M4.W.3 markers, and ``make check-sram-pads`` places 5,044 of 5,044
+on SRAM supply pins); record not applicable (its rows were written, and runs/signoff.csv was not
+renewed from this failing run)::
+
+   PASS  frozen       11 of 11 items passed, 186 s
+   FAIL  electrical   13 of 19 items passed, 228 s
+           fail slew/func_revb/SS: 5 pins over; worst _35456_/A2 0.3913 ns (at most 0.2),
+           revb_setup_clone_1/A2 0.385 ns (at most 0.2)
+   FAIL  slack        32 of 33 items passed, 230 s
+           fail setup/func_revb/SS: -0.00743 ns (at least 0), dlv0_ready to
+           u_delivery0.u_output_register.u_skid_gate.gate/ENA; 2 of 24898 endpoints miss, by
+           0.01175 ns in all
+
+Equivalence (10,584 registers, 296 outputs, 3,672 macro inputs), frozen 11 of 11, LVS, routing,
+crossings, IR (1.32% on VDD), clocks (port skew 23.8 ps on ``core_clk``, clock slew 42.6 ps) and
+the rest passed; hold +6.0 ps at FF; 288.4 mW with the slices; 40,520 cells placed at the top.
+``make flat-timing`` on the sign-off's files (``FLAT_MODES="func_revb shift"``): func_revb SS
+setup -7.4 ps (FAIL) / hold +17.4 ps, func_revb FF hold +6.2 ps, shift SS / FF hold +25.7 /
++6.2 ps. SLVT share (``make check-vt-share``): 6.5% of the top's cells, 6.3% over all levels.
+
+The miss is H's path again. On the sign-off's SS report, ``dlv0_ready`` arrives at 1318.9 ps
+and passes eight BUFx12f (``revb_repeater38231`` to ``revb_setup_repeater_238710``, 227.3 ps in
+all), the copy ``revb_setup_clone_1`` (65.7 ps) and ``_36270_`` (NOR2x1, 11.3 ps) to the gate's
+enable at 1623.2 ps. Routed lengths from the final DEF: the pieces after the first run on M2
+(34.5, 35.8 and 36.5 um, each nearly all M2; 50.7 um of which 32.0 on M2), and the last piece,
+from ``revb_setup_repeater_238710`` to its three loads, takes 80.7 um (23.2 on M2, 17.0 on M3,
+36.1 on M5). The setup round's three splits made the path 3 ps slower before the swaps (-44.4 to
+-47.4 ps), so on this base the splits of 0f69728 gain nothing.
+
+The slew pins are the copies' other input. The copies' ``A2`` joins ``net25845``, the reset
+trunk's net from ``wire25848`` (BUFx12f at 189.8 um) to ``u_reset_tree.trunk_q`` and the
+``A2`` of ``_35312_``, ``_35456_`` and ``_36034_`` (243 to 267 um). In the base it is 100.5 um
+of wire, 60.7 um on M4; routed again with the copies on it, it is 234.3 um, 61.5 on M2 and
+55.4 on M3, and its far pins read 354 to 391 ps. Run H's second version of the setup round
+showed the same on that net (223.7 ps at ``_35456_/A2``). The setup round adds no repeater
+after its route, and no later round sees the net.
+
+Checks on the same run: ``make check-revb-count check-revb-pins check-revb-selftest``: 814
+instances changed (677 added, 4 removed, 3 resized, 130 moved), PASS; delivery pins on their
+tracks, the others as in the base, PASS; both self-test faults fail as they must. Scan shift
+(``SCAN_BUILD=build/scan/hub_revb make scan-shift-hub``): 41 chains, 57,492 flops, 0 failing.
+``make revb-picture`` drew ``irt_hub_revb_route.png`` (shown after run H's section) from this run.
+
 Revision B on 2c15f9f's top (run H)
 -----------------------------------
 
@@ -163,9 +250,9 @@ HANDOFF_REVB_DB=build/irt_hub_revb_h1/6_final.odb HANDOFF_REVB_GDS=build/irt_hub
 (1a1d985) wrote its hand-off views, exit 0.
 
 .. image:: irt_hub_revb_route.png
-   :alt: routed revision B of 2c15f9f's top (run H): eight slices, the spine between them, the delivery buses routed east along the spine
+   :alt: routed revision B on run J's top: eight slices, the spine between them, the delivery buses routed east along the spine
 
-The picture is drawn by ``make revb-picture REVB_DB=build/irt_hub_revb_h1/6_final.odb``.
+The picture is drawn by ``make revb-picture`` from revision B on run J's top.
 
 Probes on run H's path, and the setup round with wire splits (run I, cut)
 --------------------------------------------------------------------------

@@ -15,10 +15,11 @@ an empty build folder on a new machine. Its slice signs off: SIGNOFF PASS, 29 pa
 D's figures to the last digit. Its top (`make hub-gds THREADS=12`, 9118651's flow, resumed at
 713e1ac from its last repair round) ends SIGNOFF OPEN with 28 passed and DRC open on its `tool:`
 row alone (5,228 M4.W.3 markers, all on SRAM supply pins): setup +17.8 ps at SS, hold +6.0 ps
-at FF; flat timing, scan shift and the own checks pass on it. Revision B on run J's top is
-being built by make's ECO stages (from 15:31 UTC) and has no sign-off yet: the revision B
-column below is run H's, on run F's top, which ended SIGNOFF FAIL with setup at SS 4.4 ps short
-on one path (`dlv0_ready` into a delivery clock gate's enable). No single `make signoff` has
+at FF; flat timing, scan shift and the own checks pass on it. Revision B on run J's top (`make
+revb THREADS=10`, 947481c's flow) ends SIGNOFF FAIL with 27 passed: setup at SS 7.4 ps short on
+two endpoints (`dlv0_ready` into a delivery clock gate's enable, as in run H), five pins over
+the slew limit (up to 391.3 ps, on a net that the setup round routed again on M2 and M3), and
+DRC open on its `tool:` row; equivalence, frozen items, LVS and the rest pass. No single `make signoff` has
 yet run from an empty build to the end: run J ran make's targets one level at a time. Release
 1.0 is made from the older RTL's databases and is not a signed-off release.**
 
@@ -47,28 +48,30 @@ checks on it (runs/revb_eco.rst). J is the rebuild of every level by make's rule
 empty build folder on the new machine: `make slice-gds slice-views THREADS=14` (53e6fc2), the
 slice's sign-off (`-j 3`, 9118651), `make hub-gds THREADS=12` (from 9118651, resumed at 713e1ac
 from repair round 6), then `signoff run signoff/irt_hub.toml -j 5 --record` (713e1ac), `make
-flat-timing`, scan shift and the own checks on it (runs/hub_route.rst). Its slice figures equal D's.
+flat-timing`, scan shift and the own checks on it (runs/hub_route.rst), and revision B on that
+top: `make revb THREADS=10` (947481c), `signoff run signoff/irt_hub_revb.toml -j 11` (fe30976),
+flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice figures equal D's.
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 28 passed; slack (setup), `record` (excepted endpoints 573, recorded 575 of the older RTL) failed; DRC `tool:` row open (H) |
-| setup at SS | at least 0 | +5.2 ps (D, J) | +17.8 ps (J) | -4.4 ps, 1 endpoint (H) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D, J) | +6.0 ps at FF, func and shift (J) | +6.1 ps at FF, func_revb and shift (H) |
-| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (J) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid gate enable, -4.4 ps; the others met at SS, TT and FF (H) |
-| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 193.8 ps (J) | 0 over, worst 194.5 ps (H) |
-| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 22.1 ps on `core_clk` (62.8 ps on `ring_clk`, limit 500 ps), 42.6 ps (J) | 40.7 ps, 47.0 ps (H) |
-| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (J, estimate) | 1.32% VDD, 1.10% VSS (H, estimate) |
-| power at SS, workload | | 35.1 mW (D, J, estimate) | 288.3 mW with the slices (J, estimate) | 288.0 mW with the slices (H, estimate) |
-| SLVT share | at most 25% of cells | 6.3% (E, J) | 6.5% (6.4% over all levels) (J) | 6.4% (6.3% over all levels; `make check-vt-share`, H) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 27 passed; slack (setup) and electrical (slew) failed; DRC `tool:` row open (J) |
+| setup at SS | at least 0 | +5.2 ps (D, J) | +17.8 ps (J) | -7.4 ps, 2 endpoints (J) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D, J) | +6.0 ps at FF, func and shift (J) | +6.0 ps at FF, func_revb and shift (J) |
+| port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (J) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid and main gate enables, -7.4 ps; the others met at SS, TT and FF (J) |
+| slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 193.8 ps (J) | 5 pins over: the `A2` inputs on `net25845`, worst 391.3 ps (J) |
+| port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 22.1 ps on `core_clk` (62.8 ps on `ring_clk`, limit 500 ps), 42.6 ps (J) | 23.8 ps on `core_clk` (62.7 ps on `ring_clk`), 42.6 ps (J) |
+| static IR drop | 3% a rail, shared as 0.5% slice and 2.5% top | 0.13% (D, estimate) | 1.32% VDD, 1.10% VSS (J, estimate) | 1.32% VDD, 1.10% VSS (J, estimate) |
+| power at SS, workload | | 35.1 mW (D, J, estimate) | 288.3 mW with the slices (J, estimate) | 288.4 mW with the slices (J, estimate) |
+| SLVT share | at most 25% of cells | 6.3% (E, J) | 6.5% (6.4% over all levels) (J) | 6.5% (6.3% over all levels; `make check-vt-share`, J) |
 | outline | slice near-square at 54%, top about 1.8:1 | 123.12 x 123.12 um, 54.4% placed (E, J) | 528.5 x 302.1 um, 1.75 (E, J) | unchanged |
 | outline at RTL freeze | slice at most 15,400 um2, top at most 163,000 um2 | 15,158.5 um2 (D) | 159,675 um2 (J) | unchanged |
-| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (J, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,044 M4.W.3 markers, all on SRAM supply pins (H, `tool:` row, `make check-sram-pads`) |
-| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, J) | unchanged function (equivalence, H) |
-| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 39,847 placed at the top, 241,008 over all levels (J) | 40,623 placed at the top (H) |
-| flat timing with the slices | at least 0 | | func SS +5.2 / hold +12.8 ps, func FF hold +6.2 ps, shift SS / FF hold +26.1 / +6.2 ps (J) | func_revb SS -4.4 ps (FAIL) / hold +15.2 ps, func_revb FF hold +6.7 ps, shift SS / FF hold +24.9 / +7.0 ps (H) |
-| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D, J) | 41 chains, 57,492 flops, 0 failing (J) | 41 chains, 57,492 flops, 0 failing (H) |
-| instances changed by the ECO | at most 1,500 | | | 653: 514 added, 3 removed, 6 resized, 130 moved (`make check-revb-count`, H) |
-| equivalence and frozen items | proven, unchanged | | | equivalent: 10,584 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (H) |
+| DRC, LVS | clean | clean (D) | LVS clean, routing clean; 5,228 M4.W.3 markers, all on SRAM supply pins (J, `tool:` row, `make check-sram-pads`) | LVS clean, routing clean; 5,044 M4.W.3 markers, all on SRAM supply pins (J, `tool:` row, `make check-sram-pads`) |
+| hit throughput, hit latency, scrub | 2.0 msgs/cycle, at most 10 cycles, within 280 cycles | | 2.0, 9, 277 from `ring_in` (probes, E) and 265 from the request FIFO's pop (bench, J) | unchanged function (equivalence, J) |
+| cells | about 191,000 placed | 27,182 logic cells, 45,502 placed (D) | 39,847 placed at the top, 241,008 over all levels (J) | 40,520 placed at the top (J) |
+| flat timing with the slices | at least 0 | | func SS +5.2 / hold +12.8 ps, func FF hold +6.2 ps, shift SS / FF hold +26.1 / +6.2 ps (J) | func_revb SS -7.4 ps (FAIL) / hold +17.4 ps, func_revb FF hold +6.2 ps, shift SS / FF hold +25.7 / +6.2 ps (J) |
+| scan shift, routed | every chain shifts | 4 chains, 5,866 flops, 0 failing (D, J) | 41 chains, 57,492 flops, 0 failing (J) | 41 chains, 57,492 flops, 0 failing (J) |
+| instances changed by the ECO | at most 1,500 | | | 814: 677 added, 4 removed, 3 resized, 130 moved (`make check-revb-count`, J) |
+| equivalence and frozen items | proven, unchanged | | | equivalent: 10,584 registers, 296 outputs and 3,672 macro inputs; frozen 11 of 11 (J) |
 
 ## Commands
 
@@ -142,7 +145,7 @@ revision B were written again from it. Release 1.0 and its tag stay as they were
 
 The release's databases are those of these runs. The slice and base-top figures in the table
 above come since from runs D, E and J of 2c15f9f's RTL, whose databases were built after release
-1.0 and are not its databases; revision B's come from run H.
+1.0 and are not its databases; revision B's come from revision B on run J's top.
 
 ## Open
 
@@ -150,21 +153,24 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   alone (see below). Run J ran make's targets level by level from an empty build (the top's
   stage resumed once, from its last repair round, after the session that started it ended);
   no single `make signoff` has yet run from an empty build to the end.
-- Revision B of 2c15f9f (H) misses setup at SS by 4.4 ps on one path: `dlv0_ready` through
-  four repeaters, the ready repeater and a copy of `_35312_` (AO21x2) into
-  `u_delivery0.u_output_register`'s skid gate enable, whose clock leaves the tree about 175 ps
-  before the registers' mean. Two pieces of that wire were routed on M2 and M3 in the full
-  spine (runs/revb_eco.rst). The setup round (76ea3bf) took the path from -9.1 to -4.4 ps; a
-  version that also put the last repeater beside the logic read -13.3 ps and was dropped. A layer
-  range of M4 to M7 for the ready pieces was probed by hand and dropped: a global route of those
-  nets alone gave detours, since the spine's middle is full on every layer the router may use
-  there; a NOR2x2 for the enable's gate read 6.2 ps worse (runs/revb_eco.rst).
-  Its `record` fails because runs/signoff.csv keeps revision B's figures of the older RTL
-  (excepted endpoints 575 against 573); it was not renewed from a failing run. Its hand-off
-  views (`make handoff-revb` with `HANDOFF_REVB_DB` on run H's database) come from this database,
-  which misses setup.
-- Revision B has not yet been built and signed off on run J's top; until it is, the revision B
-  figures are those of run H, on run F's top, whose databases are gone.
+- Revision B of 2c15f9f is not signed off. On run J's top it misses setup at SS by 7.4 ps on
+  two endpoints: `dlv0_ready` through eight BUFx12f repeaters (227.3 ps) and a copy of
+  `_35312_` (AO21x2) into `u_delivery0.u_output_register`'s skid and main gate enables, whose
+  clock leaves the tree about 175 ps before the registers' mean. Most of the ready pieces after
+  the first are routed on M2 in the full spine (runs/revb_eco.rst). On run H's base (run F's
+  top) the same path read -4.4 ps. Probed on H and dropped: a layer range of M4 to M7 for the
+  ready pieces (detours, the spine's middle is full on every layer the router may use there), a
+  NOR2x2 for the enable's gate (6.2 ps worse), and a version of the setup round that put the
+  last repeater beside the logic (-13.3 ps).
+- The setup round's wire splits (0f69728) gain nothing on run J's base: its three splits took
+  the path from -44.4 to -47.4 ps before the final stage's swaps. Its copies join their `A2`
+  inputs to `net25845`, the reset trunk's net, which the round's route took from 100.5 um (60.7 on
+  M4) to 234.3 um (61.5 on M2, 55.4 on M3): its five far pins read 354 to 391 ps, over the 200 ps
+  limit, and the round puts no repeater after its route (run H's second version showed the same
+  net at 223.7 ps). Not mended.
+- runs/signoff.csv keeps revision B's rows of the older RTL (excepted endpoints 575); they were
+  not renewed from run J's failing run. Revision B's hand-off views (`make handoff-revb`) are
+  written from run J's revision B, which misses setup and slew.
 - The route ECO's long-wire step has no rule for a driver whose own output slew is over its bar.
   On run J's top, `hold37003` (an HB4xp67 delay cell on `u_slice4`'s `dlv_data1[48]`) read
   231.3 ps at round 2's start and never came under the rounds' 180 ps bar (181.6 ps at round
@@ -173,9 +179,6 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   about 4 h 10 min of detailed routing (runs/hub_route.rst). The bar is the flow's own margin:
   sign-off's limit is 200 ps, and the top's worst slew is 193.8 ps on one of those repeaters.
   Not mended in the route ECO (such a driver wants a stronger cell or a smaller load).
-- Revision B's setup round splits the long repeater-driven wires on the paths under the margin
-  since 0f69728; its run on run H's base (run I) was cut during detailed routing when the
-  machine was replaced, so what the split gains is not measured.
 - The route ECO's note that a spaced port net, disconnected and connected again, is taken again
   by the global router was not confirmed by a probe on run H's database: the incremental global
   route rerouted no net after such a reconnection (runs/revb_eco.rst). The detailed router still
@@ -197,7 +200,7 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   of 5,228; older RTL, run C: 5,436 of 5,436). The release run of release 1.0 on build/hub_fb6 (`--release`, c791567) failed
   on that row only, 29 pass.
 - Revision B of the older RTL (build/revb_fb10 on build/hub_fb6, 2b5a309) is SIGNOFF OPEN on the
-  same `tool:` row alone (runs/revb_eco.rst); run H's is 5,044 markers, 5,044 of them on SRAM
-  supply pins (`make check-sram-pads`).
+  same `tool:` row alone (runs/revb_eco.rst); revision B on run J's top has 5,044 markers, 5,044 of them on SRAM
+  supply pins (`make check-sram-pads`; run H's the same).
 - Release 1.0 is made from the databases above (see Release 1.0), not from one `make signoff` run.
 - Surviving mutants and uncovered lines are listed in `doc/verification.rst`.
