@@ -24,8 +24,8 @@
 # Run H's path kept three repeater-driven wires of 22 to 36 ps at SS across the spine. So each
 # wire on such a path from a buffer to its next pin that takes more than setup_wire_limit is
 # split too: a BUFx12f halfway between the driver and the path's load takes the loads within
-# 10 um of that load. On run H's base this split one wire (36.2 ps); that run was cut during its
-# detailed route, so what the split gains is not yet measured.
+# 10 um of that load. On run J's base the round split three wires and the path came out 3 ps
+# slower before the final swaps, so the splits gained nothing there (runs/revb_eco.rst).
 
 set setup_margin 5.0
 set drive_steps {xp33 xp5 xp67 x1 x1p5 x2 x3 x4}
