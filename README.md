@@ -90,8 +90,8 @@ flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 | `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed; a cut post-route repair stage then resumes from its last routed round |
 
-CI (`bash .ci/run`) passed on a clean clone of 947481c with an empty HOME: 12 of 12 steps in
-1,436 s at 4 threads, beside revision B's repair rounds (2929e1e: 1,638 s at 3 threads; 0f69728: 1,396 s at 4 threads; 8da2436: 1,421 s at 8 threads; 76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
+CI (`bash .ci/run`) passed on a clean clone of 4bca1ce with an empty HOME: 12 of 12 steps in
+1,142 s at 8 threads (947481c: 1,436 s at 4 threads, beside revision B's repair rounds; 2929e1e: 1,638 s at 3 threads; 0f69728: 1,396 s at 4 threads; 8da2436: 1,421 s at 8 threads; 76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
 lines, 99.5% of branches at 06a0268) and mutants (28 of 30, 20 of 20 in control logic).
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
