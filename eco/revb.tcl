@@ -438,7 +438,12 @@ foreach name [lsort -unique $touched] {
   }
 }
 puts "revb: wires removed from $destroyed nets"
+# The ready inputs' nets route on M4 to M7 (eco/revb_ready_layers.tcl).
+source eco/revb_ready_layers.tcl
+ready_layers_raise
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+ready_layers_restore
+ready_layers_report
 
 write_db $build/5_eco_grt.odb
 
@@ -454,4 +459,10 @@ foreach {label ports} {delivery {dlv0_* dlv1_*} R {axi_r*}} {
     set path [lindex [find_timing_paths $to_from $selected -path_delay max -corner slow -group_path_count 1] 0]
     puts [format "revb: %s %ss, setup at SS on the placement estimate %.1f ps" $label $direction [get_property $path slack]]
   }
+}
+# The ready inputs again, with the global route's estimate of the nets that it routed.
+estimate_parasitics -global_routing
+foreach port {dlv0_ready dlv1_ready} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -corner slow] 0]
+  puts [format "revb: %s, setup at SS on the global route's estimate %.1f ps" $port [get_property $path slack]]
 }

@@ -97,7 +97,7 @@ proc detour_chains {pin_names} {
       for {set k 1} {$k <= $count} {incr k} {
         set x [ord::dbu_to_microns [expr {round($dx + ($cx - $dx) * $k / ($count + 1))}]]
         set y [ord::dbu_to_microns [expr {round($dy + ($cy - $dy) * $k / ($count + 1))}]]
-        set cell_name revb_detour_${::detour_repeaters}_
+        set cell_name revb_detour_${::eco_round}_${::detour_repeaters}_
         if {$target eq ""} {
           set where [list -load_pins $members]
         } else {

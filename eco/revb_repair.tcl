@@ -162,3 +162,10 @@ if {$eco_round >= 2} {
   close $file
   detour_chains $detour_pins
 }
+
+# READY LAYERS
+# The ready nets that this round routes again take M4 to M7 (eco/revb_ready_layers.tcl), and
+# eco/revb_after_route.tcl gives them their type back after the round's global route. A ready
+# net that the long-wire step below splits routes its new piece on the signal layers.
+source eco/revb_ready_layers.tcl
+ready_layers_raise

@@ -1,34 +1,27 @@
-# Revision B's setup round: gate cloning and wire splits on the paths still under the setup
-# margin after the repair rounds. flow/hub/route_eco.tcl sources this script through ECO_EDITS, after it has
+# Revision B's setup round: gate copies on the paths still under the setup margin after the
+# repair rounds. flow/hub/route_eco.tcl sources this script through ECO_EDITS, after it has
 # read the repaired database, revision B's constraints and this round's extraction, and before
-# its own long-wire, hold and slew repairs (make target 5_4_setup.odb, flow/revb.mk).
+# its own long-wire, hold and slew repairs (make target 5_4_setup.odb, flow/revb.mk);
+# eco/revb_after_route.tcl judges the slew on the nets that the round routes again.
 #
-# On the new base (2c15f9f's top), the repair rounds left dlv0_ready into the enables of
-# u_delivery0.u_output_register's two clock gates at -40.7 ps and -32.0 ps at SS; the final
-# stage's SLVT swaps took them to -9.1 ps and +4.1 ps. The gates' clock leaves the tree about
-# 175 ps before the registers' mean, against which the 50% input budget is set, and the ready
-# wire crosses 268 um of the spine, where the router gave two of its pieces M2 and M3 (68.6 um
-# of M2 on one 65 um piece; 83 um of M2 to M5 on the 32 um piece into the logic). The one stage
-# that the repairs leave alone is the logic after the last repeater: an AO21x1 that drives five
-# loads (53.6 ps at SS after the swaps), then the NOR2 into the skid gate's enable.
-#
-# On that base the copies took the two enables to -32.7 ps before the swaps; after them the skid
-# gate's enable stays 4.4 ps short at SS (runs/revb_eco.rst): the copy gains 11 ps of gate delay,
-# and its input piece, routed again, loses 10 ps.
+# The path that this round is for is dlv0_ready into the enables of
+# u_delivery0.u_output_register's two clock gates. Their clock leaves the tree about 175 ps
+# before the registers' mean, against which the 50% input budget is set. After the last
+# repeater the path passes an AO21x1 that drives five loads, then a NOR2 into the gate's
+# enable (runs/revb_eco.rst).
 #
 # Each endpoint under the margin takes a copy of the gate on its worst path that drives more
 # than one load and has the longest stage delay there; the copy, one drive strength up, takes
 # the path's branch alone and sits beside its load. Copies are of logic gates only: no
-# register, clock gate, buffer, delay cell or cell that drives a clock net is copied.
-#
-# Run H's path kept three repeater-driven wires of 22 to 36 ps at SS across the spine. So each
-# wire on such a path from a buffer to its next pin that takes more than setup_wire_limit is
-# split too: a BUFx12f halfway between the driver and the path's load takes the loads within
-# 10 um of that load. On run J's base the round split three wires and the path came out 3 ps
-# slower before the final swaps, so the splits gained nothing there (runs/revb_eco.rst).
+# register, clock gate, buffer, delay cell or cell that drives a clock net is copied. On the
+# copy the path's input takes the faster of two like pins (setup_like_pins): on the
+# platform's SLVT AO21x2 at SS, A2 to Y is 1.3 to 4.5 ps faster than A1 to Y for input slews
+# of 40 to 150 ps into 1 to 4 fF.
 
 set setup_margin 5.0
 set drive_steps {xp33 xp5 xp67 x1 x1p5 x2 x3 x4}
+# Master pattern, the slower like pin, the faster one.
+set setup_like_pins {{^AO21x} A1 A2}
 
 # CLOCK TREE
 # As in eco/revb_repair.tcl, every cell that drives a clock net is held.
@@ -91,7 +84,8 @@ proc setup_gate_on_path {path} {
       if {![$inst isDoNotTouch] && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"
           && ![regexp {^(BUF|HB|ICG|DFF|SDF|DHL|DLL|ASYNC|TIE|INV)} $master]
           && [setup_load_count $iterm] > 1 && $delay > $best_delay} {
-        set best [list $iterm [get_property [lindex $points [expr {$i + 1}]] pin] $delay]
+        set best [list $iterm [get_property [lindex $points [expr {$i + 1}]] pin] $delay \
+          [sta::sta_to_db_pin [get_property [lindex $points [expr {$i - 1}]] pin]]]
         set best_delay $delay
       }
     }
@@ -105,33 +99,6 @@ set setup_paths [find_timing_paths -path_delay max -corner slow -slack_max $setu
   -group_path_count 100 -endpoint_path_count 1]
 puts "revb setup: [llength $setup_paths] endpoints under $setup_margin ps at SS"
 
-# LONG WIRES ON THE PATHS
-# A wire from a buffer to the next pin on one of these paths that takes more than
-# setup_wire_limit at SS is split by a repeater (applied after the copies, below). Halving a
-# wire about halves its delay, and a BUFx12f stage costs about 15 ps at SS; the load's slower
-# input slew comes on top. The names are taken before any edit.
-set setup_wire_limit 25.0
-set setup_splits [dict create]
-foreach path $setup_paths {
-  set points [get_property $path points]
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    set load [get_property [lindex $points $i] pin]
-    set driver [get_property [lindex $points [expr {$i - 1}]] pin]
-    if {[get_property $load is_port] || [get_property $driver is_port]
-        || [get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} {
-      continue
-    }
-    set driver_iterm [sta::sta_to_db_pin $driver]
-    if {![string match BUF* [[[$driver_iterm getInst] getMaster] getName]]
-        || [[$driver_iterm getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    set wire [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
-    if {$wire > $setup_wire_limit} {
-      dict set setup_splits [[$driver_iterm getNet] getName] [list [get_full_name $load] $wire]
-    }
-  }
-}
 foreach path $setup_paths {
   set endpoint [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
@@ -140,18 +107,31 @@ foreach path $setup_paths {
     puts [format "revb setup: %s at %.1f ps has no gate with several loads, left" $endpoint $slack]
     continue
   }
-  lassign $found out_iterm branch delay
+  lassign $found out_iterm branch delay in_iterm
   set inst [$out_iterm getInst]
   set loads [setup_load_count $out_iterm]
   set master [setup_stronger [[$inst getMaster] getName]]
   set name revb_setup_clone_$setup_clones
   set clone [odb::dbInst_create $block [$db findMaster $master] $name]
+  # The path's input takes the faster of two like pins on the copy.
+  set pin_map [dict create]
+  set in_pin [[$in_iterm getMTerm] getName]
+  foreach {pattern slower faster} $setup_like_pins {
+    if {[regexp $pattern $master] && $in_pin eq $slower} {
+      dict set pin_map $slower $faster
+      dict set pin_map $faster $slower
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
       continue
     }
-    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $pin_map $pin]} {
+      set pin [dict get $pin_map $pin]
+    }
+    [$clone findITerm $pin] connect $net
   }
   set clone_net [odb::dbNet_create $block ${name}_net]
   [$clone findITerm [[$out_iterm getMTerm] getName]] connect $clone_net
@@ -161,44 +141,15 @@ foreach path $setup_paths {
   lassign [[$branch_iterm getInst] getLocation] x y
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
-  puts [format "revb setup: %s at %.1f ps: %s (%s, %d loads, %.1f ps) copied as %s (%s) for %s" \
-    $endpoint $slack [$inst getName] [[$inst getMaster] getName] $loads $delay \
-    $name $master [get_full_name $branch]]
+  puts [format "revb setup: %s at %.1f ps: %s (%s, %d loads, %.1f ps, path on %s) copied as %s (%s, path on %s) for %s" \
+    $endpoint $slack [$inst getName] [[$inst getMaster] getName] $loads $delay $in_pin \
+    $name $master [expr {[dict exists $pin_map $in_pin] ? [dict get $pin_map $in_pin] : $in_pin}] \
+    [get_full_name $branch]]
   incr setup_clones
 }
 puts "revb setup: $setup_clones gates copied"
 
-# SPLITS
-# Each long wire found above takes a BUFx12f halfway between its driver and the path's load,
-# for the loads of its net within 10 um of that load (the copies just made among them).
-set setup_repeaters 0
-dict for {net_name entry} $setup_splits {
-  lassign $entry load_name wire
-  set net [$block findNet $net_name]
-  set load_iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $load_name]]]
-  lassign [$load_iterm getAvgXY] found load_x load_y
-  set driver_xy {}
-  set group {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set driver_xy [list $x $y]
-    } elseif {abs($x - $load_x) + abs($y - $load_y) <= 10000} {
-      lappend group [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  lassign $driver_xy driver_x driver_y
-  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $group]) / 2}]]
-  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $group]) / 2}]]
-  set name revb_setup_repeater_$setup_repeaters
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
-    -load_pins [get_pins $group] -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  puts [format "revb setup: %s (%.1f ps to %s) split by %s at %.1f %.1f um for %d loads" \
-    $net_name $wire $load_name $name $x $y [llength $group]]
-  incr setup_repeaters
-}
-puts "revb setup: $setup_repeaters long wires split"
+# The ready nets that the copies join route on M4 to M7 (eco/revb_ready_layers.tcl);
+# eco/revb_after_route.tcl gives them their type back after the route.
+source eco/revb_ready_layers.tcl
+ready_layers_raise

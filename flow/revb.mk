@@ -17,7 +17,7 @@ revb: $(REVB_BUILD)/6_final.gds revb-timing
 # ECO
 # Pin move, repeaters, placement of the new cells and the incremental global route.
 $(REVB_BUILD)/5_eco_grt.odb: $(REVB_BASE_DB) $(REVB_SDC) flow/constraints/irt_hub.sdc eco/revb.tcl \
-    flow/hub/liberty.tcl flow/hub/routing_layers.tcl
+    eco/revb_ready_layers.tcl flow/hub/liberty.tcl flow/hub/routing_layers.tcl
 	mkdir -p $(REVB_BUILD)/logs
 	set -o pipefail; $(REVB_ENV) $(REVB_OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_eco.log
 
@@ -35,13 +35,15 @@ $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl fl
 # eco/revb_after_route.tcl does the same for the nets that the round's global route detours
 # (eco/revb_detours.tcl). Round 1 on build/revb_fb9 took setup at SS from -104.9 to -8.7 ps
 # before the swaps and left 19 pins over the slew limit on detoured nets (runs/revb_eco.rst).
+# In every global route of revision B the ready inputs' repeated nets take M4 to M7
+# (eco/revb_ready_layers.tcl).
 REVB_ROUTE_ECO_ROUNDS ?= 2
 # As the base's rounds (flow/hub.mk), a cut stage resumes from the rounds whose files are newer
 # than every prerequisite.
 
 $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
     flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl \
-    eco/revb_detours.tcl eco/revb_after_route.tcl
+    eco/revb_detours.tcl eco/revb_after_route.tcl eco/revb_ready_layers.tcl
 	for file in $(REVB_BUILD)/5_3_round*; do for prerequisite in $^; do \
 	  if [ -e "$$file" ] && [ ! "$$file" -nt "$$prerequisite" ]; then rm -f "$$file"; fi; \
 	done; done
@@ -66,19 +68,19 @@ $(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/
 # SETUP ROUND
 # One more round of the base's post-route repair on the repaired ECO, whose own edit
 # (eco/revb_setup.tcl) copies the slow gate with several loads on each path still under the
-# final stage's 5 ps setup margin at SS, for that path's branch, and splits the long
-# repeater-driven wires on those paths. On 2c15f9f's top the repair
-# rounds left dlv0_ready into u_delivery0.u_output_register's clock-gate enables at -40.7 and
-# -32.0 ps, and the swaps alone at -9.1 ps; with this round the skid gate's enable ends at
-# -4.4 ps (runs/revb_eco.rst). With nothing to repair the round writes no database and the
-# repaired ECO is taken as it is.
+# final stage's 5 ps setup margin at SS, for that path's branch, with the path on the copy's
+# faster like pin. As the repair rounds from round 2, it ends with eco/revb_after_route.tcl,
+# which puts repeater chains on the nets that its global route left over the slew bar. With
+# nothing to repair the round writes no database and the repaired ECO is taken as it is.
 $(REVB_BUILD)/5_4_setup.odb: $(REVB_BUILD)/5_3_route_eco.odb $(REVB_SDC) flow/hub/route_eco.tcl \
-    flow/hub/routing_layers.tcl flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_setup.tcl
+    flow/hub/routing_layers.tcl flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_setup.tcl \
+    eco/revb_after_route.tcl eco/revb_detours.tcl eco/revb_ready_layers.tcl
 	rm -f $(REVB_BUILD)/5_4_setup_grt.odb
 	set -o pipefail; EXTRACT_DB=$< EXTRACT_SPEF=$(REVB_BUILD)/5_4_setup.spef \
 	  $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_4_setup_extract.log
 	set -o pipefail; HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \
-	  ECO_EDITS=eco/revb_setup.tcl ECO_ROUND=setup ECO_IN=$< ECO_SPEF=$(REVB_BUILD)/5_4_setup.spef \
+	  ECO_EDITS=eco/revb_setup.tcl ECO_AFTER_ROUTE=eco/revb_after_route.tcl ECO_ROUND=setup \
+	  ECO_IN=$< ECO_SPEF=$(REVB_BUILD)/5_4_setup.spef \
 	  ECO_OUT=$(REVB_BUILD)/5_4_setup_grt.odb \
 	  $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_4_setup_repair.log
 	if [ -f $(REVB_BUILD)/5_4_setup_grt.odb ]; then \

@@ -18,7 +18,10 @@ The stage
   base's hold repair put after each ready pin takes the plain buffer of its own width in place,
   if the input keeps 10 ps of hold at FF. Only the new repeaters are legalized (every other
   placed cell is locked), the delivery nets lose their north wires, and the global route runs
-  incrementally.
+  incrementally. In it, and in every later global route of revision B, the ready inputs'
+  repeated nets take the clock nets' layer range, M4 to M7 (``eco/revb_ready_layers.tcl``): they
+  are typed CLOCK for the global route alone and typed SIGNAL again before the database is
+  written.
 - ``flow/hub/eco_route.sh`` with ``flow/hub/eco_route.tcl``, the base's ECO route, routes in
   detail. A stop on DRT-1231 is caught by the script, which removes the named pin's net wires and
   starts again from the global route, at most three times.
@@ -33,9 +36,11 @@ The stage
   second repair round below).
 - A setup round (make target ``5_4_setup.odb``): the base's post-route repair once more, whose
   own edit, ``eco/revb_setup.tcl``, copies the slowest gate with several loads on each path still
-  under 5 ps of setup slack at SS, one drive strength up, for that path's branch; then the ECO
-  route. A round with nothing to repair writes no database, and the repaired ECO goes on as it
-  is. From 2c15f9f's top (see below).
+  under 5 ps of setup slack at SS, one drive strength up, for that path's branch, with the path
+  on the copy's faster like pin (A2 of an AO21); then ``eco/revb_after_route.tcl`` judges the
+  nets that its global route routed again, as in repair round 2, and the ECO route follows. A
+  round with nothing to repair writes no database, and the repaired ECO goes on as it is. From
+  2c15f9f's top (see below).
 - ``scripts/slew_eco.tcl``, the base's own post-route step, lists SLVT swaps for setup (5 ps
   margin) and slew (195 ps) on the setup round's extraction under ``eco/irt_hub_revb.sdc``, and
   ``eco/revb_final.tcl`` applies them with the fill and writes 6_final.odb, .def, .v and .sdc.

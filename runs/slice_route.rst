@@ -1,6 +1,36 @@
 Slice clock tree, routing and sign-off
 ======================================
 
+Run K: the slice again from an empty build on a new machine (1f7993e's flow)
+-----------------------------------------------------------------------------
+
+``make slice-gds slice-views THREADS=14`` from an empty build folder under /var/cache, from
+22:37 UTC on 2026-12-27, with the slice flow that made run J's slice (53e6fc2's, unchanged at
+1f7993e). It does not repeat run J on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run K
+     - run J (53e6fc2)
+   * - detailed route (43.0 min)
+     - 21,757 violations after the first pass, clean
+     - 21,804, clean
+   * - route ECO, on the routed slice's extraction
+     - setup -35.6 ps at SS, hold -11.6 ps at FF before it; 35 long-wire repeaters, 4 buffers
+       and 1 resize by ``repair_design``, 1 hold cell: 40 cells added, 1 resized, 51 nets
+     - 31 cells, 41 nets
+   * - ECO route (``flow/hub/eco_route.sh``, 14 threads)
+     - attempt 1: 5,944 after the first pass, 34 left after 20; attempt 2 (27 nets ripped up):
+       7 left (M3 spacing to VDD, M2 and M4 shorts); attempt 3: 4 left, all at x 42.8 to
+       43.4 um, y 44.5 to 47.0 um (two shorts, two M3 spacings to VDD on ``net6676``); make
+       stopped at 03:02 UTC
+     - clean on the second attempt
+
+The four markers lie in the dense spot of the datapath where the route ECO of aa1762f left its
+last violations (x 40.1 to 40.6 um, y 46.9 to 47.6 um).
+
 RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
 ----------------------------------------------------------------------
 

@@ -25,8 +25,15 @@ yet run from an empty build to the end: run J ran make's targets one level at a 
 
 **The machine that held the build folder was replaced on 2026-12-27, and the databases of runs
 D to H and of release 1.0 went with it; their figures below stand as those runs gave them.
-Where a build folder is kept under a new checkout, `make restamp` dates the committed files by
-their last commit, and make then takes each stage on from where it stopped.**
+Run J's databases went with the next machine on 2026-12-27 too. The last finished layout of each
+level is run J's: the slice of 53e6fc2's flow, the top of 713e1ac's, revision B of 947481c's;
+the table keeps their figures. On the machine in use since, `make slice-gds slice-views
+THREADS=14` from an empty build (run K, at 1f7993e's flow) does not repeat run J's slice: its
+detailed route left 21,757 violations after the first pass against 21,804, and its route ECO
+put 40 cells against 31, whose route left 34, 7 and 4 violations in one spot in its three
+attempts (runs/slice_route.rst). Where a build folder is kept under a new checkout, `make
+restamp` dates the committed files by their last commit, and make then takes each stage on
+from where it stopped.**
 
 ## Targets and results
 
@@ -153,21 +160,17 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   alone (see below). Run J ran make's targets level by level from an empty build (the top's
   stage resumed once, from its last repair round, after the session that started it ended);
   no single `make signoff` has yet run from an empty build to the end.
-- Revision B of 2c15f9f is not signed off. On run J's top it misses setup at SS by 7.4 ps on
-  two endpoints: `dlv0_ready` through eight BUFx12f repeaters (227.3 ps) and a copy of
-  `_35312_` (AO21x2) into `u_delivery0.u_output_register`'s skid and main gate enables, whose
-  clock leaves the tree about 175 ps before the registers' mean. Most of the ready pieces after
-  the first are routed on M2 in the full spine (runs/revb_eco.rst). On run H's base (run F's
-  top) the same path read -4.4 ps. Probed on H and dropped: a layer range of M4 to M7 for the
-  ready pieces (detours, the spine's middle is full on every layer the router may use there), a
-  NOR2x2 for the enable's gate (6.2 ps worse), and a version of the setup round that put the
-  last repeater beside the logic (-13.3 ps).
-- The setup round's wire splits (0f69728) gain nothing on run J's base: its three splits took
-  the path from -44.4 to -47.4 ps before the final stage's swaps. Its copies join their `A2`
-  inputs to `net25845`, the reset trunk's net, which the round's route took from 100.5 um (60.7 on
-  M4) to 234.3 um (61.5 on M2, 55.4 on M3): its five far pins read 354 to 391 ps, over the 200 ps
-  limit, and the round puts no repeater after its route (run H's second version showed the same
-  net at 223.7 ps). Not mended.
+- Revision B of 2c15f9f is not signed off. On run J's top (the last finished revision B, of
+  947481c's stages) it misses setup at SS by 7.4 ps on two endpoints, `dlv0_ready` into
+  `u_delivery0.u_output_register`'s skid and main gate enables, and has five pins over the slew
+  limit on `net25845`; both misses stand in signoff/pending with their figures and causes
+  (runs/revb_eco.rst). The ready input's pieces ran mostly on M2, and the setup round put its
+  copies on the reset trunk's net and routed it again without judging its slew. Revision B's
+  stages now route the ready inputs' repeated nets on M4 to M7 in every global route
+  (`eco/revb_ready_layers.tcl`), the setup round no longer splits wires, puts the path on the
+  copy's faster like pin, and ends with the repair rounds' slew check on the nets that it routes
+  again (`eco/revb_after_route.tcl`). These stages have not yet run on any top: no figure in this
+  README comes from them.
 - runs/signoff.csv keeps revision B's rows of the older RTL (excepted endpoints 575); they were
   not renewed from run J's failing run. Revision B's hand-off views (`make handoff-revb`) are
   written from run J's revision B, which misses setup and slew.
