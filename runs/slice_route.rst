@@ -29,7 +29,26 @@ Run K: the slice again from an empty build on a new machine (1f7993e's flow)
      - clean on the second attempt
 
 The four markers lie in the dense spot of the datapath where the route ECO of aa1762f left its
-last violations (x 40.1 to 40.6 um, y 46.9 to 47.6 um).
+last violations (x 40.1 to 40.6 um, y 46.9 to 47.6 um). A fourth attempt, run by hand with the
+script's own steps (the four nets of the markers ripped up, ``flow/hub/eco_route.tcl`` at 14
+threads), stood at the same 4 violations from its seventh pass to its thirteenth and was
+stopped.
+
+The long-wire step gives each load within 2 ps of the limit a repeater of its own, halfway
+to its driver. On this run two nets took most of the 35: ``net5933`` (BUFx6f ``place5934``) 14
+and ``net5817`` (BUFx10 ``place5818``) 11, and seven of the repeaters stood in one 5 um square
+at x 42 to 45.5 um, y 45 to 48 um, among the markers.
+
+Tried and dropped: one repeater for each group of a net's loads within 10 um of each other,
+halfway between the driver and the group's centre (``make slice-gds slice-views THREADS=14``
+with that change, by hand, not committed). It put 11 repeaters (16 cells, 27 nets), and its
+route was clean on the first attempt after 9 passes (32.6 min). The final stage read setup
++9.5 ps at SS and hold +9.7 ps at FF, but its own report put 35 pins over 195 ps at SS or FF,
+up to 310.9 ps, on loads of ``net5933`` that were under the limit before the ECO, and the
+slew swap had no SLVT twin for their BUFx6f drivers. The committed slice flow stays 1f7993e's.
+The top's flow (``make hub-gds THREADS=12``) was started at 04:25 UTC on this trial's views, to
+give revision B's ECO a routed top to be judged on at global route; that top is no base for
+sign-off.
 
 RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
 ----------------------------------------------------------------------

@@ -31,7 +31,9 @@ the table keeps their figures. On the machine in use since, `make slice-gds slic
 THREADS=14` from an empty build (run K, at 1f7993e's flow) does not repeat run J's slice: its
 detailed route left 21,757 violations after the first pass against 21,804, and its route ECO
 put 40 cells against 31, whose route left 34, 7 and 4 violations in one spot in its three
-attempts (runs/slice_route.rst). Where a build folder is kept under a new checkout, `make
+attempts; a trial with one repeater for each group of nearby loads routed clean but left 35
+pins over the flow's slew bar, up to 310.9 ps, and was dropped (runs/slice_route.rst). No level
+has a finished layout on this machine yet. Where a build folder is kept under a new checkout, `make
 restamp` dates the committed files by their last commit, and make then takes each stage on
 from where it stopped.**
 
@@ -97,8 +99,8 @@ flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 | `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed; a cut post-route repair stage then resumes from its last routed round |
 
-CI (`bash .ci/run`) passed on a clean clone of 4bca1ce with an empty HOME: 12 of 12 steps in
-1,142 s at 8 threads (947481c: 1,436 s at 4 threads, beside revision B's repair rounds; 2929e1e: 1,638 s at 3 threads; 0f69728: 1,396 s at 4 threads; 8da2436: 1,421 s at 8 threads; 76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
+CI (`bash .ci/run`) passed on a clean clone of 4867d19 with an empty HOME: 12 of 12 steps in
+2,131 s at 4 threads, beside the slice's detailed route (4bca1ce: 1,142 s at 8 threads; 947481c: 1,436 s at 4 threads, beside revision B's repair rounds; 2929e1e: 1,638 s at 3 threads; 0f69728: 1,396 s at 4 threads; 8da2436: 1,421 s at 8 threads; 76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
 lines, 99.5% of branches at 06a0268) and mutants (28 of 30, 20 of 20 in control logic).
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
@@ -156,6 +158,9 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
+- Run K's slice (the slice flow of 1f7993e on this machine) has no finished layout: its route
+  ECO's 35 long-wire repeaters, 25 of them on two nets, crowd one spot of the datapath, and the
+  ECO route keeps 4 violations there (runs/slice_route.rst). Not mended.
 - The top of 2c15f9f is not signed off: run J's top ends SIGNOFF OPEN on the DRC `tool:` row
   alone (see below). Run J ran make's targets level by level from an empty build (the top's
   stage resumed once, from its last repair round, after the session that started it ended);

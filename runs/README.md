@@ -14,7 +14,9 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
-| run K: `make slice-gds slice-views THREADS=14` from an empty build folder on a new machine, 22:37 UTC to 03:02 UTC | 1f7993e | irt_slice | detailed route clean (21,757 violations after the first pass; run J 21,804); route ECO 40 cells, 51 nets (run J 31, 41); its route left 34, 7 and 4 violations in three attempts, all four last ones at x 42.8 to 43.4 um, y 44.5 to 47.0 um; make stopped | -35.6 (before the route ECO) | – | -11.6 (FF, before the route ECO) | n/a | 4 | – |
+| run K, the route ECO with one repeater for each group of a net's loads within 10 um (trial, not committed), then the final stage and views, 03:38 to 04:25 UTC | 4867d19 | irt_slice | 11 repeaters, 16 cells, 27 nets; route clean on the first attempt (9 passes, 32.6 min); final: 35 pins over 195 ps, up to 310.9 ps on `net5933`'s loads; dropped | +9.5 | 0.0 | +9.7 (FF) | n/a | 0 | – |
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside run K's slice route ECO | 4867d19 | both | CI, 12 of 12 steps pass, 2,131 s | – | – | – | – | – | – |
+| run K: `make slice-gds slice-views THREADS=14` from an empty build folder on a new machine, 22:37 UTC to 03:02 UTC | 1f7993e | irt_slice | detailed route clean (21,757 violations after the first pass; run J 21,804); route ECO 40 cells, 51 nets (run J 31, 41); its route left 34, 7 and 4 violations in three attempts, all four last ones at x 42.8 to 43.4 um, y 44.5 to 47.0 um; make stopped; a fourth attempt by hand stayed at 4 and was stopped | -35.6 (before the route ECO) | – | -11.6 (FF, before the route ECO) | n/a | 4 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=8` | 4bca1ce | both | CI, 12 of 12 steps pass, 1,142 s | – | – | – | – | – | – |
 | revision B on run J's top, `signoff run signoff/irt_hub_revb.toml -j 11 --record --out build/signoff/irt_hub_revb`, 18:46 to 19:20 UTC; `make flat-timing` (func_revb, shift), `make check-vt-share`, `make handoff-revb THREADS=3` after it | fe30976 | irt_hub_revb | SIGNOFF FAIL, 27 passed; slack failed (setup -7.4 ps, 2 endpoints, `dlv0_ready` into delivery clock-gate enables), electrical failed (5 `A2` pins on `net25845`, up to 391.3 ps); DRC `tool:` row open (5,044 M4.W.3, all on SRAM supply pins); frozen 11 of 11, equivalence, LVS pass; runs/signoff.csv not renewed; flat func_revb SS -7.4 ps (FAIL), FF hold +6.2 ps, shift FF hold +6.2 ps; SLVT 6.3% all levels; hand-off views written | -7.4 | -11.8 | +6.0 | n/a | 5,044 (tool row) | 159,675 die |
 | revision B on run J's top: `make revb THREADS=10`, 15:31 to 18:46 UTC, then `make check-revb-count check-revb-pins check-revb-selftest`, scan shift, `make revb-picture` | 947481c | irt_hub_revb | ECO: 132 pins east, 398 repeaters, 134 port cells moved; route clean on attempt 2 (9,200 after pass 0); rounds: 215 cells (from -115.7 ps), 56 cells (from -44.4 ps); setup round: 2 copies, 3 wire splits, -47.4 ps before the swaps; final: 11 cells to SLVT, 5 pins over 195 ps; 814 instances changed, pins PASS, self-test PASS; scan shift 41 chains, 0 failing | -9.5 | -15.9 | +6.0 (FF) | n/a | 0 (route) | – |
