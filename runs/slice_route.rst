@@ -45,10 +45,33 @@ with that change, by hand, not committed). It put 11 repeaters (16 cells, 27 net
 route was clean on the first attempt after 9 passes (32.6 min). The final stage read setup
 +9.5 ps at SS and hold +9.7 ps at FF, but its own report put 35 pins over 195 ps at SS or FF,
 up to 310.9 ps, on loads of ``net5933`` that were under the limit before the ECO, and the
-slew swap had no SLVT twin for their BUFx6f drivers. The committed slice flow stays 1f7993e's.
-The top's flow (``make hub-gds THREADS=12``) was started at 04:25 UTC on this trial's views, to
-give revision B's ECO a routed top to be judged on at global route; that top is no base for
-sign-off.
+slew swap had no SLVT twin for their BUFx6f drivers (a top started on its views was stopped in
+synthesis).
+
+The loads were not the cause: the incremental global route of the ECO had taken ``net5933``
+from 162 um of guides (27 pins) to 271 um (15 pins) round the dense spot, and its loads from 99
+to 283 ps on the route's estimate (``estimate_parasitics -global_routing`` at SS on the routed
+slice and on the ECO's global route). The ECO's global route applied the global route stage's
+layer adjustment of 0.25 on M2 to M5 on top of every other net's routed wires, which stand as
+usage already. With the adjustment at 0 and each group's repeater at the group's centre
+(``flow/slice/route_eco.tcl`` from the commit of this record), the same estimate read 73 to 75 ps
+on those loads, 186 um of guides on ``net5933``, and one pin over 200 ps at SS, the ``in_credit``
+port (215.2 ps), as on the routed slice before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (``make slice-gds slice-views THREADS=14``, 04:39 to 05:21 UTC)
+     - figure
+   * - route ECO
+     - 11 repeaters on long wires, 4 buffers and 1 resize by ``repair_design``, 1 hold cell: 16
+       cells added, 1 resized, 27 nets to route again
+   * - ECO route
+     - 1,083 violations after the first pass, clean after 8 passes on the first attempt (29.8 min,
+       peak 19.1 GB)
+   * - final, own extraction
+     - setup +6.2 ps at SS, hold +9.8 ps at FF; 2 pins over 195 ps before the slew swap, none
+       over 200 ps after it
 
 RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
 ----------------------------------------------------------------------

@@ -42,17 +42,20 @@ foreach net [$block getNets] {
   }
 }
 
-# The global router works on the slice's layers with the adjustment of its own stage.
+# The global router works on the slice's layers, without the global route stage's adjustment:
+# here every other net's routed wires stand as usage already, and with the adjustment of 0.25 on
+# top the incremental route took net5933 of run K's slice from 162 um of guides to 271 um round
+# the datapath's dense spot, and its loads from 99 to 283 ps on the route's estimate.
 set_routing_layers -signal M2-M5 -clock M2-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 0.0
 global_route -start_incremental
 
 # LONG WIRES
 # Over the limit on the routed database, the wire sets the slew, not its driver: BUFx10 and
 # BUFx6f SLVT drivers read up to 208 ps at FF on their far loads, which repair_design on the
-# same parasitics left. Each input within 2 ps of the limit at SS or FF takes a repeater of its
-# own, halfway between its driver and itself. Within 10 ps gave 45 repeaters, which crowded one
-# spot of the datapath so that the route kept three M3 spacing violations to the supply.
+# same parasitics left. Each input within 2 ps of the limit at SS or FF takes a repeater (see
+# below). Within 10 ps gave 45 repeaters, which crowded one spot of the datapath so that the
+# route kept three M3 spacing violations to the supply.
 set slew_report $reports/5_3_route_eco_long_wires.rpt
 set_max_transition 198 [current_design]
 file delete $slew_report
@@ -82,26 +85,65 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
-set repeaters 0
+# The loads over the limit are taken net by net, and those of one net within 10 um of each
+# other share one repeater at their centre, which drives them alone. With a repeater for each
+# load, halfway to its driver, a BUFx6f's net took 14 and a BUFx10's 11 on run K's slice: the
+# halfway points of loads spread round a far driver lie twice as close as the loads, and seven
+# repeaters stood in one 5 um square of the datapath, where the ECO route kept four violations
+# through three attempts. One repeater for each group halfway to the driver stretched the
+# driver's own net from 23 to 32 fF and left its other loads at up to 311 ps
+# (runs/slice_route.rst).
+set long_nets [dict create]
 dict for {load_name load} $long_loads {
-  set net [get_nets -of_objects $load]
+  dict lappend long_nets [get_full_name [get_nets -of_objects $load]] $load
+}
+set repeaters 0
+dict for {net_name loads} $long_nets {
+  set net [get_nets $net_name]
   if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
-    puts "route ECO: [get_full_name $net] is a clock net, left"
+    puts "route ECO: $net_name is a clock net, left"
     continue
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
-    puts "route ECO: no single driver on [get_full_name $net], left"
+    puts "route ECO: no single driver on $net_name, left"
     continue
   }
   lassign [pin_xy $driver] x y
-  lassign [pin_xy $load] load_x load_y
-  set x [ord::dbu_to_microns [expr {($x + $load_x) / 2}]]
-  set y [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]
-  set cell_name long_wire_$repeaters
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] \
-    -load_pins $load -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
-  incr repeaters
+  set groups {}
+  foreach load $loads {
+    lassign [pin_xy $load] load_x load_y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($group_x - $load_x) + abs($group_y - $load_y) <= [ord::microns_to_dbu 10.0]} {
+        lappend members $load
+        lset groups $i [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $load_x $load_y [list $load]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      lassign [pin_xy $load] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    set cell_name long_wire_$repeaters
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -load_pins $members \
+      -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    incr repeaters
+  }
 }
 puts "route ECO: $repeaters repeaters on long wires"
 

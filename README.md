@@ -31,9 +31,11 @@ the table keeps their figures. On the machine in use since, `make slice-gds slic
 THREADS=14` from an empty build (run K, at 1f7993e's flow) does not repeat run J's slice: its
 detailed route left 21,757 violations after the first pass against 21,804, and its route ECO
 put 40 cells against 31, whose route left 34, 7 and 4 violations in one spot in its three
-attempts; a trial with one repeater for each group of nearby loads routed clean but left 35
-pins over the flow's slew bar, up to 310.9 ps, and was dropped (runs/slice_route.rst). No level
-has a finished layout on this machine yet. Where a build folder is kept under a new checkout, `make
+attempts. The route ECO now gives each group of a net's nearby loads one repeater at its centre
+and routes without the global route stage's layer adjustment; with it run K's slice routed clean
+and its final stage reads setup +6.2 ps at SS, hold +9.8 ps at FF and no pin over 200 ps
+(runs/slice_route.rst). Its sign-off and the top on it were started at 05:26 UTC and had not
+ended when this README was written. Where a build folder is kept under a new checkout, `make
 restamp` dates the committed files by their last commit, and make then takes each stage on
 from where it stopped.**
 
@@ -158,9 +160,8 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run K's slice (the slice flow of 1f7993e on this machine) has no finished layout: its route
-  ECO's 35 long-wire repeaters, 25 of them on two nets, crowd one spot of the datapath, and the
-  ECO route keeps 4 violations there (runs/slice_route.rst). Not mended.
+- Run K's slice is routed and through its final stage, but not yet signed off; the top and
+  revision B have no finished layout on this machine.
 - The top of 2c15f9f is not signed off: run J's top ends SIGNOFF OPEN on the DRC `tool:` row
   alone (see below). Run J ran make's targets level by level from an empty build (the top's
   stage resumed once, from its last repair round, after the session that started it ended);
