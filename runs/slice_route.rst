@@ -54,7 +54,7 @@ to 283 ps on the route's estimate (``estimate_parasitics -global_routing`` at SS
 slice and on the ECO's global route). The ECO's global route applied the global route stage's
 layer adjustment of 0.25 on M2 to M5 on top of every other net's routed wires, which stand as
 usage already. With the adjustment at 0 and each group's repeater at the group's centre
-(``flow/slice/route_eco.tcl`` from the commit of this record), the same estimate read 73 to 75 ps
+(``flow/slice/route_eco.tcl`` of 9d0f55c), the same estimate read 73 to 75 ps
 on those loads, 186 um of guides on ``net5933``, and one pin over 200 ps at SS, the ``in_credit``
 port (215.2 ps), as on the routed slice before the ECO:
 

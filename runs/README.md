@@ -14,7 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
-| run K, the route ECO of this row's commit (a repeater at the centre of each group of a net's loads within 10 um, no layer adjustment in its global route), by `make slice-gds slice-views THREADS=14`, 04:39 to 05:21 UTC | COMMIT_K | irt_slice | 16 cells, 27 nets; route clean on the first attempt (8 passes, 29.8 min); final: 0 pins over 200 ps; views written | +6.2 | 0.0 | +9.8 (FF) | n/a | 0 | – |
+| run K, the route ECO of 9d0f55c (a repeater at the centre of each group of a net's loads within 10 um, no layer adjustment in its global route), by `make slice-gds slice-views THREADS=14`, 04:39 to 05:21 UTC | 9d0f55c | irt_slice | 16 cells, 27 nets; route clean on the first attempt (8 passes, 29.8 min); final: 0 pins over 200 ps; views written | +6.2 | 0.0 | +9.8 (FF) | n/a | 0 | – |
 | run K, the route ECO with one repeater for each group of a net's loads within 10 um halfway to the driver (trial, not committed), then the final stage and views, 03:38 to 04:25 UTC | 4867d19 | irt_slice | 11 repeaters, 16 cells, 27 nets; route clean on the first attempt (9 passes, 32.6 min); final: 35 pins over 195 ps, up to 310.9 ps on `net5933`'s loads, whose global route the ECO had taken from 162 to 271 um; dropped | +9.5 | 0.0 | +9.7 (FF) | n/a | 0 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=4`, beside run K's slice route ECO | 4867d19 | both | CI, 12 of 12 steps pass, 2,131 s | – | – | – | – | – | – |
 | run K: `make slice-gds slice-views THREADS=14` from an empty build folder on a new machine, 22:37 UTC to 03:02 UTC | 1f7993e | irt_slice | detailed route clean (21,757 violations after the first pass; run J 21,804); route ECO 40 cells, 51 nets (run J 31, 41); its route left 34, 7 and 4 violations in three attempts, all four last ones at x 42.8 to 43.4 um, y 44.5 to 47.0 um; make stopped; a fourth attempt by hand stayed at 4 and was stopped | -35.6 (before the route ECO) | – | -11.6 (FF, before the route ECO) | n/a | 4 | – |
