@@ -162,6 +162,12 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 - Run K's slice is routed and through its final stage, but not yet signed off; the top and
   revision B have no finished layout on this machine.
+- The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
+  global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
+  wires' own usage, where the adjustment is stored in the database. On the slice that took a
+  rerouted net round the dense spot (runs/slice_route.rst); whether it sends the top's rerouted
+  nets round the spine, as the detoured nets of revision B's repair rounds were, has not been
+  probed.
 - The top of 2c15f9f is not signed off: run J's top ends SIGNOFF OPEN on the DRC `tool:` row
   alone (see below). Run J ran make's targets level by level from an empty build (the top's
   stage resumed once, from its last repair round, after the session that started it ended);
