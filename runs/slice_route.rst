@@ -72,6 +72,9 @@ port (215.2 ps), as on the routed slice before the ECO:
    * - final, own extraction
      - setup +6.2 ps at SS, hold +9.8 ps at FF; 2 pins over 195 ps before the slew swap, none
        over 200 ps after it
+   * - ``signoff run signoff/irt_slice.toml -j 3`` (344e4a5, 05:26 to 06:03 UTC)
+     - SIGNOFF PASS, 29 passed; setup +6.2 ps at SS, hold +9.8 ps at FF, DRC and LVS clean,
+       drop 0.13%, 35.06 mW; record 19 of 19 against run D's row
 
 RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
 ----------------------------------------------------------------------

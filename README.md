@@ -34,8 +34,9 @@ put 40 cells against 31, whose route left 34, 7 and 4 violations in one spot in 
 attempts. The route ECO now gives each group of a net's nearby loads one repeater at its centre
 and routes without the global route stage's layer adjustment; with it run K's slice routed clean
 and its final stage reads setup +6.2 ps at SS, hold +9.8 ps at FF and no pin over 200 ps
-(runs/slice_route.rst). Its sign-off and the top on it were started at 05:26 UTC and had not
-ended when this README was written. Where a build folder is kept under a new checkout, `make
+(runs/slice_route.rst). Its sign-off (`signoff run signoff/irt_slice.toml -j 3`, 344e4a5) ends
+SIGNOFF PASS with 29 passed. The top on it (`make hub-gds THREADS=12`) was started at 05:26 UTC
+and had not ended when this README was written. Where a build folder is kept under a new checkout, `make
 restamp` dates the committed files by their last commit, and make then takes each stage on
 from where it stopped.**
 
@@ -160,8 +161,8 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run K's slice is routed and through its final stage, but not yet signed off; the top and
-  revision B have no finished layout on this machine.
+- Run K's slice signs off (SIGNOFF PASS, 344e4a5); the top and revision B have no finished
+  layout on this machine.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a
