@@ -66,9 +66,9 @@ flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 27 passed; slack (setup) and electrical (slew) failed; DRC `tool:` row open (J) |
-| setup at SS | at least 0 | +5.2 ps (D, J) | +17.8 ps (J) | -7.4 ps, 2 endpoints (J) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D, J) | +6.0 ps at FF, func and shift (J) | +6.0 ps at FF, func_revb and shift (J) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures; K on this machine with the route ECO of 9d0f55c) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 27 passed; slack (setup) and electrical (slew) failed; DRC `tool:` row open (J) |
+| setup at SS | at least 0 | +5.2 ps (D, J); +6.2 ps (K) | +17.8 ps (J) | -7.4 ps, 2 endpoints (J) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D, J); +9.8 ps (K) | +6.0 ps at FF, func and shift (J) | +6.0 ps at FF, func_revb and shift (J) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (J) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid and main gate enables, -7.4 ps; the others met at SS, TT and FF (J) |
 | slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 193.8 ps (J) | 5 pins over: the `A2` inputs on `net25845`, worst 391.3 ps (J) |
 | port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 22.1 ps on `core_clk` (62.8 ps on `ring_clk`, limit 500 ps), 42.6 ps (J) | 23.8 ps on `core_clk` (62.7 ps on `ring_clk`), 42.6 ps (J) |
