@@ -76,6 +76,12 @@ port (215.2 ps), as on the routed slice before the ECO:
      - SIGNOFF PASS, 29 passed; setup +6.2 ps at SS, hold +9.8 ps at FF, DRC and LVS clean,
        drop 0.13%, 35.06 mW; record 19 of 19 against run D's row
 
+.. image:: irt_slice_route.png
+   :alt: routed slice of run K
+
+``irt_slice_route.png`` is drawn by the slice's final stage; the copy in the repository is run
+K's since 9d0f55c, and the older sections below show that same file.
+
 RTL of 2c15f9f from an empty build: route ECO stage (965b560, aa1762f)
 ----------------------------------------------------------------------
 
