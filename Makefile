@@ -13,9 +13,12 @@ THREADS ?= 4
 all: slice-gds slice-views hub-gds
 
 # RTL AND BENCH
+# LINT_RTL names another RTL folder, for the self-test.
+LINT_RTL ?= rtl
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  rtl/irt_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/hub/*.sv \
+	  $(LINT_RTL)/irt_pkg.sv $(LINT_RTL)/common/*.sv $(LINT_RTL)/slice/*.sv $(LINT_RTL)/hub/*.sv \
 	  sim/fakeram_256x64.v sim/fakeram7_128x64.v \
 	  sim/ICGx1_ASAP7_75t_L.v sim/lint.vlt \
 	  --top-module irt_hub

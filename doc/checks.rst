@@ -2,8 +2,8 @@ Merced-IRT own checks
 =====================
 
 Beside sign-off, the project checks its own floorplan, Vt and bench targets,
-the reset of its control outputs and the hub's ring-side resets and walk
-bound from inside the design. Each check prints one line for each
+the reset of its control outputs, the RTL's scan outputs, and the hub's
+ring-side resets and walk bound from inside the design. Each check prints one line for each
 target with the measured figure, the limit and PASS or FAIL, and exits
 non-zero when a target fails or when it cannot read its input. ``make ci``
 runs all of them, and ``make check-selftest`` runs each one on a planted
@@ -21,8 +21,10 @@ command                        reads                          targets
                                databases
 ``make check-bench-figures``   sign-off ``report.json`` or    hit latency, scrub, hit throughput
                                the folder of bench logs
+``make lint``                  RTL, fakeram models, clock     Verilator's lint with every warning
+                               gate model, ``sim/lint.vlt``   (``-Wall``): no warning
 ``make check-reset``           RTL, fakeram models, kit       no X or Z on control outputs after
-                               clock gate model               reset
+                               clock gate model               reset, every scan output low
 ``make check-probes``          RTL, testbench, probe module,  ring-side resets on ``ring_clk`` edges,
                                the same models                pointers held after a low reset, each
                                                               command within 280 cycles of
@@ -105,8 +107,20 @@ clocks running and all inputs idle and known, then released. From cycle 24
 to 400 cycles after the release, ``ing*_ready``, ``cpl*_valid``,
 ``dlv*_valid``, ``axi_arvalid``, ``axi_rready``, ``ring_in_ready`` and
 ``ring_out_valid`` are sampled at every falling clock edge and must never be
-X or Z. The clock gate model is cut from the kit's RVT cell models into the
-build folder, as the testbench script does.
+X or Z. At the same samples every bit of ``scan_out`` must be 0: the RTL
+ties the slices' chains (``scan_out[31:0]``) and the top's own chains
+(``scan_out[40:32]``) low until the chains are stitched in the layout, and
+each group is one line of the report, failing on X, Z or 1. The clock gate
+model is cut from the kit's RVT cell models into the build folder, as the
+testbench script does. ``XCHECK_RTL`` names another RTL folder to simulate,
+for the self-test.
+
+The Verilator testbench cannot see a scan output left open: Verilator gives
+a bit that nothing drives the value 0, which is the value of the tie, and it
+does so also when a run randomizes initial values (seen on a four-bit model
+with Verilator 5.046 and ``+verilator+rand+reset+2``). This check, with its
+four-state values, and ``make lint``, which reports an undriven bit, are the
+tests for it.
 
 Icarus 13 does not read the RTL as written. It stops on a part-select of a
 packed array word whose index is a loop variable:
@@ -175,6 +189,9 @@ bench figures       ``tests/checks/bench_report_slow.json``  hit latency 11, thr
                     (latency 11, throughput 1.95)
 reset X check       ``west_reset_n`` held high               ``ing0_ready``
                     (``-DDROP_RESET=west_reset_n``)
+reset X check       the top's tie of ``scan_out[40:32]``     ``scan_out[40:32]``
+                    removed from a copy of the RTL
+lint                the same copy of the RTL                 ``'scan_out'[40:32]`` not driven
 internal probes     the ring side reset by the synchronizer  ``u_ring_stop.rst_n`` falling off a
                     output (``--fault                        ``ring_clk`` edge
                     ring_reset_unregistered``)
@@ -189,8 +206,10 @@ flat timing         ``tests/checks/flat_two_references.sdc`` two reference pins 
                     (two reference pins for core_clk)
 =================== ======================================== ===========================================
 
-The faults are written to ``build/checks`` from the floorplans, so the
-floorplans must be built before ``make check-selftest``.
+The faults are written to ``build/checks``, those of the databases from the
+floorplans, so the floorplans must be built before ``make check-selftest``.
+The RTL faults are planted by ``tests/checks/rtl_fault.py``, which copies the
+RTL and removes or replaces one line that must occur exactly once.
 
 First results
 -------------

@@ -70,6 +70,14 @@ check-selftest:
 	  tests/checks/sram_pads/hub.def tests/checks/sram_pads/slice.def $(SRAM_LEFS)
 	$(EXPECT_FAIL) reset_xcheck $(CHECKS_BUILD)/reset_xcheck.log '^ing0_ready .*FAIL' -- \
 	  env XCHECK_BUILD=$(CHECKS_BUILD)/xcheck bash scripts/reset_xcheck.sh -DDROP_RESET=west_reset_n
+	python3 tests/checks/rtl_fault.py rtl $(CHECKS_BUILD)/scan_out_open/rtl hub/irt_hub.sv \
+	  "assign scan_out[irt_pkg::HUB_SCAN_CHAINS-1:8*SLICE_CHAINS] = '0;"
+	$(EXPECT_FAIL) reset_xcheck-scan_out $(CHECKS_BUILD)/reset_xcheck_scan_out.log \
+	  '^scan_out\[40:32\] .*FAIL' -- env XCHECK_BUILD=$(CHECKS_BUILD)/xcheck_scan_out \
+	  XCHECK_RTL=$(CHECKS_BUILD)/scan_out_open/rtl bash scripts/reset_xcheck.sh
+	$(EXPECT_FAIL) lint-scan_out $(CHECKS_BUILD)/lint_scan_out.log \
+	  "^%Warning-UNDRIVEN: .*Bits of signal are not driven: 'scan_out'\[40:32\]" -- \
+	  $(MAKE) --no-print-directory lint LINT_RTL=$(CHECKS_BUILD)/scan_out_open/rtl
 	$(EXPECT_FAIL) probes $(CHECKS_BUILD)/probes.log 'PROBE FAIL u_ring_stop\.rst_n went 0 at ' -- \
 	  env PROBES_BUILD=$(CHECKS_BUILD)/probes CCACHE_DIR=$(CURDIR)/$(BUILD)/probes/ccache \
 	  bash tb/run_probes.sh --fault ring_reset_unregistered
@@ -110,11 +118,15 @@ echo "CI STEP $@ $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(d
 exit $$status
 endef
 
-.PHONY: ci ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
+.PHONY: ci ci-lint ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
   ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-probes ci-selftest
 
-ci: ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
+ci: ci-lint ci-function ci-bench-figures ci-slice ci-slice-early ci-hub ci-hub-early \
   ci-floorplan ci-floorplan-placed ci-vt-share ci-reset ci-probes ci-selftest
+
+# Verilator's lint with every warning, which fails on an undriven or unused bit.
+ci-lint:
+	$(call ci_step, $(MAKE) --no-print-directory lint)
 
 ci-function:
 	$(call ci_step, $(CI_SIGNOFF) signoff/irt_hub.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function)

@@ -27,7 +27,13 @@ fi
 # (irt_pending_queue.sv and irt_miss_handler.sv, one line each). The run copy takes
 # the same bits through a size cast instead. Each rewrite must match exactly once, so
 # that a change to either line stops the check rather than going unnoticed.
-cp -r rtl "$build/rtl"
+# XCHECK_RTL names another RTL folder to copy, for the check's own test.
+rtl_source=${XCHECK_RTL:-rtl}
+if [ ! -f "$rtl_source/hub/irt_hub.sv" ]; then
+  echo "reset_xcheck: no hub RTL in $rtl_source"
+  exit 1
+fi
+cp -r "$rtl_source" "$build/rtl"
 rewrite() {
   local file=$1 from=$2 to=$3
   local count

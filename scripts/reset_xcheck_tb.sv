@@ -1,4 +1,5 @@
-// Four-state reset check of the hub: no control output is X or Z once reset has acted.
+// Four-state reset check of the hub: no control output is X or Z once reset has acted, and
+// every scan output is low, as the RTL ties them until the chains are stitched in the layout.
 `timescale 1ns / 1ps
 
 module irt_hub_xcheck;
@@ -94,10 +95,22 @@ module irt_hub_xcheck;
 
   // SAMPLING
   // Outputs are sampled at the falling edge of each clock, half a cycle after they change.
-  localparam int OUTPUTS = 10;
-  wire [OUTPUTS-1:0] controls = {ring_out_valid, ring_in_ready, axi_rready, axi_arvalid,
-                                 dlv1_valid, dlv0_valid, cpl1_valid, cpl0_valid,
-                                 ing1_ready, ing0_ready};
+  // Rows 0 to 9 are the control outputs, which must be known. Rows 10 and 11 are the scan
+  // outputs of the slices' chains and of the top's own chains, which must be low: X, Z
+  // or 1 on any bit of the group counts.
+  localparam int CONTROLS = 10;
+  localparam int OUTPUTS = CONTROLS + 2;
+  localparam int SLICE_SCAN = 8 * irt_pkg::SLICE_SCAN_CHAINS;
+  localparam int HUB_SCAN = irt_pkg::HUB_SCAN_CHAINS;
+  wire [CONTROLS-1:0] controls = {ring_out_valid, ring_in_ready, axi_rready, axi_arvalid,
+                                  dlv1_valid, dlv0_valid, cpl1_valid, cpl0_valid,
+                                  ing1_ready, ing0_ready};
+
+  function automatic logic wrong(int row);
+    if (row < CONTROLS) return $isunknown(controls[row]);
+    if (row == CONTROLS) return scan_out[SLICE_SCAN-1:0] !== '0;
+    return scan_out[HUB_SCAN-1:SLICE_SCAN] !== '0;
+  endfunction
 
   logic  sampling = 1'b0;
   int    samples = 0;
@@ -116,6 +129,8 @@ module irt_hub_xcheck;
     names[7] = "axi_rready";
     names[8] = "ring_in_ready";
     names[9] = "ring_out_valid";
+    names[10] = $sformatf("scan_out[%0d:0]", SLICE_SCAN - 1);
+    names[11] = $sformatf("scan_out[%0d:%0d]", HUB_SCAN - 1, SLICE_SCAN);
     for (int i = 0; i < OUTPUTS; i++) begin
       unknown[i] = 0;
       first_unknown_ns[i] = -1.0;
@@ -126,7 +141,7 @@ module irt_hub_xcheck;
     if (!sampling) return;
     samples++;
     for (int i = 0; i < OUTPUTS; i++) begin
-      if ($isunknown(controls[i])) begin
+      if (wrong(i)) begin
         if (unknown[i] == 0) first_unknown_ns[i] = $realtime;
         unknown[i]++;
       end
@@ -150,12 +165,14 @@ module irt_hub_xcheck;
 
     failed = 0;
     for (int i = 0; i < OUTPUTS; i++) begin
+      string what;
+      what = i < CONTROLS ? "X or Z" : "X, Z or 1";
       if (unknown[i] == 0) begin
-        $display("%-16s X or Z in %0d of %0d samples, limit 0  PASS", names[i], unknown[i], samples);
+        $display("%-16s %s in %0d of %0d samples, limit 0  PASS", names[i], what, unknown[i], samples);
       end
       else begin
-        $display("%-16s X or Z in %0d of %0d samples, limit 0  FAIL (first at %.3f ns)", names[i], unknown[i],
-                 samples, first_unknown_ns[i]);
+        $display("%-16s %s in %0d of %0d samples, limit 0  FAIL (first at %.3f ns)", names[i], what,
+                 unknown[i], samples, first_unknown_ns[i]);
         failed++;
       end
     end

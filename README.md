@@ -89,7 +89,7 @@ flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off with mutants and coverage, both levels through global placement with checks, early sign-off, the own checks (`bash .ci/run` installs what it needs and calls it) |
+| `make ci` | the test command: the RTL lint, function sign-off with mutants and coverage, both levels through global placement with checks, early sign-off, the own checks (`bash .ci/run` installs what it needs and calls it) |
 | `bash tb/run_bench.sh` | the 12 testbench runs in Verilator, with their figures |
 | `make check-probes` | the testbench runs again with internal probes bound into the top: ring-side reset edges, FIFO pointers after a reset, each command's time from `ring_in` |
 | `make model` | reference-model self-test and the two Murphi models (Debian package `rumur`) |
