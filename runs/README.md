@@ -361,6 +361,9 @@ commit of its inputs. Where a figure appears more than once, the row of the late
 | flat timing, shift | at least 0 | setup +615.3 ps at SS, hold +0.9 ps at FF | same | 6584f16 |
 | scan shift, routed | every chain shifts | slice 4 chains, top 41 chains of at most 1,467 flops (57,491 flops), 0 failing | `make scan-shift-slice scan-shift-hub` on 6_final.odb | 6584f16 |
 | reset X-check | no unknown control output | 10 outputs, 0 of 489 samples unknown | `make check-reset` | 6584f16 |
+| reset X-check | no unknown control output, every scan output low | 10 control outputs 0 of 489 samples X or Z; `scan_out[31:0]` and `scan_out[40:32]` 0 of 489 samples X, Z or 1 | `make check-reset` | cc3613d |
+| RTL lint | no warning | no warning | `make lint` (Verilator 5.046, `-Wall`) | cc3613d |
+| X check and lint on the top's scan tie removed | both fail | X check: `scan_out[40:32]` X, Z or 1 in 489 of 489 samples; lint: `'scan_out'[40:32]` not driven | `make check-selftest` in `bash .ci/run` on a clean clone (13 of 13 steps passed, 1,598 s at 8 threads) | cc3613d |
 
 ## Records
 
