@@ -36,7 +36,9 @@ and routes without the global route stage's layer adjustment; with it run K's sl
 and its final stage reads setup +6.2 ps at SS, hold +9.8 ps at FF and no pin over 200 ps
 (runs/slice_route.rst). Its sign-off (`signoff run signoff/irt_slice.toml -j 3`, 344e4a5) ends
 SIGNOFF PASS with 29 passed. The top on it (`make hub-gds THREADS=12`) was started at 05:26 UTC
-and had not ended when this README was written. Where a build folder is kept under a new checkout, `make
+on 2026-12-28 and cut before it ended, and the build folder, run K's slice with it, was gone on
+the machine in use from 20:48 UTC that day; no level has a layout on it. The last commits
+(cc3613d, c261740) add the RTL checks of the scan outputs and change no flow input. Where a build folder is kept under a new checkout, `make
 restamp` dates the committed files by their last commit, and make then takes each stage on
 from where it stopped.**
 
@@ -161,8 +163,8 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run K's slice signs off (SIGNOFF PASS, 344e4a5); the top and revision B have no finished
-  layout on this machine.
+- Run K's slice signed off (SIGNOFF PASS, 344e4a5); its databases went with the build folder,
+  and the top and revision B have no finished layout on this machine.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a
