@@ -115,12 +115,8 @@ model is cut from the kit's RVT cell models into the build folder, as the
 testbench script does. ``XCHECK_RTL`` names another RTL folder to simulate,
 for the self-test.
 
-The Verilator testbench cannot see a scan output left open: Verilator gives
-a bit that nothing drives the value 0, which is the value of the tie, and it
-does so also when a run randomizes initial values (seen on a four-bit model
-with Verilator 5.046 and ``+verilator+rand+reset+2``). This check, with its
-four-state values, and ``make lint``, which reports an undriven bit, are the
-tests for it.
+This check and ``make lint`` are the tests for a scan output left open
+(Merced-IRT verification, section Scan outputs of the RTL).
 
 Icarus 13 does not read the RTL as written. It stops on a part-select of a
 packed array word whose index is a loop variable:

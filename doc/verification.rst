@@ -261,16 +261,17 @@ Scan outputs of the RTL
 
 The RTL ties every ``scan_out`` bit low, the slices' chains in ``irt_slice``
 and the top's own chains (``scan_out[40:32]``) in ``irt_hub``, since the
-chains are stitched in the layout. The testbench runs in Verilator, which
-gives a bit that nothing drives the value 0, so no bench output can tell an
-open scan output from a tied one. Two checks of ``make ci`` can: the reset X
-check (Merced-IRT own checks, section Reset X check) simulates the hub with
-four-state values and requires each group of scan outputs to be 0 at every
-sample, and ``make lint`` runs Verilator's lint with every warning, which
-reports an undriven bit. With the top's tie removed from a copy of the RTL,
-the reset X check finds ``scan_out[40:32]`` X, Z or 1 in 489 of 489 samples
-and the lint reports ``'scan_out'[40:32]`` as not driven. ``make
-check-selftest`` plants this fault and requires both failures.
+chains are stitched in the layout. The testbench runs in Verilator without
+random initial values, where Verilator reads a bit that nothing drives as 0,
+the value of the tie, and it does not check ``scan_out``. Two checks of
+``make ci`` can see an open scan output: the reset X check (Merced-IRT own
+checks, section Reset X check) simulates the hub with four-state values and
+requires each group of scan outputs to be 0 at every sample, and ``make
+lint`` runs Verilator's lint with every warning, which reports an undriven
+bit. With the top's tie removed from a copy of the RTL, the reset X check
+finds ``scan_out[40:32]`` X, Z or 1 in 489 of 489 samples and the lint
+reports ``'scan_out'[40:32]`` as not driven. ``make check-selftest`` plants
+this fault and requires both failures.
 
 Sign-off of the function
 ------------------------
