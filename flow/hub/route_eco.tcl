@@ -81,7 +81,9 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # 342 ps after 97 um of routed wire, 38 fF), and the placement estimate does not see it. Each
 # input within 20 ps of the limit at SS or FF takes a repeater of its own, halfway between its
 # driver and itself. One repeater at the centre of a net's far inputs left inputs on other
-# branches over the limit.
+# branches over the limit. An input within 10 um of its driver takes none: there the driver
+# sets the slew, a repeater beside it adds only its own input capacitance, and each round would
+# add another. Such inputs are listed and left to the final stage's swaps.
 set slew_report $build/reports/5_3_round${eco_round}_long_wires.rpt
 set_max_transition 180 [current_design]
 file delete $slew_report
@@ -123,7 +125,9 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
+set near_limit 10.0
 set repeaters 0
+set near_loads 0
 dict for {load_name load} $long_loads {
   set net [dict get $long_load_nets $load_name]
   set net_name [get_full_name $net]
@@ -145,6 +149,13 @@ dict for {load_name load} $long_loads {
     continue
   }
   lassign [pin_xy $load] load_x load_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+  if {$distance < $near_limit} {
+    puts [format "route ECO: %s is %.1f um from its driver %s, which sets its slew, left" \
+      $load_name $distance [get_full_name $driver]]
+    incr near_loads
+    continue
+  }
   set x [ord::dbu_to_microns [expr {($x + $load_x) / 2}]]
   set y [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]
   set cell_name long_wire_$repeaters
@@ -189,7 +200,8 @@ foreach port_name [lsort -unique [lmap port $long_ports {get_full_name $port}]] 
     lappend spaced_ports $port_name
   }
 }
-puts "route ECO: $repeaters repeaters on long wires, [llength $spaced_ports] input port nets spaced"
+puts "route ECO: $repeaters repeaters on long wires, $near_loads inputs near their drivers left,\
+  [llength $spaced_ports] input port nets spaced"
 
 # HOLD ON THE CAPTURE BRANCH
 # A hold miss gets delay cells on the endpoint's own branch of its net, so the other loads of the
