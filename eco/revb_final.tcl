@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(REVB_BUILD)
 
-read_db $build/5_4_setup.odb
+read_db $build/5_5_closing.odb
 source flow/hub/liberty.tcl
 
 # SETUP AND SLEW SWAPS

@@ -38,32 +38,43 @@ $(REVB_BUILD)/5_route.odb: $(REVB_BUILD)/5_eco_grt.odb flow/hub/eco_route.tcl fl
 # In every global route of revision B the ready inputs' repeated nets take M4 to M7
 # (eco/revb_ready_layers.tcl).
 REVB_ROUTE_ECO_ROUNDS ?= 2
-# As the base's rounds (flow/hub.mk), a cut stage resumes from the rounds whose files are newer
-# than every prerequisite.
+# After the setup round, closing rounds of the same repair, numbered on from the repair rounds,
+# take each pin that the setup round's detailed route left over the long-wire step's bar, until
+# a round finds nothing to repair or REVB_CLOSING_ROUNDS have run.
+REVB_CLOSING_ROUNDS ?= 2
 
-$(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
-    flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl \
-    eco/revb_detours.tcl eco/revb_after_route.tcl eco/revb_ready_layers.tcl
-	for file in $(REVB_BUILD)/5_3_round*; do for prerequisite in $^; do \
+# $(call revb_rounds,INPUT,FILE_PREFIX,FIRST,LAST): rounds FIRST to LAST of the repair, written
+# as FILE_PREFIX<round>. As the base's rounds (flow/hub.mk), a cut stage resumes from the rounds
+# whose files are newer than every prerequisite.
+define revb_rounds
+	for file in $(REVB_BUILD)/$(2)*; do for prerequisite in $^; do \
 	  if [ -e "$$file" ] && [ ! "$$file" -nt "$$prerequisite" ]; then rm -f "$$file"; fi; \
 	done; done
-	set -o pipefail; input=$<; \
-	for round in $$(seq 1 $(REVB_ROUTE_ECO_ROUNDS)); do \
-	  if [ -f $(REVB_BUILD)/5_3_round$$round.odb ]; then \
-	    echo "route ECO: round $$round kept from an earlier run ($(REVB_BUILD)/5_3_round$$round.odb)"; \
-	    input=$(REVB_BUILD)/5_3_round$$round.odb; continue; \
+	set -o pipefail; input=$(1); \
+	for round in $$(seq $(3) $(4)); do \
+	  if [ -f $(REVB_BUILD)/$(2)$$round.odb ]; then \
+	    echo "route ECO: round $$round kept from an earlier run ($(REVB_BUILD)/$(2)$$round.odb)"; \
+	    input=$(REVB_BUILD)/$(2)$$round.odb; continue; \
 	  fi; \
-	  EXTRACT_DB=$$input EXTRACT_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
-	    $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_extract.log || exit 1; \
+	  EXTRACT_DB=$$input EXTRACT_SPEF=$(REVB_BUILD)/$(2)$$round.spef \
+	    $(REVB_OPENROAD) flow/hub/extract.tcl 2>&1 | tee $(REVB_BUILD)/logs/$(2)$${round}_extract.log || exit 1; \
 	  HUB_BUILD=$(REVB_BUILD) HUB_SDC=$(REVB_SDC) SLICE_VIEWS=$(REVB_SLICE_VIEWS) DONT_USE_CELLS="$(HUB_DONT_USE)" \
-	    ECO_EDITS=eco/revb_repair.tcl ECO_AFTER_ROUTE=eco/revb_after_route.tcl ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$(REVB_BUILD)/5_3_round$$round.spef \
-	    ECO_OUT=$(REVB_BUILD)/5_3_round$${round}_grt.odb \
-	    $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_round$${round}_repair.log || exit 1; \
-	  [ -f $(REVB_BUILD)/5_3_round$${round}_grt.odb ] || break; \
-	  flow/hub/eco_route.sh $(REVB_BUILD)/5_3_round$${round}_grt.odb $(REVB_BUILD)/5_3_round$$round.odb \
-	    5_3_round$$round $(THREADS) || exit 1; \
-	  input=$(REVB_BUILD)/5_3_round$$round.odb; \
+	    ECO_EDITS=eco/revb_repair.tcl ECO_AFTER_ROUTE=eco/revb_after_route.tcl ECO_ROUND=$$round ECO_IN=$$input \
+	    ECO_SPEF=$(REVB_BUILD)/$(2)$$round.spef ECO_OUT=$(REVB_BUILD)/$(2)$${round}_grt.odb \
+	    $(REVB_OPENROAD) flow/hub/route_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/$(2)$${round}_repair.log || exit 1; \
+	  [ -f $(REVB_BUILD)/$(2)$${round}_grt.odb ] || break; \
+	  flow/hub/eco_route.sh $(REVB_BUILD)/$(2)$${round}_grt.odb $(REVB_BUILD)/$(2)$$round.odb \
+	    $(2)$$round $(THREADS) || exit 1; \
+	  input=$(REVB_BUILD)/$(2)$$round.odb; \
 	done; cp $$input $@
+endef
+
+REVB_ROUND_INPUTS = $(REVB_SDC) flow/hub/route_eco.tcl flow/hub/routing_layers.tcl \
+    flow/hub/extract.tcl flow/hub/eco_route.tcl flow/hub/eco_route.sh eco/revb_repair.tcl \
+    eco/revb_detours.tcl eco/revb_after_route.tcl eco/revb_ready_layers.tcl
+
+$(REVB_BUILD)/5_3_route_eco.odb: $(REVB_BUILD)/5_route.odb $(REVB_ROUND_INPUTS)
+	$(call revb_rounds,$<,5_3_round,1,$(REVB_ROUTE_ECO_ROUNDS))
 
 # SETUP ROUND
 # One more round of the base's post-route repair on the repaired ECO, whose own edit
@@ -87,12 +98,19 @@ $(REVB_BUILD)/5_4_setup.odb: $(REVB_BUILD)/5_3_route_eco.odb $(REVB_SDC) flow/hu
 	  flow/hub/eco_route.sh $(REVB_BUILD)/5_4_setup_grt.odb $@ 5_4_setup $(THREADS); \
 	else cp $< $@; fi
 
+# CLOSING ROUNDS
+# Rounds REVB_ROUTE_ECO_ROUNDS + 1 on of the repair, on the setup round's routed database. A
+# pin that a global route estimate held under the bar can still come out over the limit once
+# routed in detail, and the final stage only swaps cells.
+$(REVB_BUILD)/5_5_closing.odb: $(REVB_BUILD)/5_4_setup.odb $(REVB_ROUND_INPUTS)
+	$(call revb_rounds,$<,5_5_round,$(shell echo $$(($(REVB_ROUTE_ECO_ROUNDS) + 1))),$(shell echo $$(($(REVB_ROUTE_ECO_ROUNDS) + $(REVB_CLOSING_ROUNDS)))))
+
 # SWAPS AND FILL
-# The base's own setup and slew swaps, listed on the setup round's extraction under revision B's
-# constraints with the base's threshold and margin, then applied with the fill.
+# The base's own setup and slew swaps, listed on the closing rounds' extraction under revision
+# B's constraints with the base's threshold and margin, then applied with the fill.
 $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.def $(REVB_BUILD)/6_final.v $(REVB_BUILD)/6_final.sdc &: \
-    $(REVB_BUILD)/5_4_setup.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
-	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_4_setup.odb ECO_SDC=$(REVB_SDC) \
+    $(REVB_BUILD)/5_5_closing.odb $(REVB_SDC) scripts/slew_eco.tcl eco/revb_final.tcl
+	set -o pipefail; $(REVB_ENV) ECO_LIBERTY=flow/hub/liberty.tcl ECO_DB=$(REVB_BUILD)/5_5_closing.odb ECO_SDC=$(REVB_SDC) \
 	  ECO_THRESHOLD=195 ECO_SETUP_MARGIN=5 ECO_LIST=$(REVB_BUILD)/5_3_slew_eco.txt \
 	  ECO_REPORT=$(REVB_BUILD)/reports/5_3_slew_eco.rpt \
 	  $(REVB_OPENROAD) scripts/slew_eco.tcl 2>&1 | tee $(REVB_BUILD)/logs/5_3_slew_eco.log
