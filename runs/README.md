@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| run L, `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 23:41 UTC 2026-12-28 to 00:09 UTC 2026-12-29, beside the top's flow | 4dab929 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19; port skew 43.7 ps, clock slew 46.1 ps, drop 0.13%, 35.06 mW; drc 1,477 s | +6.2 | 0.0 | +9.8 | n/a | 0 | 15,159 die |
+| run L, `make slice-gds slice-views THREADS=14` from an empty build folder, 22:07 to 23:40 UTC 2026-12-28 | b9847de (slice flow of 9d0f55c) | irt_slice | detailed route clean in 36.9 min (21,757 after pass 0, 9 passes); route ECO 16 cells, 27 nets, clean on the first attempt (20.8 min); final: 196 SLVT swaps, setup +6.2 ps SS, hold +9.8 ps FF, no pin over 200 ps; views written one corner a session: run K's figures to the digit | +6.2 | 0.0 | +9.8 (FF) | n/a | 0 | – |
 | run K, `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 05:26 to 06:03 UTC, beside the top's flow | 344e4a5 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19 (D's row); port skew 43.7 ps, clock slew 46.1 ps, drop 0.13%, 35.06 mW | +6.2 | 0.0 | +9.8 | n/a | 0 | 15,159 die |
 | run K, the route ECO of 9d0f55c (a repeater at the centre of each group of a net's loads within 10 um, no layer adjustment in its global route), by `make slice-gds slice-views THREADS=14`, 04:39 to 05:21 UTC | 9d0f55c | irt_slice | 16 cells, 27 nets; route clean on the first attempt (8 passes, 29.8 min); final: 0 pins over 200 ps; views written | +6.2 | 0.0 | +9.8 (FF) | n/a | 0 | – |
 | run K, the route ECO with one repeater for each group of a net's loads within 10 um halfway to the driver (trial, not committed), then the final stage and views, 03:38 to 04:25 UTC | 4867d19 | irt_slice | 11 repeaters, 16 cells, 27 nets; route clean on the first attempt (9 passes, 32.6 min); final: 35 pins over 195 ps, up to 310.9 ps on `net5933`'s loads, whose global route the ECO had taken from 162 to 271 um; dropped | +9.5 | 0.0 | +9.7 (FF) | n/a | 0 | – |
