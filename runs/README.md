@@ -14,6 +14,7 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=3`, beside run L's top | 4dab929 | both | CI, 13 of 13 steps pass, 1,980 s | – | – | – | – | – | – |
 | run L, `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 23:41 UTC 2026-12-28 to 00:09 UTC 2026-12-29, beside the top's flow | 4dab929 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19; port skew 43.7 ps, clock slew 46.1 ps, drop 0.13%, 35.06 mW; drc 1,477 s | +6.2 | 0.0 | +9.8 | n/a | 0 | 15,159 die |
 | run L, `make slice-gds slice-views THREADS=14` from an empty build folder, 22:07 to 23:40 UTC 2026-12-28 | b9847de (slice flow of 9d0f55c) | irt_slice | detailed route clean in 36.9 min (21,757 after pass 0, 9 passes); route ECO 16 cells, 27 nets, clean on the first attempt (20.8 min); final: 196 SLVT swaps, setup +6.2 ps SS, hold +9.8 ps FF, no pin over 200 ps; views written one corner a session: run K's figures to the digit | +6.2 | 0.0 | +9.8 (FF) | n/a | 0 | – |
 | run K, `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 05:26 to 06:03 UTC, beside the top's flow | 344e4a5 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19 (D's row); port skew 43.7 ps, clock slew 46.1 ps, drop 0.13%, 35.06 mW | +6.2 | 0.0 | +9.8 | n/a | 0 | 15,159 die |
