@@ -9,38 +9,20 @@ read unit and the register ring bridge.
 
 ![routed top of 2c15f9f (run J): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
-**Status: the RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
-freeze); its function sign-off passes. Run J built every level again with make's own rules from
-an empty build folder on a new machine. Its slice signs off: SIGNOFF PASS, 29 passed, with run
-D's figures to the last digit. Its top (`make hub-gds THREADS=12`, 9118651's flow, resumed at
-713e1ac from its last repair round) ends SIGNOFF OPEN with 28 passed and DRC open on its `tool:`
-row alone (5,228 M4.W.3 markers, all on SRAM supply pins): setup +17.8 ps at SS, hold +6.0 ps
-at FF; flat timing, scan shift and the own checks pass on it. Revision B on run J's top (`make
-revb THREADS=10`, 947481c's flow) ends SIGNOFF FAIL with 27 passed: setup at SS 7.4 ps short on
-two endpoints (`dlv0_ready` into a delivery clock gate's enable, as in run H), five pins over
-the slew limit (up to 391.3 ps, on a net that the setup round routed again on M2 and M3), and
-DRC open on its `tool:` row; equivalence, frozen items, LVS and the rest pass. No single `make signoff` has
-yet run from an empty build to the end: run J ran make's targets one level at a time. Release
-1.0 is made from the older RTL's databases and is not a signed-off release.**
+**Status.** The RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
+freeze); its function sign-off passes. Of the three levels only the slice is signed off now:
 
-**The machine that held the build folder was replaced on 2026-12-27, and the databases of runs
-D to H and of release 1.0 went with it; their figures below stand as those runs gave them.
-Run J's databases went with the next machine on 2026-12-27 too. The last finished layout of each
-level is run J's: the slice of 53e6fc2's flow, the top of 713e1ac's, revision B of 947481c's;
-the table keeps their figures. On the machine in use since, `make slice-gds slice-views
-THREADS=14` from an empty build (run K, at 1f7993e's flow) does not repeat run J's slice: its
-detailed route left 21,757 violations after the first pass against 21,804, and its route ECO
-put 40 cells against 31, whose route left 34, 7 and 4 violations in one spot in its three
-attempts. The route ECO now gives each group of a net's nearby loads one repeater at its centre
-and routes without the global route stage's layer adjustment; with it run K's slice routed clean
-and its final stage reads setup +6.2 ps at SS, hold +9.8 ps at FF and no pin over 200 ps
-(runs/slice_route.rst). Its sign-off (`signoff run signoff/irt_slice.toml -j 3`, 344e4a5) ends
-SIGNOFF PASS with 29 passed. The top on it (`make hub-gds THREADS=12`) was started at 05:26 UTC
-on 2026-12-28 and cut before it ended, and the build folder, run K's slice with it, was gone on
-the machine in use from 20:48 UTC that day; no level has a layout on it. The last commits
-(cc3613d, c261740) add the RTL checks of the scan outputs and change no flow input. Where a build folder is kept under a new checkout, `make
-restamp` dates the committed files by their last commit, and make then takes each stage on
-from where it stopped.**
+| level | last finished layout | its sign-off | state now |
+|---|---|---|---|
+| slice | run L: `make slice-gds slice-views THREADS=14` from an empty build folder (slice flow of 9d0f55c, checkout b9847de) | `signoff run signoff/irt_slice.toml -j 3` at 4dab929: SIGNOFF PASS, 29 passed; setup +6.2 ps at SS, hold +9.8 ps at FF | signed off; databases in the build folder |
+| base top | run J: `make hub-gds THREADS=12` (flow of 9118651, resumed at 713e1ac) | `signoff run signoff/irt_hub.toml -j 5 --record` at 713e1ac: SIGNOFF OPEN, 28 passed, open only on the DRC `tool:` row; setup +17.8 ps at SS, hold +6.0 ps at FF | not signed off: run J's databases are lost; run L's top (`make hub-gds THREADS=12` at 4dab929, on run L's slice) has not finished |
+| revision B | run J: `make revb THREADS=10` (stages of 947481c) on run J's top | `signoff run signoff/irt_hub_revb.toml -j 11` at fe30976: SIGNOFF FAIL, 27 passed; setup -7.4 ps at SS on `dlv0_ready`, five pins over the slew limit (391.3 ps) | not signed off: both misses stand in signoff/pending; the stages as they are now (4867d19, with the closing rounds of 4dab929) have run on no top |
+
+No single `make signoff` has run from an empty build to the end; the levels were built one at a
+time with make's own targets. Release 1.0 is made from the older RTL's databases and is not a
+signed-off release. Where a build folder is kept under a new checkout, `make restamp` dates the
+committed files by their last commit, and make then takes each stage on from where it stopped,
+a cut repair stage from its last routed round.
 
 ## Targets and results
 
@@ -65,12 +47,15 @@ from repair round 6), then `signoff run signoff/irt_hub.toml -j 5 --record` (713
 flat-timing`, scan shift and the own checks on it (runs/hub_route.rst), and revision B on that
 top: `make revb THREADS=10` (947481c), `signoff run signoff/irt_hub_revb.toml -j 11` (fe30976),
 flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice figures equal D's.
+K and L are the slice with the route ECO of 9d0f55c, each by `make slice-gds slice-views
+THREADS=14` from an empty build folder and `signoff run signoff/irt_slice.toml -j 3` (K at
+344e4a5, L at 4dab929), with the same figures (runs/slice_route.rst, runs/README.md).
 
 | target | specification | slice | base top | revision B |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures; K on this machine with the route ECO of 9d0f55c) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 27 passed; slack (setup) and electrical (slew) failed; DRC `tool:` row open (J) |
-| setup at SS | at least 0 | +5.2 ps (D, J); +6.2 ps (K) | +17.8 ps (J) | -7.4 ps, 2 endpoints (J) |
-| hold, worst corner | at least 0 | +8.8 ps at FF (D, J); +9.8 ps (K) | +6.0 ps at FF, func and shift (J) | +6.0 ps at FF, func_revb and shift (J) |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed (D; E on the same databases; J from an empty build, the same figures; K and L with the route ECO of 9d0f55c) | OPEN, DRC `tool:` row only, 28 passed, record written (J) | FAIL: 27 passed; slack (setup) and electrical (slew) failed; DRC `tool:` row open (J) |
+| setup at SS | at least 0 | +5.2 ps (D, J); +6.2 ps (K, L) | +17.8 ps (J) | -7.4 ps, 2 endpoints (J) |
+| hold, worst corner | at least 0 | +8.8 ps at FF (D, J); +9.8 ps (K, L) | +6.0 ps at FF, func and shift (J) | +6.0 ps at FF, func_revb and shift (J) |
 | port budgets | ingress 40%, completion 38%, AR 45%, R 42% (B: 52%), delivery 40% (B: 50%), ring 45% | met (D) | met at SS, TT and FF (J) | not met at SS on `dlv0_ready` (50%) into `u_delivery0.u_output_register`'s skid and main gate enables, -7.4 ps; the others met at SS, TT and FF (J) |
 | slew, capacitance, fanout | 200 ps, library, 32 | 0 over, worst 190.8 ps (D) | 0 over, worst 193.8 ps (J) | 5 pins over: the `A2` inputs on `net25845`, worst 391.3 ps (J) |
 | port skew, clock slew | 55.6 ps, 60 ps | 42.4 ps, 46.2 ps (D) | 22.1 ps on `core_clk` (62.8 ps on `ring_clk`, limit 500 ps), 42.6 ps (J) | 23.8 ps on `core_clk` (62.7 ps on `ring_clk`), 42.6 ps (J) |
@@ -104,8 +89,8 @@ flat timing, scan shift and the revision B checks (runs/revb_eco.rst). Its slice
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 | `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed; a cut post-route repair stage then resumes from its last routed round |
 
-CI (`bash .ci/run`) passed on a clean clone of 4867d19 with an empty HOME: 12 of 12 steps in
-2,131 s at 4 threads, beside the slice's detailed route (4bca1ce: 1,142 s at 8 threads; 947481c: 1,436 s at 4 threads, beside revision B's repair rounds; 2929e1e: 1,638 s at 3 threads; 0f69728: 1,396 s at 4 threads; 8da2436: 1,421 s at 8 threads; 76ea3bf: 1,504 s at 4 threads, beside revision B's sign-off). Its function step measures coverage as well (99.8% of
+CI (`bash .ci/run`) passed on a clean clone of 4dab929 with an empty HOME: 13 of 13 steps in
+1,980 s at 3 threads, beside run L's top (runs/README.md lists the earlier CI runs). Its function step measures coverage as well (99.8% of
 lines, 99.5% of branches at 06a0268) and mutants (28 of 30, 20 of 20 in control logic).
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
@@ -163,8 +148,9 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run K's slice signed off (SIGNOFF PASS, 344e4a5); its databases went with the build folder,
-  and the top and revision B have no finished layout on this machine.
+- Run L's top (`make hub-gds THREADS=12`, started at 23:41 UTC on 2026-12-28 at 4dab929) has
+  not finished; its detailed route is the first of the top's routes to leave violations in its
+  later passes (6 after pass 40; run J's was clean after 48 minutes).
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a
@@ -184,19 +170,16 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   stages now route the ready inputs' repeated nets on M4 to M7 in every global route
   (`eco/revb_ready_layers.tcl`), the setup round no longer splits wires, puts the path on the
   copy's faster like pin, and ends with the repair rounds' slew check on the nets that it routes
-  again (`eco/revb_after_route.tcl`). These stages have not yet run on any top: no figure in this
-  README comes from them.
+  again (`eco/revb_after_route.tcl`). After the setup round, up to two closing rounds of the
+  repair take each pin that its detailed route left over the bar (4dab929). These stages have
+  not yet run on any top: no figure in this README comes from them.
 - runs/signoff.csv keeps revision B's rows of the older RTL (excepted endpoints 575); they were
   not renewed from run J's failing run. Revision B's hand-off views (`make handoff-revb`) are
   written from run J's revision B, which misses setup and slew.
-- The route ECO's long-wire step has no rule for a driver whose own output slew is over its bar.
-  On run J's top, `hold37003` (an HB4xp67 delay cell on `u_slice4`'s `dlv_data1[48]`) read
-  231.3 ps at round 2's start and never came under the rounds' 180 ps bar (181.6 ps at round
-  6, 195.0 ps at clock round 3): every round from 2 on, clock rounds included, put four BUFx12f
-  repeaters beside it, so the data rounds and the clock rounds ran to their caps of 6 and 3,
-  about 4 h 10 min of detailed routing (runs/hub_route.rst). The bar is the flow's own margin:
-  sign-off's limit is 200 ps, and the top's worst slew is 193.8 ps on one of those repeaters.
-  Not mended in the route ECO (such a driver wants a stronger cell or a smaller load).
+- The route ECO's long-wire step leaves an input within 10 um of its driver to the final stage's
+  swaps (e0226cc), where run J's top put four repeaters beside one delay cell in every round
+  until the rounds' caps. Run L's top is the first run with it; no finished top shows yet what
+  it changes.
 - The route ECO's note that a spaced port net, disconnected and connected again, is taken again
   by the global router was not confirmed by a probe on run H's database: the incremental global
   route rerouted no net after such a reconnection (runs/revb_eco.rst). The detailed router still
