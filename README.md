@@ -154,7 +154,7 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   about two and a half hours of passes that changed nothing; run J's was clean after 48
   minutes. The stage has no pass limit: the router goes on to its 64th pass and writes the
   database with what is left, and the first repair round's route (`flow/hub/eco_route.sh`,
-  which stops at pass 20 and takes the reported nets up again) is the one that clears them.
+  which stops at pass 20 and takes the reported nets up again) is the first stage that can clear them.
   Giving the top's own route the same limit and retry would change an input of run L's routed
   database, so it waits until that database is replaced.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
