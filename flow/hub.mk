@@ -101,8 +101,13 @@ $(HUB_BUILD)/5_2_grt_repaired.odb: $(HUB_BUILD)/5_1_grt.odb $(HUB_SDC) flow/hub/
     flow/hub/liberty.tcl scripts/clock_report.tcl
 	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/grt_repair.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_grt_repair.log
 
-$(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/route.tcl
-	set -o pipefail; $(HUB_ENV) $(HUB_OPENROAD) flow/hub/route.tcl 2>&1 | tee $(HUB_BUILD)/logs/5_2_route.log
+# DETAILED ROUTE
+# M2 to M7, as the global route; the slices block M1 to M5, so the top crosses them on M6 and M7.
+# The repair rounds' route (flow/hub/eco_route.sh): at most 20 passes, then the nets of the
+# violations left lose their wires and are routed again from their guides, in up to three
+# attempts. A few violations that the router cannot clear otherwise hold it to its 64th pass.
+$(HUB_BUILD)/5_route.odb: $(HUB_BUILD)/5_2_grt_repaired.odb flow/hub/eco_route.tcl flow/hub/eco_route.sh
+	flow/hub/eco_route.sh $< $@ 5_route $(THREADS)
 
 # POST-ROUTE REPAIR
 # In rounds on the routed database: hold delay on the capture branches, repeaters on long

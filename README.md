@@ -148,15 +148,13 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run L's top (`make hub-gds THREADS=12`, started at 23:41 UTC on 2026-12-28 at 4dab929) has
-  not finished. Its detailed route (`flow/hub/route.tcl`) came from 24,298 violations after
-  pass 0 to 7 after pass 19 and then held at 6 to 7 (19 and 21 in two passes) through pass 52,
-  about two and a half hours of passes that changed nothing; run J's was clean after 48
-  minutes. The stage has no pass limit: the router goes on to its 64th pass and writes the
-  database with what is left, and the first repair round's route (`flow/hub/eco_route.sh`,
-  which stops at pass 20 and takes the reported nets up again) is the first stage that can clear them.
-  Giving the top's own route the same limit and retry would change an input of run L's routed
-  database, so it waits until that database is replaced.
+- Run L's top has not finished. Its first detailed route (`make hub-gds THREADS=12` at 4dab929,
+  from 23:41 UTC on 2026-12-28) came from 24,298 violations after pass 0 to 7 after pass 19,
+  held at 6 to 7 through pass 52, and was stopped in pass 53 after three hours of passes that
+  changed nothing; run J's was clean after 48 minutes. The top's detailed route now runs as the
+  repair rounds' route does (`flow/hub/eco_route.sh`: at most 20 passes, then the reported nets
+  routed again from their guides, up to three attempts), and run L's top was started again from
+  its repaired global route with it.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a
