@@ -89,8 +89,8 @@ THREADS=14` from an empty build folder and `signoff run signoff/irt_slice.toml -
 | `make check-selftest` | each own check run on a planted fault, which it must fail |
 | `make restamp` | dates each committed file by its last commit, so that a build folder kept from an earlier checkout is redone only where its inputs changed; a cut post-route repair stage then resumes from its last routed round |
 
-CI (`bash .ci/run`) passed on a clean clone of 4dab929 with an empty HOME: 13 of 13 steps in
-1,980 s at 3 threads, beside run L's top (runs/README.md lists the earlier CI runs). Its function step measures coverage as well (99.8% of
+CI (`bash .ci/run`) passed on a clean clone of be8f191 with an empty HOME: 13 of 13 steps in
+about 27 minutes at 12 threads (4dab929: 1,980 s at 3 threads, beside run L's top) (runs/README.md lists the earlier CI runs). Its function step measures coverage as well (99.8% of
 lines, 99.5% of branches at 06a0268) and mutants (28 of 30, 20 of 20 in control logic).
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
