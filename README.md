@@ -153,8 +153,9 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   held at 6 to 7 through pass 52, and was stopped in pass 53 after three hours of passes that
   changed nothing; run J's was clean after 48 minutes. The top's detailed route now runs as the
   repair rounds' route does (`flow/hub/eco_route.sh`: at most 20 passes, then the reported nets
-  routed again from their guides, up to three attempts), and run L's top was started again from
-  its repaired global route with it.
+  routed again from their guides, up to three attempts). Started again with it from run L's
+  repaired global route, it repeated the first route pass for pass and was stopped in pass 4;
+  the next run routes the top from `5_2_grt_repaired.odb`.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a

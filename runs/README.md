@@ -15,7 +15,7 @@ from a record or from the message of a commit.
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=12` | be8f191 | both | CI, 13 of 13 steps pass, 04:52 to 05:19 UTC (about 27 min) | – | – | – | – | – | – |
-| run L, the top's detailed route again by `flow/hub/eco_route.sh` (`make hub-gds THREADS=14`), from 04:15 UTC on 2026-12-29 | 6dbdff5 | irt_hub | the same violations pass for pass (24,298, 6,268, 4,479, 442); cut by the session's end in pass 4 | – | – | – | 0 | – | – |
+| run L, the top's detailed route again by `flow/hub/eco_route.sh` (`make hub-gds THREADS=14`), from 04:15 UTC on 2026-12-29 | 6dbdff5 | irt_hub | the same violations pass for pass (24,298, 6,268, 4,479, 442); stopped by hand in pass 4 for the CI run on be8f191 | – | – | – | 0 | – | – |
 | run L, `make hub-gds THREADS=12` on run L's slice views, 23:41 UTC 2026-12-28 to 04:12 UTC 2026-12-29 | 4dab929 | irt_hub | synthesis to global-route repair in 51 min (39,017 cells after legalisation); detailed route (`flow/hub/route.tcl`, no pass limit): 24,298 after pass 0, 7 after pass 19, 6 to 7 through pass 52; stopped by hand in pass 53 (over an hour in it) | – | – | – | 0 | 7 (pass 52) | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=3`, beside run L's top | 4dab929 | both | CI, 13 of 13 steps pass, 1,980 s | – | – | – | – | – | – |
 | run L, `signoff run signoff/irt_slice.toml -j 3 --out build/signoff/irt_slice`, 23:41 UTC 2026-12-28 to 00:09 UTC 2026-12-29, beside the top's flow | 4dab929 | irt_slice | SIGNOFF PASS, 29 passed; record 19 of 19; port skew 43.7 ps, clock slew 46.1 ps, drop 0.13%, 35.06 mW; drc 1,477 s | +6.2 | 0.0 | +9.8 | n/a | 0 | 15,159 die |
