@@ -114,6 +114,12 @@ set keepout [odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
+# A ring 1 um wide round it holds no cell either. With cells placed within 0.1 um of its
+# edges, which lie off the routing tracks, the detailed router could not clear the wires and
+# vias that reach their pins at its north-east corner (runs/hub_route.rst).
+set halo [dbu 1.0]
+odb::dbBlockage_create $block [expr {$keepout_x1 - $halo}] [expr {$keepout_y1 - $halo}] \
+  [expr {$keepout_x2 + $halo}] [expr {$keepout_y2 + $halo}]
 
 # ROWS
 # Standard cell rows exist only in the spine, one row height clear of the slices, whose supply pins and blockages
