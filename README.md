@@ -15,7 +15,7 @@ freeze); its function sign-off passes. Of the three levels only the slice is sig
 | level | last finished layout | its sign-off | state now |
 |---|---|---|---|
 | slice | run L: `make slice-gds slice-views THREADS=14` from an empty build folder (slice flow of 9d0f55c, checkout b9847de) | `signoff run signoff/irt_slice.toml -j 3` at 4dab929: SIGNOFF PASS, 29 passed; setup +6.2 ps at SS, hold +9.8 ps at FF | signed off; databases in the build folder |
-| base top | run J: `make hub-gds THREADS=12` (flow of 9118651, resumed at 713e1ac) | `signoff run signoff/irt_hub.toml -j 5 --record` at 713e1ac: SIGNOFF OPEN, 28 passed, open only on the DRC `tool:` row; setup +17.8 ps at SS, hold +6.0 ps at FF | not signed off: run J's databases are lost; run L's top (`make hub-gds THREADS=12` at 4dab929, on run L's slice) has not finished |
+| base top | run J: `make hub-gds THREADS=12` (flow of 9118651, resumed at 713e1ac) | `signoff run signoff/irt_hub.toml -j 5 --record` at 713e1ac: SIGNOFF OPEN, 28 passed, open only on the DRC `tool:` row; setup +17.8 ps at SS, hold +6.0 ps at FF | not signed off: run J's databases are lost; no top on run L's slice has finished; run M builds it again from the floorplan of 2daee29 |
 | revision B | run J: `make revb THREADS=10` (stages of 947481c) on run J's top | `signoff run signoff/irt_hub_revb.toml -j 11` at fe30976: SIGNOFF FAIL, 27 passed; setup -7.4 ps at SS on `dlv0_ready`, five pins over the slew limit (391.3 ps) | not signed off: both misses stand in signoff/pending; the stages as they are now (4867d19, with the closing rounds of 4dab929) have run on no top |
 
 No single `make signoff` has run from an empty build to the end; the levels were built one at a
@@ -148,14 +148,14 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
 
 ## Open
 
-- Run L's top has not finished. Its first detailed route (`make hub-gds THREADS=12` at 4dab929,
-  from 23:41 UTC on 2026-12-28) came from 24,298 violations after pass 0 to 7 after pass 19,
-  held at 6 to 7 through pass 52, and was stopped in pass 53 after three hours of passes that
-  changed nothing; run J's was clean after 48 minutes. The top's detailed route now runs as the
-  repair rounds' route does (`flow/hub/eco_route.sh`: at most 20 passes, then the reported nets
-  routed again from their guides, up to three attempts). Started again with it from run L's
-  repaired global route, it repeated the first route pass for pass and was stopped in pass 4;
-  the next run routes the top from `5_2_grt_repaired.odb`.
+- No top on run L's slice has finished. Run L's detailed route (no pass limit) held at 6 to 7
+  violations from pass 19 to pass 52; run M's, from the same global route by
+  `flow/hub/eco_route.sh`, ended its three attempts on 7, 15 and 8, and a fourth by hand with
+  the violations' neighbour nets also taken up ended on 28. The last ones all lie at the
+  monitor keep-out's north-east corner, whose edges are off the routing tracks, where cells
+  stood within 0.1 um of it (runs/hub_route.rst). The floorplan now keeps every cell 1 um from
+  the keep-out (2daee29), and the top is built again from its floorplan (run M, from 09:41 UTC
+  on 2026-12-29).
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a
@@ -183,7 +183,7 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   written from run J's revision B, which misses setup and slew.
 - The route ECO's long-wire step leaves an input within 10 um of its driver to the final stage's
   swaps (e0226cc), where run J's top put four repeaters beside one delay cell in every round
-  until the rounds' caps. Run L's top is the first run with it; no finished top shows yet what
+  until the rounds' caps. Run M's top is the first run with it; no finished top shows yet what
   it changes.
 - The route ECO's note that a spaced port net, disconnected and connected again, is taken again
   by the global router was not confirmed by a probe on run H's database: the incremental global

@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| run M, the fourth attempt by hand: `flow/hub/eco_route.tcl` on the third attempt's database, also removing the wires of the 142 nets with a guide within 1 um of a violation (trial, not committed), 08:58 to 09:40 UTC | d5c1212 | irt_hub | 1,236 after pass 0, 7 after pass 16, 28 after pass 19, all within 0.3 um of the monitor keep-out's north-east corner; dropped; the top is built again from the floorplan with a 1 um ring round the keep-out (2daee29) | – | – | – | 0 | 28 | – |
+| run M, `make hub-gds THREADS=14` from run L's repaired global route, 06:57 to 08:47 UTC on 2026-12-29 | d5c1212 | irt_hub | detailed route by `flow/hub/eco_route.sh`: 7, 15 and 8 violations after its three attempts, the last ones at the monitor keep-out's north-east corner; make stopped (runs/hub_route.rst) | – | – | – | 0 | 8 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=12` | be8f191 | both | CI, 13 of 13 steps pass, 04:52 to 05:19 UTC (about 27 min) | – | – | – | – | – | – |
 | run L, the top's detailed route again by `flow/hub/eco_route.sh` (`make hub-gds THREADS=14`), from 04:15 UTC on 2026-12-29 | 6dbdff5 | irt_hub | the same violations pass for pass (24,298, 6,268, 4,479, 442); stopped by hand in pass 4 for the CI run on be8f191 | – | – | – | 0 | – | – |
 | run L, `make hub-gds THREADS=12` on run L's slice views, 23:41 UTC 2026-12-28 to 04:12 UTC 2026-12-29 | 4dab929 | irt_hub | synthesis to global-route repair in 51 min (39,017 cells after legalisation); detailed route (`flow/hub/route.tcl`, no pass limit): 24,298 after pass 0, 7 after pass 19, 6 to 7 through pass 52; stopped by hand in pass 53 (over an hour in it) | – | – | – | 0 | 7 (pass 52) | – |
