@@ -134,10 +134,12 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 0 -halo_width_y 0
 
-# The tap cells place no cell in a row that the keep-out only partly covers, so they are taken out by hand.
+# The tap cells place no cell in a row that the keep-out and its ring only partly cover, so they
+# are taken out by hand.
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMax] > $keepout_x1 && [$box xMin] < $keepout_x2 && [$box yMax] > $keepout_y1 && [$box yMin] < $keepout_y2} {
+  if {[$box xMax] > $keepout_x1 - $halo && [$box xMin] < $keepout_x2 + $halo &&
+      [$box yMax] > $keepout_y1 - $halo && [$box yMin] < $keepout_y2 + $halo} {
     odb::dbInst_destroy $inst
   }
 }
