@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=2`, beside run M's top | 501f548 | both | CI, 7 of 8 steps of `make ci` pass; ci-hub failed: detailed placement stopped on the four tap cells that the keep-out's new ring partly covers (DPL-0004, DPL-0033), as run M's own placement did; mended in the next commit; 2,265 s | – | – | – | – | – | – |
+| run M, `make hub-gds THREADS=14` from the floorplan of 2daee29, 09:41 to 10:07 UTC | 2daee29 | irt_hub | floorplan check PASS (`make check-floorplan`); placement stopped in detailed placement on four tap cells in rows that the keep-out's ring partly covers (DPL-0004); the floorplan now takes them out (next commit) | – | – | – | – | – | – |
 | run M, the fourth attempt by hand: `flow/hub/eco_route.tcl` on the third attempt's database, also removing the wires of the 142 nets with a guide within 1 um of a violation (trial, not committed), 08:58 to 09:40 UTC | d5c1212 | irt_hub | 1,236 after pass 0, 7 after pass 16, 28 after pass 19, all within 0.3 um of the monitor keep-out's north-east corner; dropped; the top is built again from the floorplan with a 1 um ring round the keep-out (2daee29) | – | – | – | 0 | 28 | – |
 | run M, `make hub-gds THREADS=14` from run L's repaired global route, 06:57 to 08:47 UTC on 2026-12-29 | d5c1212 | irt_hub | detailed route by `flow/hub/eco_route.sh`: 7, 15 and 8 violations after its three attempts, the last ones at the monitor keep-out's north-east corner; make stopped (runs/hub_route.rst) | – | – | – | 0 | 8 | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=12` | be8f191 | both | CI, 13 of 13 steps pass, 04:52 to 05:19 UTC (about 27 min) | – | – | – | – | – | – |
