@@ -15,7 +15,7 @@ freeze); its function sign-off passes. Of the three levels only the slice is sig
 | level | last finished layout | its sign-off | state now |
 |---|---|---|---|
 | slice | run L: `make slice-gds slice-views THREADS=14` from an empty build folder (slice flow of 9d0f55c, checkout b9847de) | `signoff run signoff/irt_slice.toml -j 3` at 4dab929: SIGNOFF PASS, 29 passed; setup +6.2 ps at SS, hold +9.8 ps at FF | signed off; databases in the build folder |
-| base top | run J: `make hub-gds THREADS=12` (flow of 9118651, resumed at 713e1ac) | `signoff run signoff/irt_hub.toml -j 5 --record` at 713e1ac: SIGNOFF OPEN, 28 passed, open only on the DRC `tool:` row; setup +17.8 ps at SS, hold +6.0 ps at FF | not signed off: run J's databases are lost; no top on run L's slice has finished; run M's top, built again from the floorplan of a81e1dc, is routed and in its repair rounds |
+| base top | run J: `make hub-gds THREADS=12` (flow of 9118651, resumed at 713e1ac) | `signoff run signoff/irt_hub.toml -j 5 --record` at 713e1ac: SIGNOFF OPEN, 28 passed, open only on the DRC `tool:` row; setup +17.8 ps at SS, hold +6.0 ps at FF | not signed off: run J's databases are lost; no top on run L's slice has finished; run M's top (floorplan of a81e1dc) is finished to GDS in the build folder, own extraction setup +10.3 ps SS, hold +6.0 ps FF, not yet signed off |
 | revision B | run J: `make revb THREADS=10` (stages of 947481c) on run J's top | `signoff run signoff/irt_hub_revb.toml -j 11` at fe30976: SIGNOFF FAIL, 27 passed; setup -7.4 ps at SS on `dlv0_ready`, five pins over the slew limit (391.3 ps) | not signed off: both misses stand in signoff/pending; the stages as they are now (4867d19, with the closing rounds of 4dab929) have run on no top |
 
 No single `make signoff` has run from an empty build to the end; the levels were built one at a
@@ -154,10 +154,11 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   the violations' neighbour nets also taken up ended on 28. The last ones all lie at the
   monitor keep-out's north-east corner, whose edges are off the routing tracks, where cells
   stood within 0.1 um of it (runs/hub_route.rst). The floorplan now keeps every cell 1 um from
-  the keep-out (2daee29, a81e1dc). Built again from the floorplan, run M's top routed clean
-  after pass 7 in 30.4 min; its repair rounds, clock rounds and final stage had not ended when
-  this README was written, so the base top and revision B have no finished layout on the
-  current flow.
+  the keep-out (2daee29, a81e1dc). Built again from the floorplan (a81e1dc), run M's top routed
+  clean after pass 7 in 30.4 min, took four repair rounds and reached its final stage and GDS:
+  setup +10.3 ps at SS and hold +6.0 ps at FF on the flow's own extraction. No sign-off run,
+  flat timing, scan shift or own check has been made on it, and revision B has not been run on
+  it, so neither is signed off on the current flow.
 - The top's route ECO (`flow/hub/route_eco.tcl`) and revision B's stages run their incremental
   global routes with the layer adjustments of `flow/hub/routing_layers.tcl` on top of the routed
   wires' own usage, where the adjustment is stored in the database. On the slice that took a

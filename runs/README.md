@@ -14,6 +14,8 @@ from a record or from the message of a commit.
 
 | run | commit | level | stage reached | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC count | area (um2) |
 |---|---|---|---|---|---|---|---|---|---|
+| `bash .ci/run` on a clean clone, empty HOME, `THREADS=2`, beside run M's repair rounds, 12:32 to 13:18 UTC | fbbb937 | both | CI, 13 of 13 steps pass, 46 min | – | – | – | – | – | – |
+| run M, the same `make hub-gds THREADS=14` to its end, 11:37 to 14:18 UTC | a81e1dc | irt_hub | repair rounds 1 to 4, each routed clean: 916, 89, 14 and 4 cells; round 5 found nothing (setup +10.0 ps SS, hold +6.0 ps FF); clock round 1 found nothing; final stage (own extraction): setup +10.3 ps at SS, hold +6.0 ps at FF; GDS written; not yet signed off | +10.3 | 0.0 | +6.0 (FF) | 0 | 0 (route) | – |
 | run M, `make hub-gds THREADS=14` from the floorplan with the keep-out's ring and its tap cells taken out, from 10:10 UTC | a81e1dc | irt_hub | synthesis kept; placement to the tree 10:10 to 10:19; global route 10:40, no overflow on any layer, 1,080,271 um; its repair to 11:03; detailed route clean after pass 7 in 30.4 min (24,911 after pass 0), 990,722 um; repair round 1 read setup +11.5 ps at SS, hold -8.2 ps at FF (TNS -94.9 ps): 32 long-wire repeaters, 40 input port nets spaced, 849 hold cells, 916 cells, 1,194 nets; its route was at 11 violations after pass 4 at 12:10 UTC | +11.5 (round 1, before) | – | -8.2 (FF, round 1, before) | 0 | 0 (route) | – |
 | `bash .ci/run` on a clean clone, empty HOME, `THREADS=2`, beside run M's top | 501f548 | both | CI, 7 of 8 steps of `make ci` pass; ci-hub failed: detailed placement stopped on the four tap cells that the keep-out's new ring partly covers (DPL-0004, DPL-0033), as run M's own placement did; mended in the next commit; 2,265 s | – | – | – | – | – | – |
 | run M, `make hub-gds THREADS=14` from the floorplan of 2daee29, 09:41 to 10:07 UTC | 2daee29 | irt_hub | floorplan check PASS (`make check-floorplan`); placement stopped in detailed placement on four tap cells in rows that the keep-out's ring partly covers (DPL-0004); the floorplan now takes them out (next commit) | – | – | – | – | – | – |
