@@ -186,8 +186,8 @@ above come since from runs D, E and J of 2c15f9f's RTL, whose databases were bui
   written from run J's revision B, which misses setup and slew.
 - The route ECO's long-wire step leaves an input within 10 um of its driver to the final stage's
   swaps (e0226cc), where run J's top put four repeaters beside one delay cell in every round
-  until the rounds' caps. Run M's top is the first run with it; no finished top shows yet what
-  it changes.
+  until the rounds' caps. On run M's top the step left 2, 14 and 4 such inputs in
+  rounds 2 to 4, and round 5 found nothing to repair (runs/hub_route.rst).
 - The route ECO's note that a spaced port net, disconnected and connected again, is taken again
   by the global router was not confirmed by a probe on run H's database: the incremental global
   route rerouted no net after such a reconnection (runs/revb_eco.rst). The detailed router still
