@@ -7,7 +7,7 @@ four-way leaf cache and read missing leaves from host memory over one AXI4
 read port. The top (`irt_hub`) holds the steering, return merges, the AXI
 read unit and the register ring bridge.
 
-![routed top of 2c15f9f (run J): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
+![routed top of 2c15f9f (run M, a81e1dc, not yet signed off): eight slices in two rows, the spine between them](runs/irt_hub_route.png)
 
 **Status.** The RTL is frozen at 2c15f9f, which mends three faults of the function (see RTL
 freeze); its function sign-off passes. Of the three levels only the slice is signed off now:
